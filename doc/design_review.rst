@@ -1,0 +1,130 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan, and whose job was to break it with concrete cases. A second pass over the plan and the requirements followed later. Each finding below was worked through against the plan, and the specification now carries the fix. The last column names the bench run (``+test=NAME``), model test or flow run that covers it. Bench runs read their expected data from the reference model (model/), so a run's name covers both.
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The block alone is reset at beat 4 of a ramp while the fabric keeps sending. The 248 beats that follow form a short ramp, processed with a C and a reference that were never loaded.
+     - serious
+     - Reset clears ``acquired``. Until an acquiring ramp has passed, every ramp leaves at gain 1.0, reports interfered 0 and writes neither C nor the reference.
+     - ``+test=reset``, gate-level runs from random starts (sign-off ``gatesim``)
+   * - DR-2
+     - ``m_axis_tready`` is low for 830 cycles while ramps keep arriving. Ramp 3 overwrites bins of ramp 1 that were not yet sent, and a two-deep status queue loses a ramp.
+     - serious
+     - The writer follows the reader word by word and ``s_axis_tready`` falls when it catches up. The record queue holds three ramps and also lowers ``s_axis_tready``.
+     - ``+test=stalls``
+   * - DR-3
+     - A configuration beat between ramps 2 and 3 changes ``floor_scale`` and ``gain_min`` while ramp 1 leaves and ramp 2 is gated, so two ramps use the new values.
+     - serious
+     - The configuration is copied into a per-ramp record at the ramp's first beat, and later stages read only the record.
+     - ``+test=config``
+   * - DR-4
+     - The first ramp after reset has K or more zero bins, so C is loaded as 0 and every later ramp is interfered for good.
+     - serious
+     - C never falls below ``clean_floor_min``, and ``reacquire_count`` interfered ramps in a row start a new acquisition.
+     - ``+test=startup``, model test of the gate table
+   * - DR-5
+     - B stepping with ``hold_ramps`` 2: gating only the write enables at the macro pins leaves the status reporting "reference frozen" 0 for ramps whose reference was held.
+     - serious
+     - The frozen flag is computed per ramp in ``jal_gate`` and drives both the write enables and the status. The ECO changes that flag.
+     - B-stepping bench run (not built yet)
+   * - DR-6
+     - B stepping: a configuration beat sets ``hold_ramps`` to 0 before ramp k's gate decision, and the live register loads the counter with 0.
+     - serious
+     - ``hold_ramps`` rides the per-ramp record, and the counter loads the failing ramp's own value.
+     - B-stepping bench run (not built yet)
+   * - DR-7
+     - B stepping: ``relearn`` during a hold reloads C, but the held write enables block the reference load.
+     - serious
+     - An acquiring ramp clears the hold counter and is never frozen.
+     - B-stepping bench run (not built yet)
+   * - DR-8
+     - ECO room reserved near the 2P macros, while the write enable is formed in ``jal_gate`` in the north band, up to 1,300 um away.
+     - serious
+     - All ECO logic sits in ``jal_gate``, which is placed at lower density with spare clock-leaf fanout.
+     - ECO run (not built yet); ``check_floorplan.py`` reports the density around ``jal_gate``
+   * - DR-9
+     - With ``ref_shift`` 3 and a steady target at +10 with noise of plus or minus 4, a truncated update settles near 6.5, and at -10 near -13.5.
+     - serious
+     - The step is rounded before the shift, and C keeps 4 fraction bits.
+     - ``+test=quadrants``, model settling test
+   * - DR-10
+     - A configuration beat at bin 100 ends a ramp early. Padding its missing bins through the sorter delays its first output beat by 179 cycles.
+     - serious
+     - Missing bins are neither inserted nor written. They leave as zeros, and the ramp leaves at gain 1.0.
+     - ``+test=lengths``
+   * - DR-11
+     - With a 40 um macro halo, a 130 um channel keeps 50 um of rows for about 35,000 um2 of cells, and no read register sits within 30 um of its pin.
+     - serious
+     - The channel is about 150 um, the pin-edge halo about 15 um, and partial blockages hold the channel's density down.
+     - Placement run, ``check_floorplan.py`` (channel density, read register distance)
+   * - DR-12
+     - "``s_axis_tready`` is low while reset is asserted" is false for a registered reset: a beat can be accepted at the edge that first samples ``rst_n`` low.
+     - serious
+     - The interface specification states the port behaviour in clock edges from E0 and E1.
+     - ``+test=reset``
+   * - DR-13
+     - The SRAM inputs need 0.9 to 1.1 ns of hold at the slow corner, so about 500 pins fail there if hold is repaired only at the fast corner.
+     - serious
+     - The macros are clocked about 0.8 ns ahead of the register tree's mean, and hold is repaired at both corners.
+     - Timing at placement and after the clock tree: hold slack on every SRAM input pin at both corners
+
+Second pass
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - C is clamped only when an acquiring ramp loads it. Sixty muted ramps (F = 0) decay C from 400 to 0.13, and the next normal ramp (F = 400) is judged interfered for good when ``reacquire_count`` is 0.
+     - serious
+     - ``clean_floor_min`` is applied after every update of C.
+     - ``+test=startup``, model test
+   * - DR-15
+     - Acquisition loaded C in the acquiring ramp's output pass. The next ramp's gate decision comes earlier, so it used the old C, and an output stall changed which C it saw.
+     - serious
+     - C is loaded and ``acquired`` set at the acquiring ramp's gate decision, in ramp order. Only the reference is loaded in the output pass.
+     - ``+test=stalls``, ``+test=relearn``, model test
+   * - DR-16
+     - A short ramp keeps sorter entries at their maximum, so its F is huge and it would count as interfered, start a false acquisition after ``reacquire_count`` such ramps, and in the B stepping freeze the next H ramps.
+     - serious
+     - A ramp with a length error is its own kind: interfered 0, the count of interfered ramps unchanged, a pending ``relearn`` carried over, and (B stepping) the hold counter untouched.
+     - ``+test=relearn``, ``+test=lengths``, model test
+   * - DR-17
+     - With reads winning the ramp buffer port and a one-word write buffer, a 3-beat ramp followed by a 1-beat ramp while a full ramp leaves loses a word.
+     - serious
+     - Writes always win the port, so no write buffer is needed. A read that waits leaves a bubble, and the output pauses if its prefetched bins run out.
+     - ``+test=lengths``
+
+Lesser findings
+---------------
+
+* The 2P clock-to-output at the slow corner is up to 5.57 ns. The plan quotes both macros.
+* The first latency table left out S + N, the clamp and the gain's fan-out. The plan's table has every step and totals 27 of 32 cycles.
+* Pairing into 64-bit words in the north band would send about 700 nets through the spine. Pairing happens at the macros, so 32 bits per cycle per channel travel each way.
+* ``m_axis_tlast`` and ``m_axis_tuser`` come from reset registers, so the four-state reset simulation sees no unknown control output.
+* The gain format holds 1.0 exactly, so -32768 and 32767 pass unchanged at gain 1.0 (``+test=edges``).
+* A configuration beat after 256 beats without ``tlast`` is never dropped. It ends the ramp with a length error and applies (``+test=lengths``).
+* K sets which order statistic the floor is, so the reset value of ``floor_scale``, the model and the bench take K as a parameter.
+* The acquiring ramp writes the reference in its output pass, as any update does, so it never meets the previous ramp's writes on port B.
+* With a supply pin on every TopMetal1 strap, static drop reads under 1% and shows little. It is judged with feed points at the SoC's TopMetal2 strap crossings.
+* The first cell estimate left out the sample delay. About 6,800 flops bring the cells to about 0.67 mm2 and the core to about 2,080 x 1,300 um.
+* After scan shift the port registers hold shifted values, so ``rst_n`` is asserted before functional traffic.
