@@ -194,7 +194,7 @@ The block keeps a clean floor C with 4 fraction bits (26 bits, C/16 in sum units
      - otherwise
      - C = max(C + ((16 F - C) >> ``clean_shift``), 16 ``clean_floor_min``), count 0
 
-A ``relearn`` in the record of a ramp with a length error stays pending: it is carried to the next ramp's decision. The noise excess is N = max(0, F - (C >> 4)), with the C that the gate compared against (before this ramp's update). N is used only for interfered and clean ramps.
+The count of interfered ramps is four bits wide and wraps from 15 to 0, which matters only when ``reacquire_count`` is lowered below the count by a later configuration. A ``relearn`` in the record of a ramp with a length error stays pending: it is carried to the next ramp's decision. The noise excess is N = max(0, F - (C >> 4)), with the C that the gate compared against (before this ramp's update). N is used only for interfered and clean ramps.
 
 Reference
 ~~~~~~~~~
