@@ -15,6 +15,8 @@ cases=(
   "sorter_k57 jal_sorter -GDEPTH=57"
   "sorter_k64 jal_sorter -GDEPTH=64"
   "sorter_k96 jal_sorter -GDEPTH=96"
+  "magnitude jal_magnitude"
+  "gate jal_gate"
 )
 
 for entry in "${cases[@]}"; do
@@ -28,7 +30,7 @@ for entry in "${cases[@]}"; do
 
   # Build
   # The kit's cell models are only needed for the clock gate and raise width warnings, so warnings are not fatal.
-  if ! verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+  if ! verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style \
       --top-module "${unit}_tb" $params -Mdir "$dir/obj" \
       "$root/rtl/jal_pkg.sv" "$root/rtl/jal_clock_gate.sv" "$root/rtl/$unit.sv" \
       "$root/tests/unit/${unit}_tb.sv" "$cells/sg13g2_stdcell.v" "$cells/sg13g2_udp.v" \
