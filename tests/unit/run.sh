@@ -17,6 +17,7 @@ cases=(
   "sorter_k96 jal_sorter -GDEPTH=96"
   "magnitude jal_magnitude"
   "gate jal_gate"
+  "gain jal_gain"
 )
 
 for entry in "${cases[@]}"; do
