@@ -18,6 +18,9 @@ cases=(
   "magnitude jal_magnitude"
   "gate jal_gate"
   "gain jal_gain"
+  "scaler_d13 jal_scaler -GDELAY=13"
+  "scaler_d1 jal_scaler -GDELAY=1"
+  "scaler_d0 jal_scaler -GDELAY=0"
 )
 
 for entry in "${cases[@]}"; do

@@ -1,0 +1,110 @@
+// The scaler delays one channel's samples by DELAY stages, so that each bin meets its own gain, and then scales
+// I and Q by that gain with rounding, y = (x g + 16384) >> 15. The first multiply stage reduces the sixteen
+// partial products of each half and one constant row to a carry-save pair, and the second adds the pair.
+// Every stage moves only while advance is high.
+module jal_scaler
+  import jal_pkg::*;
+#(
+  parameter int DELAY = 13
+) (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic advance,
+  input  logic [31:0] in_sample,
+  input  logic [GAIN_WIDTH-1:0] in_gain,
+  output logic [31:0] out_sample
+);
+
+  localparam int ROWS = GAIN_WIDTH + 1;
+  localparam int WIDTH = 32;
+
+  // Rounding constant less the sign corrections of the sixteen rows, 2^15 (2^16 - 1)
+  localparam logic [WIDTH-1:0] OFFSET = WIDTH'(16384) - WIDTH'(32'h7FFF_8000);
+
+  // Three-to-two compression of product rows down to a sum row and a carry row
+  function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [ROWS-1:0][WIDTH-1:0] rows);
+    logic [ROWS-1:0][WIDTH-1:0] level;
+    logic [ROWS-1:0][WIDTH-1:0] next;
+    int count;
+    int total;
+    level = rows;
+    count = ROWS;
+    while (count > 2) begin
+      next = '0;
+      total = 0;
+      for (int index = 0; index < count; index += 3) begin
+        if (index + 2 < count) begin
+          next[total] = level[index] ^ level[index+1] ^ level[index+2];
+          next[total+1] = {(level[index] & level[index+1]) | (level[index] & level[index+2])
+                           | (level[index+1] & level[index+2]), 1'b0};
+          total += 2;
+        end else begin
+          for (int rest = index; rest < count; rest++) begin
+            next[total] = level[rest];
+            total += 1;
+          end
+        end
+      end
+      level = next;
+      count = total;
+    end
+    return {level[1], level[0]};
+  endfunction
+
+  logic stage_clk;
+
+  jal_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(advance),
+    .test_enable(scan_en),
+    .gated_clk(stage_clk)
+  );
+
+  // Sample delay
+  logic [31:0] delayed;
+
+  if (DELAY == 0) begin : g_direct
+    assign delayed = in_sample;
+  end else begin : g_delay
+    logic [31:0] delay_q [DELAY];
+
+    always_ff @(posedge stage_clk) begin
+      delay_q[0] <= in_sample;
+      for (int n = 1; n < DELAY; n++) begin
+        delay_q[n] <= delay_q[n-1];
+      end
+    end
+
+    assign delayed = delay_q[DELAY-1];
+  end
+
+  // Multiply and round, I in the low half and Q in the high half
+  // The gain never exceeds 1.0, so |y| never exceeds |x| and no saturation is needed.
+  for (genvar half = 0; half < 2; half++) begin : g_half
+    logic [ROWS-1:0][WIDTH-1:0] rows;
+    logic [1:0][WIDTH-1:0] pair;
+    logic [1:0][WIDTH-1:0] pair_q;
+    logic [WIDTH-1:0] rounded;
+
+    // Each row keeps 16 bits by carrying its sign as an inverted top bit, with the correction in the constant row.
+    always_comb begin
+      for (int k = 0; k < GAIN_WIDTH; k++) begin
+        rows[k] = WIDTH'({!(in_gain[k] && delayed[16*half+15]), in_gain[k] ? delayed[16*half+14:16*half] : 15'h0000}) << k;
+      end
+      rows[GAIN_WIDTH] = OFFSET;
+    end
+
+    assign pair = carry_save(rows);
+
+    always_ff @(posedge stage_clk) begin
+      pair_q <= pair;
+    end
+
+    assign rounded = pair_q[0] + pair_q[1];
+
+    always_ff @(posedge stage_clk) begin
+      out_sample[16*half+15:16*half] <= rounded[30:15];
+    end
+  end
+
+endmodule
