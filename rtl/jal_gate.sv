@@ -56,8 +56,8 @@ module jal_gate
       for (int index = 0; index < count; index += 3) begin
         if (index + 2 < count) begin
           next[total] = level[index] ^ level[index+1] ^ level[index+2];
-          next[total+1] = {(level[index] & level[index+1]) | (level[index] & level[index+2])
-                           | (level[index+1] & level[index+2]), 1'b0};
+          next[total+1] = ((level[index] & level[index+1]) | (level[index] & level[index+2])
+                           | (level[index+1] & level[index+2])) << 1;
           total += 2;
         end else begin
           for (int rest = index; rest < count; rest++) begin
@@ -213,7 +213,7 @@ module jal_gate
     floor_pair_q[0] <= floor_pair[0][SCALED_WIDTH-1:0];
     floor_pair_q[1] <= floor_pair[1][SCALED_WIDTH-1:0];
     ratio_pair_q <= ratio_pair;
-    base_room_q <= $signed({2'b00, clean_floor_q}) - $signed({6'b000000, source.clean_floor_min, 4'b0000}) - 28'sd1;
+    base_room_q <= $signed({2'b00, clean_floor_q}) - $signed({8'h00, source.clean_floor_min, 4'b0000}) - 28'sd1;
     setup_q <= source;
     short_q <= source_short;
   end
@@ -251,7 +251,7 @@ module jal_gate
 
   always_ff @(posedge scale_clk) begin
     floor_q <= floor;
-    hit_q <= {floor, 8'h00} > ratio_product;
+    hit_q <= WIDTH'({floor, 8'h00}) > ratio_product;
     lifted_q <= {floor, 4'b0000} >> setup_q.clean_shift;
     borrow_q <= ({floor[2:0], 4'b0000} & shift_mask) < (clean_floor_q[6:0] & shift_mask);
     kept_q <= clean_floor_q - shifted_floor;

@@ -35,8 +35,8 @@ module jal_scaler
       for (int index = 0; index < count; index += 3) begin
         if (index + 2 < count) begin
           next[total] = level[index] ^ level[index+1] ^ level[index+2];
-          next[total+1] = {(level[index] & level[index+1]) | (level[index] & level[index+2])
-                           | (level[index+1] & level[index+2]), 1'b0};
+          next[total+1] = ((level[index] & level[index+1]) | (level[index] & level[index+2])
+                           | (level[index+1] & level[index+2])) << 1;
           total += 2;
         end else begin
           for (int rest = index; rest < count; rest++) begin
