@@ -141,8 +141,8 @@ module jal_input
   assign closes = (head_data && head_q.last) || (head_config && beats_q != 9'd0);
 
   // Flow control
-  // The head waits while its ramp would be a fourth live one, or while it would write a word of the half that the
-  // ramp two before it has not read yet. Holding the head fills the skid entry, which then lowers s_axis_tready.
+  // We hold the head while its ramp would be a fourth live one, or while it would write a word that the ramp two
+  // before it has not read yet. Holding it fills the skid entry, which then lowers s_axis_tready.
   assign ramp_distance = ramp_number_q - read_ramp;
   assign live_block = starts && live_q == 2'd3;
   assign write_block = stores && ramp_distance == 2'd2 && read_slot <= {beats_q[7:1], 1'b0};
@@ -231,14 +231,14 @@ module jal_input
   end
 
   // Ramp record
-  // A ramp that starts and closes on one beat takes the live registers, since its copy is loaded at the same edge.
+  // A ramp that starts and closes on one beat has no copy yet, so we take the live registers.
   assign close_record.settings = starts ? live_config : settings_q;
   assign close_record.beats = head_data ? (beats_q[8] ? 9'd256 : beats_q + 9'd1) : beats_q;
   assign close_record.length_error = !(head_data && beats_q == 9'd255);
 
   // Record delay
-  // The record follows the ramp's last bin through the magnitude unit, starts the sorter's capture, and reaches
-  // the gate together with the floor, whose floor_valid marks it there.
+  // The record follows the ramp's last bin through the magnitude unit, starts the sorter's capture and reaches the
+  // gate with the floor, where the sorter's floor_valid marks it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       close_valid_q <= '0;

@@ -97,10 +97,10 @@ module jal_output
   logic [ENTRIES-1:0] entry_write;
 
   // Pass sequencing
-  // A slot that reads the ramp buffer is issued only when no write takes the port in the next cycle and advance
-  // will still be high then, because the read must happen in the one cycle that the slot spends in issue_q. The
-  // next record is taken as the last slot issues, so passes follow each other without a gap, and an idle stage
-  // issues slot 0 straight from the record at the head of the queue.
+  // We issue a slot that reads the ramp buffer only when no write takes the port in the next cycle and advance
+  // will still be high then, because the macro reads in the one cycle that the slot spends in issue_q. The next
+  // record is taken as the last slot issues, so passes follow without a gap, and an idle stage issues slot 0
+  // straight from the record at the head of the queue.
   assign pass_beats = pass_active_q ? pass_q.beat_count : record.beat_count;
   assign pass_write = pass_active_q ? pass_q.write_reference : record.write_reference;
   assign pass_load = pass_active_q ? pass_q.load_reference : record.load_reference;
@@ -223,7 +223,7 @@ module jal_output
   assign gain_unity = gain_unity_q;
 
   // Ramp status
-  // Taken as the last slot issues. The next pass's last slot comes 255 slots later, long after this one has left.
+  // One register is enough, because the next pass's last slot issues 255 slots later, long after this one left.
   jal_clock_gate u_status_gate (
     .clk(clk),
     .enable(issue_last),
@@ -236,9 +236,9 @@ module jal_output
   end
 
   // Skid buffer
-  // Entry 0 drives the stream and the others shift down as it empties. Advance is computed without
-  // m_axis_tready: it stays high while the entries plus this cycle's push leave room for one more, so three
-  // entries carry the full rate and the cycle that advance needs to fall never overfills them.
+  // Entry 0 drives the stream and the others shift down as it empties. We keep m_axis_tready out of advance, which
+  // stays high while the entries and this cycle's push leave room for one more. Three entries then carry the full
+  // rate, and the beat that arrives while advance falls always finds room.
   assign push = advance_q && stage_valid_q[OUTPUT_STAGE];
   assign pop = entry_valid_q[0] && m_axis_tready;
   assign advance_next = !entry_valid_q[ENTRIES-1] && !(entry_valid_q[ENTRIES-2] && push);

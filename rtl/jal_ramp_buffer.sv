@@ -81,7 +81,7 @@ module jal_ramp_buffer
 
   assign last_stage = stage_q[WRITE_STAGES];
 
-  // The write of the next cycle, for the read issue
+  // Write in the next cycle
   assign port_busy = stage_commit_q[WRITE_STAGES];
 
   // Read tags
@@ -152,8 +152,8 @@ module jal_ramp_buffer
     end
 
     // Macro
-    // A read is issued only into a cycle without a write and with advance high, so the macro's output register
-    // and read_data move with the output pipeline.
+    // The output stage issues a read only into a cycle with advance high and no write, so the macro's output
+    // register moves with the output pipeline like any other stage.
     jal_sram_sp u_sram (
       .clk(clk),
       .scan_en(scan_en),

@@ -1,5 +1,5 @@
 // The reference of one channel is read on port A together with the bin's sample from the ramp buffer, updated in
-// the slice and written back on port B two cycles later. Its magnitude, from the value as read, goes north to the
+// the slice and written back on port B three cycles later. Its magnitude, from the value as read, goes north to the
 // gain unit. Everything moves on advance, and port B writes only in an advancing cycle, so a stall never writes a
 // bin twice or skips one.
 module jal_reference
