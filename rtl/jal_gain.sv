@@ -1,8 +1,8 @@
 // The gain unit turns each bin's reference magnitudes and the ramp's noise excess N into the Wiener gain
 // g = max(floor(32768 S / (S + N)), min(gain_min, 32768)), or 1.0 for unity ramps and N = 0. The first stage forms
-// S and the divisor S + N, and a restoring division then produces the 15 quotient bits, one bit per stage in the
-// first three stages and two per stage after that, where all three trial subtractions run side by side.
-// The last stage applies the clamp. Every stage moves only while advance is high.
+// S and the divisor S + N, a restoring division produces the 15 quotient bits (one per stage in the first three
+// stages, then two per stage with all three trial subtractions side by side), and the last stage clamps.
+// Every stage moves only while advance is high.
 module jal_gain
   import jal_pkg::*;
 (

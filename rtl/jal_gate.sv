@@ -42,7 +42,7 @@ module jal_gate
     return (slot == 2'(SLOTS - 1)) ? 2'd0 : slot + 2'd1;
   endfunction
 
-  // Three-to-two compression of product rows down to a sum row and a carry row
+  // Carry-save reduction of product rows
   function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [ROWS-1:0][WIDTH-1:0] rows);
     logic [ROWS-1:0][WIDTH-1:0] level;
     logic [ROWS-1:0][WIDTH-1:0] next;

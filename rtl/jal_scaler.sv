@@ -21,7 +21,7 @@ module jal_scaler
   // Rounding constant less the sign corrections of the sixteen rows, 2^15 (2^16 - 1)
   localparam logic [WIDTH-1:0] OFFSET = WIDTH'(16384) - WIDTH'(32'h7FFF_8000);
 
-  // Three-to-two compression of product rows down to a sum row and a carry row
+  // Carry-save reduction of product rows
   function automatic logic [1:0][WIDTH-1:0] carry_save(input logic [ROWS-1:0][WIDTH-1:0] rows);
     logic [ROWS-1:0][WIDTH-1:0] level;
     logic [ROWS-1:0][WIDTH-1:0] next;
@@ -78,7 +78,7 @@ module jal_scaler
     assign delayed = delay_q[DELAY-1];
   end
 
-  // Multiply and round, I in the low half and Q in the high half
+  // Multiply and round
   // The gain never exceeds 1.0, so |y| never exceeds |x| and no saturation is needed.
   for (genvar half = 0; half < 2; half++) begin : g_half
     logic [ROWS-1:0][WIDTH-1:0] rows;
