@@ -55,7 +55,7 @@ module jal_ramp_buffer
     logic stage_load;
     logic stage_clk;
     write_t stage_input;
-    write_t write_q;
+    write_t stage_data_q;
 
     if (i == 1) begin : g_first
       assign stage_load = write_valid || write_commit;
@@ -73,10 +73,10 @@ module jal_ramp_buffer
     );
 
     always_ff @(posedge stage_clk) begin
-      write_q <= stage_input;
+      stage_data_q <= stage_input;
     end
 
-    assign stage_q[i] = write_q;
+    assign stage_q[i] = stage_data_q;
   end
 
   assign last_stage = stage_q[WRITE_STAGES];
