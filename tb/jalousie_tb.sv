@@ -136,6 +136,7 @@ module jalousie_tb;
   int ramp_reports = 0;
   logic [2:0] ramp_fields = 3'b000;
   bit hold_pending = 1'b0;
+  bit hold_reported = 1'b0;
   logic [127:0] held_tdata = '0;
   logic held_tlast = 1'b0;
   logic [31:0] held_tuser = '0;
@@ -503,12 +504,17 @@ module jalousie_tb;
 
   // Output stream
   task automatic check_output_hold();
-    if (hold_pending && previous_low_run < 2) begin
-      if (!m_axis_tvalid)
+    if (hold_pending && previous_low_run < 2 && !hold_reported) begin
+      if (!m_axis_tvalid) begin
         report_error($sformatf("m_axis_tvalid fell while output beat %0d of segment %0d waited for m_axis_tready", out_beats, sink_segment));
-      else if (m_axis_tdata != held_tdata || m_axis_tlast != held_tlast || m_axis_tuser != held_tuser)
+        hold_reported = 1'b1;
+      end else if (m_axis_tdata != held_tdata || m_axis_tlast != held_tlast || m_axis_tuser != held_tuser) begin
         report_error($sformatf("output beat %0d of segment %0d changed while it waited for m_axis_tready", out_beats, sink_segment));
+        hold_reported = 1'b1;
+      end
     end
+    if (!m_axis_tvalid || m_axis_tready)
+      hold_reported = 1'b0;
     hold_pending = judged && m_axis_tvalid && !m_axis_tready;
     held_tdata = m_axis_tdata;
     held_tlast = m_axis_tlast;
