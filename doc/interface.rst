@@ -108,7 +108,7 @@ A beat with ``s_axis_tuser[0]`` high is a configuration beat. ``s_axis_tlast`` i
    * - 9:0
      - ``floor_scale``
      - unsigned, 6 fraction bits
-     - 106 (1.656)
+     - 138 (2.156)
      - Scale from the largest kept sum to the floor F
    * - 23:16
      - ``gate_ratio``
@@ -153,7 +153,7 @@ A beat with ``s_axis_tuser[0]`` high is a configuration beat. ``s_axis_tlast`` i
 
 ``relearn`` is not a register. A configuration beat with bit 68 high sets a pending request, which the next ramp to start takes into its record and clears. A later configuration beat with bit 68 low does not cancel a pending request.
 
-The reset value of ``floor_scale`` follows K, since K decides which order statistic the floor is (the 25th percentile at K = 64). It is round(64 x 1.2533 / sqrt(-2 ln(1 - K/256))), which puts F near the mean of Rayleigh-distributed magnitudes whose K-th smallest of 256 is the largest kept entry. For K = 64 it is 106.
+The reset value of ``floor_scale`` follows K, since K decides which order statistic the floor is (the 15.6th percentile at K = 40, the 25th at K = 64). It is round(64 x 1.2533 / sqrt(-2 ln(1 - K/256))), which puts F near the mean of Rayleigh-distributed magnitudes whose K-th smallest of 256 is the largest kept entry. The block is built with K = 40, where it is 138 (106 at K = 64).
 
 Processing
 ----------

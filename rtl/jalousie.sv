@@ -2,8 +2,8 @@
 module jalousie
   import jal_pkg::*;
 #(
-  parameter int SORT_DEPTH = 64,
-  parameter logic [9:0] FLOOR_SCALE_RESET = 10'd106
+  parameter int SORT_DEPTH = 40,
+  parameter logic [9:0] FLOOR_SCALE_RESET = 10'd138
 ) (
   input  logic clk,
   input  logic rst_n,
