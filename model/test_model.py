@@ -92,15 +92,20 @@ class FloorTest(unittest.TestCase):
         self.assertEqual(jm.largest_kept(sums, 40), 39)
 
     def test_flat_ramp(self):
-        self.assertEqual(jm.floor_from_sums([1000] * BINS, 106), 1656)
+        self.assertEqual(jm.floor_from_sums([1000] * BINS, 138), 2156)
+        self.assertEqual(jm.floor_from_sums([1000] * BINS, 106, 64), 1656)
         self.assertEqual(jm.floor_from_sums([400] * BINS, 64), 400)
 
     def test_fewer_bins_than_sorter(self):
+        self.assertEqual(jm.largest_kept([5] * 39), jm.SORT_EMPTY)
+        self.assertEqual(jm.floor_from_sums([5] * 39, 138), 565245)
+        self.assertEqual(jm.largest_kept([5] * 40), 5)
         self.assertEqual(jm.largest_kept([5] * 63, 64), jm.SORT_EMPTY)
-        self.assertEqual(jm.floor_from_sums([5] * 63, 106), 434174)
+        self.assertEqual(jm.floor_from_sums([5] * 63, 106, 64), 434174)
         self.assertEqual(jm.largest_kept([5] * 64, 64), 5)
 
     def test_sums_after_bin_255_ignored(self):
+        self.assertEqual(jm.largest_kept([900] * BINS + [0] * 44), 900)
         self.assertEqual(jm.largest_kept([900] * BINS + [0] * 44, 64), 900)
 
     def test_reset_floor_scale(self):
@@ -108,6 +113,8 @@ class FloorTest(unittest.TestCase):
         self.assertEqual(jm.default_floor_scale(40), 138)
         self.assertEqual(jm.default_floor_scale(96), 83)
         self.assertEqual(jm.reset_config(64).floor_scale, 106)
+        self.assertEqual(jm.reset_config().floor_scale, 138)
+        self.assertEqual(Jalousie().sort_depth, 40)
         with self.assertRaises(ValueError):
             jm.default_floor_scale(39)
         with self.assertRaises(ValueError):
@@ -268,6 +275,7 @@ class StatusTest(unittest.TestCase):
         self.assertEqual(jm.status_word(ACQUIRING, 0), 0x4)
         self.assertEqual(jm.status_word(CLEAN, 400), 0x19000)
         self.assertEqual(jm.status_word(LENGTH_ERROR, 434174), 0x69FFE08)
+        self.assertEqual(jm.status_word(LENGTH_ERROR, 565245), 0x89FFD08)
         self.assertEqual(jm.status_word(CLEAN, 0x3FFFFF), 0x3FFFFF00)
 
 
@@ -291,6 +299,7 @@ class ConfigTest(unittest.TestCase):
         self.assertEqual(config.to_word(), word)
 
     def test_reset_values(self):
+        self.assertEqual(jm.reset_config(), Config(floor_scale=138))
         self.assertEqual(jm.reset_config(64), Config(floor_scale=106))
         self.assertEqual(Config.from_word(Config(floor_scale=106).to_word()), Config(**{**BASE, "floor_scale": 106}))
 
@@ -309,6 +318,15 @@ class BlockTest(unittest.TestCase):
         for ramp in outputs:
             self.assertEqual([beat.last for beat in ramp], [0] * (BINS - 1) + [1])
             self.assertEqual([beat.user for beat in ramp[:-1]], [0] * (BINS - 1))
+
+    def test_order_statistic_follows_sort_depth(self):
+        # Bin i of the indexed ramp sums to 4 i + 4 ((3 i) >> 3) + 6000, which rises with i, so the largest kept
+        # entry is that of bin K - 1: 6212 at K = 40 (F = 13394) and 6344 at K = 64 (F = 10507)
+        ramp = indexed_ramp(last_at=BINS)
+        self.assertEqual(status(self.run_ramps(ramp)[0]), 0x4 | 13394 << 8)
+
+        model = Jalousie(64)
+        self.assertEqual(status(model.process(ramp)), 0x4 | 10507 << 8)
 
     def test_acquisition_gates_next_ramp(self):
         beats = [config_beat()] + uniform_ramp(100) + uniform_ramp(500)
@@ -429,7 +447,7 @@ class BlockTest(unittest.TestCase):
         short, full, full_no_last, last = self.run_ramps(beats)
         self.assertEqual(self.model.ramps[0].kind, LENGTH_ERROR)
         self.assertEqual(self.model.ramps[0].beats, 100)
-        self.assertEqual(self.model.ramps[0].record.floor_scale, 106)
+        self.assertEqual(self.model.ramps[0].record.floor_scale, 138)
         self.assertEqual(status(full), 0x4 | 800 << 8)
 
         self.assertEqual(self.model.ramps[2].kind, LENGTH_ERROR)
@@ -443,7 +461,7 @@ class BlockTest(unittest.TestCase):
         reference = [list(bin_reference) for bin_reference in self.model.reference]
         self.model.reset()
 
-        self.assertEqual(self.model.config, jm.reset_config(64))
+        self.assertEqual(self.model.config, Config(floor_scale=138))
         self.assertFalse(self.model.pending_relearn)
         self.assertIsNone(self.model.open_ramp)
         self.assertEqual(self.model.gate_state, GateState(clean_floor=8000, acquired=False, count=0))

@@ -2,8 +2,8 @@
 module jalousie_smoke_tb;
   import jal_pkg::*;
 
-  localparam int K = 64;
-  localparam int FLOOR_SCALE = 106;
+  localparam int K = 40;
+  localparam int FLOOR_SCALE = 138;
   localparam int EMPTY = 262143;
   localparam bit [15:0] UNITY_GAIN_MIN = 16'hFFFF;
 
