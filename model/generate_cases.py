@@ -103,13 +103,27 @@ class Case:
 
 # Model runs
 
+class RecordingModel(jm.Jalousie):
+    """The model, keeping the reference sum S of every bin that a gain was computed for."""
+
+    def __init__(self, sort_depth):
+        super().__init__(sort_depth)
+        self.reference_sums = {}
+
+    def _reference_sum(self, index):
+        value = super()._reference_sum(index)
+        self.reference_sums.setdefault(len(self.ramps), {})[index] = value
+        return value
+
+
 class Result:
-    def __init__(self, case, model, outputs, segment_of, open_at_reset):
+    def __init__(self, case, model, outputs, segment_of, ends, open_at_reset):
         self.case = case
         self.model = model
         self.ramps = model.ramps
         self.outputs = outputs
         self.segment_of = segment_of
+        self.ends = ends
         self.open_at_reset = open_at_reset
         self.open_at_end = model.open_ramp
 
@@ -122,9 +136,10 @@ class Result:
 
 
 def run_model(case, forget_at_reset=False):
-    model = jm.Jalousie(case.sort_depth)
+    model = RecordingModel(case.sort_depth)
     outputs = []
     segment_of = []
+    ends = []
     open_at_reset = []
     for index, beats in enumerate(case.segments):
         if index > 0:
@@ -134,9 +149,14 @@ def run_model(case, forget_at_reset=False):
                 model.gate_state = replace(model.gate_state, clean_floor=None)
                 model.reference = [[None] * CHANNELS for _ in range(BINS)]
         before = len(model.ramps)
-        outputs.append(model.process(beats))
+        segment_outputs = []
+        for position, beat in enumerate(beats):
+            count = len(model.ramps)
+            segment_outputs.extend(model.accept(*beat))
+            ends += [position] * (len(model.ramps) - count)
+        outputs.append(segment_outputs)
         segment_of += [index] * (len(model.ramps) - before)
-    return Result(case, model, outputs, segment_of, open_at_reset)
+    return Result(case, model, outputs, segment_of, ends, open_at_reset)
 
 
 def check_common(result):
@@ -155,6 +175,35 @@ def check_common(result):
     # Outputs must not change when C and the reference are forgotten at every reset
     forgetful = run_model(result.case, forget_at_reset=True)
     require(forgetful.outputs == result.outputs, "an output depends on state from before a reset")
+
+
+def close_followers(result):
+    """Ramps that end at most two beats after the ramp before them, so that two gate decisions queue."""
+    return [
+        index
+        for index in range(1, len(result.ramps))
+        if result.segment_of[index] == result.segment_of[index - 1]
+        and result.ends[index] - result.ends[index - 1] <= 2
+    ]
+
+
+def ended_by_config(result, index):
+    return result.case.segments[result.segment_of[index]][result.ends[index]].user == 1
+
+
+def divisor_bit_matters(result, index, bit):
+    """Whether some gain of the ramp changes when bit of its divisor S + N is cleared."""
+    ramp = result.ramps[index]
+    for reference_sum in result.model.reference_sums.get(index, {}).values():
+        divisor = reference_sum + ramp.noise
+        cleared = divisor & ~(1 << bit)
+        if cleared == divisor or cleared <= reference_sum:
+            continue
+        floor_gain = min(ramp.record.gain_min, GAIN_ONE)
+        changed = max((GAIN_ONE * reference_sum) // cleared, floor_gain)
+        if changed != jm.gain(reference_sum, ramp.noise, ramp.record.gain_min):
+            return True
+    return False
 
 
 def ramp_beats_in(case):
@@ -387,6 +436,7 @@ def case_edges(sort_depth):
         14: [(-32768, 32767), (32767, -32768), (-32768, -32768), (32767, 32767)],
     }
     dead_bins = range(200, 208)
+    inputs = []
 
     def ramp(sigma, interference=0, dead=True):
         rows = case.samples(sigma, interference)
@@ -395,7 +445,16 @@ def case_edges(sort_depth):
         if dead:
             for index in dead_bins:
                 rows[index] = [(0, 0)] * CHANNELS
-        return case.ramp(rows=rows)
+        inputs.append(case.ramp(rows=rows))
+
+    def one_beat(last=True, **fields):
+        if fields:
+            case.config(**fields)
+        inputs.append(case.ramp(length=1, last_at=None if last else 0))
+
+    def overlong():
+        # Its extra beats give the output time to catch up, so that the block takes the ramps behind it at once
+        inputs.append(case.ramp(length=1000)[:BINS])
 
     case.config(gain_min=0)
     ramp(200)
@@ -405,26 +464,70 @@ def case_edges(sort_depth):
     ramp(200, interference=1200)
     case.config(gain_min=0)
     ramp(200, interference=1200)
+
+    # Flat ramps with F one below and one above clean_floor_min, so that the clamp of C decides by one unit, and a
+    # third whose gains show the C that the second left
+    flat = {}
+    for level, minimum in ((1022, 1023), (1025, 1024), (1027, 64)):
+        case.config(gain_min=0, floor_scale=64, clean_shift=0, clean_floor_min=minimum)
+        flat[len(inputs)] = level
+        inputs.append(case.ramp(rows=[[(level, 0)] + [(0, 0)] * (CHANNELS - 1)] * BINS))
+    case.config(gain_min=0)
+
+    # One-beat ramps right behind another ramp's last beat queue their gate decisions
+    for offset in (7, 13, 21):
+        overlong()
+        one_beat(gain_min=0, floor_scale=case.floor_scale + offset)
+        case.config(gain_min=0)
+    overlong()
+    one_beat(last=False)
+
+    # A large floor over a small clean floor takes S + N past 2^19
+    case.config(gain_min=0, floor_scale=1023)
+    ramp(200, interference=12000)
     result = run_model(case)
     ramps = result.ramps
     outputs = result.outputs[0]
-    inputs = ramp_beats_in(case)
+
+    def output_of(index):
+        return outputs[index * BINS:(index + 1) * BINS]
 
     def passes_unchanged(index):
-        return [beat.data for beat in outputs[index * BINS:(index + 1) * BINS]] == [
-            beat.data for beat in inputs[index * BINS:(index + 1) * BINS]
-        ]
+        return [beat.data for beat in output_of(index)] == [beat.data for beat in inputs[index]]
 
-    require(result.kinds() == [ACQUIRING, CLEAN, CLEAN, INTERFERED, INTERFERED], "edge kinds")
-    require(any(jm.bin_sum(jm.unpack_samples(beat.data)) == 180224 for beat in inputs), "largest sum not present")
+    require(
+        result.kinds() == [ACQUIRING, CLEAN, CLEAN, INTERFERED, INTERFERED] + [CLEAN] * 3 + [LENGTH_ERROR] * 8
+        + [INTERFERED],
+        "edge kinds",
+    )
+    require(any(jm.bin_sum(jm.unpack_samples(beat.data)) == 180224 for beat in ramp_beats_in(case)),
+            "largest sum not present")
     require(passes_unchanged(0), "the acquiring ramp is not unchanged")
     require(ramps[1].noise == 0 and passes_unchanged(1), "the N = 0 ramp is not unchanged")
     require(ramps[2].noise > 0 and ramps[2].record.gain_min == 0, "no gain on the S = 0 ramp")
     require(all(ramps[2].gains[index] == 0 for index in dead_bins), "S = 0 bins do not get gain 0")
-    require(all(outputs[2 * BINS + index].data == 0 for index in dead_bins), "S = 0 bins are not zero")
-    require(any(outputs[2 * BINS + index].data != 0 for index in extremes), "extreme bins scaled to zero")
+    require(all(output_of(2)[index].data == 0 for index in dead_bins), "S = 0 bins are not zero")
+    require(any(output_of(2)[index].data != 0 for index in extremes), "extreme bins scaled to zero")
     require(ramps[3].noise > 0 and set(ramps[3].gains) == {GAIN_ONE} and passes_unchanged(3), "gain_min above 1.0")
     require(ramps[4].noise > 0 and min(ramps[4].gains) < 2048, "gain_min 0 does not reach low gains")
+    for index, level in flat.items():
+        ramp_result = ramps[index]
+        minimum = ramp_result.record.clean_floor_min
+        require(ramp_result.floor == level and ramp_result.state_after.clean_floor == 16 * max(level, minimum),
+                "a flat ramp does not set C as planned")
+    require(all(min(ramps[index].gains) < GAIN_ONE for index in list(flat)[1:]), "C after a flat ramp is not seen")
+    require(ramps[-1].kind == INTERFERED and divisor_bit_matters(result, len(ramps) - 1, 19),
+            "no gain depends on bit 19 of S + N")
+
+    # Queued decisions: one closed by a configuration beat, and at every position of the three-deep record queue
+    # one with a floor_scale that no earlier ramp had, so that reading another ramp's record shows
+    followers = close_followers(result)
+    require(any(ended_by_config(result, index) for index in followers),
+            "no queued ramp is ended by a configuration beat")
+    scales = [ramp.record.floor_scale for ramp in ramps]
+    new_scale = [index for index in followers if scales[index] not in scales[:index]]
+    require({index % 3 for index in new_scale} == {0, 1, 2},
+            "a queue position has no queued ramp with a new floor_scale")
     return result
 
 

@@ -149,6 +149,10 @@ module jalousie_tb;
   int interval_count = 0;
   int latency_max = -1;
   int latency_count = 0;
+  longint ready_low_edge = -1;
+  longint previous_last_edge = -1;
+  int bounded_max = -1;
+  int bounded_count = 0;
 
   // Verdict
   int errors = 0;
@@ -402,6 +406,7 @@ module jalousie_tb;
     ramp_open = 1'b0;
     ramp_beats = 0;
     in_ramps = 0;
+    previous_last_edge = -1;
   endtask
 
   // Input stream
@@ -566,12 +571,26 @@ module jalousie_tb;
       ramp_first_edge = edge_count;
       if (ramp < in_ramps && in_ramp_good[ramp]) begin
         int latency;
+        bit bounded;
         latency = int'(edge_count - in_ramp_last_edge[ramp]);
         if (latency > latency_max)
           latency_max = latency;
         latency_count++;
-        if (workload && latency > LATENCY_LIMIT)
-          report_error($sformatf("ramp %0d left %0d cycles after its last input beat, more than %0d", ramp, latency, LATENCY_LIMIT));
+
+        // The limit applies while m_axis_tready stays high from the ramp's last input beat on, and when the ramp
+        // before it has left in time for the limit to be met at all, by LATENCY_LIMIT - 1 edges after that beat.
+        bounded = ready_low_edge < in_ramp_last_edge[ramp]
+                  && (previous_last_edge < 0 || previous_last_edge < in_ramp_last_edge[ramp] + LATENCY_LIMIT);
+        if (bounded) begin
+          if (latency > bounded_max)
+            bounded_max = latency;
+          bounded_count++;
+          if (latency > LATENCY_LIMIT)
+            report_error($sformatf("ramp %0d of segment %0d left %0d cycles after its last input beat, more than %0d",
+                                   ramp, sink_segment, latency, LATENCY_LIMIT));
+        end else if (workload) begin
+          report_error($sformatf("ramp %0d was held by m_axis_tready or by the ramp before it", ramp));
+        end
       end
     end
 
@@ -606,6 +625,7 @@ module jalousie_tb;
     beats_out++;
     out_beats++;
     if (out_beats % BINS == 0) begin
+      previous_last_edge = edge_count;
       if (ramp_mismatches > 0)
         report_ramp(ramp);
       ramp_mismatches = 0;
@@ -656,7 +676,8 @@ module jalousie_tb;
     $display("%s: %0d input beats sent, %0d thrown away in reset, %0d output beats compared, %0d skipped at resets, %0d mismatched, %0d other errors",
              run_label, beats_in, beats_lost, beats_out, beats_skipped, mismatched_beats, errors);
     if (latency_count > 0)
-      $display("%s: largest ramp latency %0d cycles over %0d well-formed ramps", run_label, latency_max, latency_count);
+      $display("%s: largest ramp latency %0d cycles over %0d well-formed ramps, %0d cycles over the %0d that the limit applied to",
+               run_label, latency_max, latency_count, bounded_max, bounded_count);
 
     if (workload && complete) begin
       if (interval_count == 0 || latency_count == 0) begin
@@ -699,6 +720,8 @@ module jalousie_tb;
       end
       if (low_run == 2)
         judged = 1'b1;
+      if (!m_axis_tready)
+        ready_low_edge = edge_count;
 
       check_reset_outputs();
       if (judged) begin
