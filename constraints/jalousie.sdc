@@ -76,3 +76,13 @@ set_input_delay {*}$outside -max 3.6 $test_inputs
 set_input_delay {*}$outside -min 0.0 $test_inputs
 set_output_delay {*}$outside -max 3.6 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+
+# Scan enable in the flow
+# scan_en changes only while the tester shifts at 40 ns, and stays 0 in
+# functional operation. The flow times it against clk_core, so its paths get
+# five clk_core cycles (36.35 ns, under one shift period) for setup, and keep
+# their hold check at the launch edge.
+if {$sdc_mode eq "flow"} {
+  set_multicycle_path -setup 5 -from [get_ports scan_en]
+  set_multicycle_path -hold 4 -from [get_ports scan_en]
+}
