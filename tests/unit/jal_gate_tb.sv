@@ -2,6 +2,9 @@
 module jal_gate_tb;
   import jal_pkg::*;
 
+  // Cycles from ramp_valid to record_valid for a ramp that meets an idle gate
+  localparam int DECISION_LATENCY = 4;
+
   typedef enum int {
     RANDOM,
     CLEAN,
@@ -216,7 +219,7 @@ module jal_gate_tb;
     ramp_length_error = short_ramp;
     expected.push_back(decide(ramp_entry, setup, beats, short_ramp));
     if (outstanding == 0 && !record_valid) begin
-      isolated_due = cycle + 4;
+      isolated_due = cycle + DECISION_LATENCY + 1;
     end
     @(negedge clk);
     ramp_valid = 1'b0;
@@ -251,7 +254,7 @@ module jal_gate_tb;
       if (isolated_due == cycle) begin
         isolated_checked++;
         if (!record_valid) begin
-          $display("ERROR: isolated ramp not valid 3 cycles after ramp_valid");
+          $display("ERROR: isolated ramp not valid %0d cycles after ramp_valid", DECISION_LATENCY);
           errors++;
         end
         isolated_due = -1;
