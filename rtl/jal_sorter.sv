@@ -1,7 +1,8 @@
 // The sorter keeps the DEPTH smallest sums of a ramp in ascending order, so the last entry is the floor entry.
-// An insert is registered first, because its value fans out to every comparator. In the next cycle each entry
-// compares itself and its lower neighbour with the value and keeps its own value, takes the neighbour's, or takes
-// the new value. A ramp's first insert loads entry 0 and fills the rest with SORT_EMPTY, whatever the array held.
+// An insert is registered first, once for each group of GROUP entries, because its value fans out to every
+// comparator. In the next cycle each entry compares itself and its lower neighbour with the value and keeps its own
+// value, takes the neighbour's, or takes the new value. A ramp's first insert loads entry 0 and fills the rest with
+// SORT_EMPTY, whatever the array held.
 module jal_sorter
   import jal_pkg::*;
 #(
@@ -18,9 +19,12 @@ module jal_sorter
   output logic [SUM_WIDTH-1:0] floor_entry
 );
 
+  localparam int GROUP = 8;
+  localparam int GROUPS = (DEPTH + GROUP - 1) / GROUP;
+
   logic pending_q;
-  logic first_q;
-  logic [SUM_WIDTH-1:0] value_q;
+  logic group_first [GROUPS];
+  logic [SUM_WIDTH-1:0] group_value [GROUPS];
   logic [SUM_WIDTH-1:0] entry_q [DEPTH];
   logic [SUM_WIDTH-1:0] entry_next [DEPTH];
   logic [DEPTH-1:0] below;
@@ -36,25 +40,47 @@ module jal_sorter
     end
   end
 
-  always_ff @(posedge clk) begin
-    first_q <= insert_first;
-    value_q <= insert_value;
+  // Each copy has a clock gate of its own, which also keeps synthesis from merging the copies.
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic insert_clk;
+    logic first_q;
+    logic [SUM_WIDTH-1:0] value_q;
+
+    jal_clock_gate u_insert_gate (
+      .clk(clk),
+      .enable(insert_valid),
+      .test_enable(scan_en),
+      .gated_clk(insert_clk)
+    );
+
+    always_ff @(posedge insert_clk) begin
+      first_q <= insert_first;
+      value_q <= insert_value;
+    end
+
+    assign group_first[g] = first_q;
+    assign group_value[g] = value_q;
   end
 
   // Compare and select
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign below[i] = value_q < entry_q[i];
+    logic first;
+    logic [SUM_WIDTH-1:0] value;
+
+    assign first = group_first[i / GROUP];
+    assign value = group_value[i / GROUP];
+    assign below[i] = value < entry_q[i];
 
     if (i == 0) begin : g_bottom
-      assign entry_next[i] = (first_q || below[i]) ? value_q : entry_q[i];
+      assign entry_next[i] = (first || below[i]) ? value : entry_q[i];
     end else begin : g_upper
       always_comb begin
-        if (first_q) begin
+        if (first) begin
           entry_next[i] = SORT_EMPTY;
         end else if (below[i-1]) begin
           entry_next[i] = entry_q[i-1];
         end else if (below[i]) begin
-          entry_next[i] = value_q;
+          entry_next[i] = value;
         end else begin
           entry_next[i] = entry_q[i];
         end
