@@ -5,7 +5,7 @@
 module jal_output
   import jal_pkg::*;
 #(
-  parameter int GAIN_STAGE = 4
+  parameter int GAIN_STAGE = 5
 ) (
   input  logic clk,
   input  logic rst_n,
@@ -57,6 +57,8 @@ module jal_output
 
   logic advance_q;
   logic advance_next;
+  logic push_q;
+  logic push_next;
   logic pass_active_q;
   logic [7:0] slot_q;
   logic [1:0] pass_count_q;
@@ -152,10 +154,10 @@ module jal_output
   assign read_slot = slot_q;
 
   // Issue stage and slot tags
-  // A slot takes OUTPUT_STAGE + 1 = 18 advancing cycles from issue_q to the skid buffer: read, read register,
-  // reference update, transport north, GAIN_LATENCY in the gain unit and SCALE_LATENCY in the scalers. With 1
-  // cycle in the skid buffer, 4 in the input stage and sorter and 4 in the gate and issue, a well-formed ramp's
-  // first output beat follows its last input beat by 27 cycles, or 28 when its first read waits for a write.
+  // A slot takes OUTPUT_STAGE + 1 = 20 advancing cycles from issue_q to the skid buffer: read, read register, two
+  // magnitude stages, transport north, GAIN_LATENCY in the gain unit and SCALE_LATENCY in the scalers. With 1
+  // cycle in the skid buffer, 4 in the input stage and sorter and 5 in the gate and issue, a well-formed ramp's
+  // first output beat follows its last input beat by 30 cycles, or 31 when its first read waits for a write.
   jal_clock_gate u_stage_gate (
     .clk(clk),
     .enable(advance_q || !rst_n),
@@ -238,8 +240,10 @@ module jal_output
   // Skid buffer
   // Entry 0 drives the stream and the others shift down as it empties. We keep m_axis_tready out of advance, which
   // stays high while the entries and this cycle's push leave room for one more. Three entries then carry the full
-  // rate, and the beat that arrives while advance falls always finds room.
-  assign push = advance_q && stage_valid_q[OUTPUT_STAGE];
+  // rate, and the beat that arrives while advance falls always finds room. The push has a register of its own, equal
+  // to advance_q && stage_valid_q[OUTPUT_STAGE], because advance_q fans out to every stage of the output pipeline.
+  assign push = push_q;
+  assign push_next = advance_next && (advance_q ? stage_valid_q[OUTPUT_STAGE-1] : stage_valid_q[OUTPUT_STAGE]);
   assign pop = entry_valid_q[0] && m_axis_tready;
   assign advance_next = !entry_valid_q[ENTRIES-1] && !(entry_valid_q[ENTRIES-2] && push);
 
@@ -279,10 +283,12 @@ module jal_output
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       advance_q <= 1'b0;
+      push_q <= 1'b0;
       entry_valid_q <= '0;
       entry_last_q <= '0;
     end else begin
       advance_q <= advance_next;
+      push_q <= push_next;
       entry_valid_q <= kept_valid | entry_write;
       entry_last_q <= (kept_last & ~entry_write) | ({ENTRIES{stage_last_q[OUTPUT_STAGE]}} & entry_write);
     end

@@ -14,7 +14,7 @@ package jal_pkg;
   localparam int MAGNITUDE_LATENCY = 2;
   localparam int FLOOR_LATENCY = 1;
   localparam int GAIN_LATENCY = 11;
-  localparam int SCALE_LATENCY = 2;
+  localparam int SCALE_LATENCY = 3;
 
   // Configuration beat fields
   typedef struct packed {
@@ -57,17 +57,14 @@ package jal_pkg;
     return result;
   endfunction
 
-  // Magnitude estimate max + 3/8 min
-  function automatic logic [15:0] magnitude(input logic signed [15:0] in_i, input logic signed [15:0] in_q);
-    logic [16:0] abs_i;
-    logic [16:0] abs_q;
-    logic [16:0] larger;
-    logic [16:0] smaller;
+  // Absolute value of a sample, 32768 for -32768
+  function automatic logic [16:0] absolute(input logic signed [15:0] value);
+    return value[15] ? 17'(-{value[15], value}) : {1'b0, value};
+  endfunction
+
+  // Magnitude estimate max + 3/8 min from the larger and smaller absolute value
+  function automatic logic [15:0] ordered_magnitude(input logic [16:0] larger, input logic [16:0] smaller);
     logic [18:0] three_smaller;
-    abs_i = in_i[15] ? 17'(-{in_i[15], in_i}) : {1'b0, in_i};
-    abs_q = in_q[15] ? 17'(-{in_q[15], in_q}) : {1'b0, in_q};
-    larger = (abs_i > abs_q) ? abs_i : abs_q;
-    smaller = (abs_i > abs_q) ? abs_q : abs_i;
     three_smaller = {2'b00, smaller} + {1'b0, smaller, 1'b0};
     return 16'(larger + 17'(three_smaller >> 3));
   endfunction

@@ -1,7 +1,7 @@
 // The ramp buffer holds two ramps in four single-port macros, one per channel and two bins per word. Bins come down
 // from the input stage through two register stages and are paired into words at the macro, and a write always
 // takes the port. The output stage issues a read only into a cycle that no write takes, so reads use the free
-// cycles, and the read word is split back into bins at the macro.
+// cycles, and the read word is split back into bins and registered at the macro.
 module jal_ramp_buffer
   import jal_pkg::*;
 (
@@ -104,6 +104,7 @@ module jal_ramp_buffer
     logic write_q;
     logic [7:0] write_address_q;
     logic [63:0] read_data;
+    logic [31:0] sample_q;
     logic even_clk;
     logic odd_clk;
     logic address_clk;
@@ -166,7 +167,12 @@ module jal_ramp_buffer
     );
 
     // Word split
-    assign sample[32*c+:32] = read_in_range_q[2] ? (read_odd_q[2] ? read_data[63:32] : read_data[31:0]) : 32'd0;
+    // The read tags reach all four slices, so the split bin is registered here before the reference update uses it.
+    always_ff @(posedge tag_clk) begin
+      sample_q <= read_in_range_q[2] ? (read_odd_q[2] ? read_data[63:32] : read_data[31:0]) : 32'd0;
+    end
+
+    assign sample[32*c+:32] = sample_q;
   end
 
 endmodule

@@ -1,7 +1,8 @@
-// The scaler delays one channel's samples by DELAY stages, so that each bin meets its own gain, and then scales
-// I and Q by that gain with rounding, y = (x g + 16384) >> 15. The first multiply stage reduces the sixteen
-// partial products of each half and one constant row to a carry-save pair, and the second adds the pair.
-// Every stage moves only while advance is high.
+// The scaler delays one channel's samples so that each bin meets its own gain, and scales I and Q by that gain with
+// rounding, y = (x g + 16384) >> 15. The gain serves all four scalers across the north band, so each scaler registers
+// it first and its samples wait one stage more to match. The first multiply stage reduces the sixteen partial products
+// of each half and one constant row to a carry-save pair, the second adds the pair, and every stage moves only while
+// advance is high.
 module jal_scaler
   import jal_pkg::*;
 #(
@@ -60,23 +61,25 @@ module jal_scaler
     .gated_clk(stage_clk)
   );
 
+  // Gain fan-out register
+  logic [GAIN_WIDTH-1:0] gain_q;
+
+  always_ff @(posedge stage_clk) begin
+    gain_q <= in_gain;
+  end
+
   // Sample delay
+  logic [31:0] delay_q [DELAY+1];
   logic [31:0] delayed;
 
-  if (DELAY == 0) begin : g_direct
-    assign delayed = in_sample;
-  end else begin : g_delay
-    logic [31:0] delay_q [DELAY];
-
-    always_ff @(posedge stage_clk) begin
-      delay_q[0] <= in_sample;
-      for (int n = 1; n < DELAY; n++) begin
-        delay_q[n] <= delay_q[n-1];
-      end
+  always_ff @(posedge stage_clk) begin
+    delay_q[0] <= in_sample;
+    for (int n = 1; n <= DELAY; n++) begin
+      delay_q[n] <= delay_q[n-1];
     end
-
-    assign delayed = delay_q[DELAY-1];
   end
+
+  assign delayed = delay_q[DELAY];
 
   // Multiply and round
   // The gain never exceeds 1.0, so |y| never exceeds |x| and no saturation is needed.
@@ -89,7 +92,7 @@ module jal_scaler
     // Each row keeps 16 bits by carrying its sign as an inverted top bit, with the correction in the constant row.
     always_comb begin
       for (int k = 0; k < GAIN_WIDTH; k++) begin
-        rows[k] = WIDTH'({!(in_gain[k] && delayed[16*half+15]), in_gain[k] ? delayed[16*half+14:16*half] : 15'h0000}) << k;
+        rows[k] = WIDTH'({!(gain_q[k] && delayed[16*half+15]), gain_q[k] ? delayed[16*half+14:16*half] : 15'h0000}) << k;
       end
       rows[GAIN_WIDTH] = OFFSET;
     end

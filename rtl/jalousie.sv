@@ -23,8 +23,8 @@ module jalousie
 );
 
   // Output pipeline stages, counted in advancing cycles from the issue register
-  localparam int SAMPLE_STAGE = 2;
-  localparam int GAIN_STAGE = 4;
+  localparam int SAMPLE_STAGE = 3;
+  localparam int GAIN_STAGE = 5;
   localparam int SCALER_DELAY = GAIN_STAGE + GAIN_LATENCY - SAMPLE_STAGE;
 
   logic reset_n_q;

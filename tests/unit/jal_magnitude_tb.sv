@@ -37,12 +37,25 @@ module jal_magnitude_tb;
     return larger + ((3 * smaller) >> 3);
   endfunction
 
+  // The reference slices build the magnitude from these two package functions
+  function automatic logic [15:0] package_magnitude(logic signed [15:0] sample_i, logic signed [15:0] sample_q);
+    logic [16:0] absolute_i;
+    logic [16:0] absolute_q;
+    absolute_i = absolute(sample_i);
+    absolute_q = absolute(sample_q);
+    if (absolute_i > absolute_q) begin
+      return ordered_magnitude(absolute_i, absolute_q);
+    end
+    return ordered_magnitude(absolute_q, absolute_i);
+  endfunction
+
   function automatic int bin_sum(logic [127:0] data);
     int total;
     total = 0;
     for (int c = 0; c < 4; c++) begin
       total += channel_magnitude(data[32*c+:16], data[32*c+16+:16]);
-      if (magnitude(data[32*c+:16], data[32*c+16+:16]) != 16'(channel_magnitude(data[32*c+:16], data[32*c+16+:16]))) begin
+      if (package_magnitude(data[32*c+:16], data[32*c+16+:16])
+          != 16'(channel_magnitude(data[32*c+:16], data[32*c+16+:16]))) begin
         $display("ERROR: package magnitude differs from the formula for %h", data[32*c+:32]);
         errors++;
       end
