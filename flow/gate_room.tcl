@@ -2,10 +2,10 @@
 
 # The reference freeze change adds about 40 cells to u_gate in a routed
 # database. Once global placement has shown where u_gate sits, we cap the
-# density over it with a partial blockage and spread again incrementally, so
-# that free rows stay among the gate's own cells. A fence would fix the place
-# beforehand, but the global placer counts the channels' partial blockages
-# into every fence and diverges (GPL-0305).
+# density over it with a partial blockage and spread once more from the
+# placed state, so that free rows stay among the gate's own cells. A fence
+# would fix the place beforehand, but the global placer counts the channels'
+# partial blockages into every fence and diverges (GPL-0305).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set gate_area 0.0
@@ -43,6 +43,15 @@ $blockage setSoft
 utl::info FLW 832 [format "u_gate: %d cells, %.0f um2, room %.1f um square at (%.1f, %.1f)." \
   $count $gate_area $side $left $bottom]
 
-global_placement -incremental -density [place_density_with_lb_addon] \
+# Incremental placement only places new cells, so we run the Nesterov phase
+# again from the current positions (18 s here).
+set spread_args [list -skip_initial_place -density [place_density_with_lb_addon] \
   -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)
+  -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT)]
+if {$::env(GPL_ROUTABILITY_DRIVEN)} {
+  lappend spread_args -routability_driven
+}
+if {$::env(GPL_TIMING_DRIVEN)} {
+  lappend spread_args -timing_driven
+}
+global_placement {*}$spread_args
