@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place check-place check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE
+.PHONY: all synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE
 
 all: place
 
@@ -26,7 +26,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/jalousie.sdc flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = flow/floorplan.mk flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/jalousie.pins \
   flow/macros.tcl flow/blockages.tcl flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl
-PLACE_INPUTS = flow/place.mk flow/gate_room.tcl flow/read_registers.tcl flow/place_repair.tcl
+PLACE_INPUTS = flow/place.mk flow/gate_room.tcl flow/read_registers.tcl flow/ties.tcl flow/place_repair.tcl
 
 # $(call input_hash,STAMP,FILES,UPSTREAM STAMP)
 define input_hash
@@ -62,7 +62,21 @@ $(RESULTS)/3_place.odb: $(STAMPS)/place.sha $(RESULTS)/2_floorplan.odb
 # Checks on the placed design
 check-place: place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place \
-	  PLACE_REPORTS=$(CURDIR)/$(REPORTS)
+	  PLACE_DB=$(CURDIR)/$(RESULTS)/3_place.odb PLACE_REPORTS=$(CURDIR)/$(REPORTS)
+
+# The damaged copy and the faulty constraints must fail, for each fault.
+PLACE_BAD = tests/cases/place_bad
+check-place-bad: place
+	mkdir -p $(FLOW_BUILD)/checks
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(PLACE_BAD)/damage.tcl RUN_LOG_NAME_STEM=place_bad \
+	  BAD_DB=$(CURDIR)/$(FLOW_BUILD)/checks/place_bad.odb
+	! $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_bad \
+	  PLACE_DB=$(CURDIR)/$(FLOW_BUILD)/checks/place_bad.odb PLACE_REPORTS=$(CURDIR)/$(FLOW_BUILD)/checks/place_bad \
+	  SDC_FILE=$(CURDIR)/$(PLACE_BAD)/constraints.sdc
+	while read check; do \
+	  grep -q "^FAIL $$check" $(FLOW_BUILD)/checks/place_bad/failures.txt || { echo "not caught: $$check"; exit 1; }; \
+	done < $(PLACE_BAD)/expected_failures.txt
+	@echo "The placement check rejects every fault of $(PLACE_BAD)."
 
 check-floorplan: place
 	python3 flow/pin_order.py $(STAMPS)/jalousie.pins
@@ -71,7 +85,7 @@ check-floorplan: place
 	  CHECK_DB=$(CURDIR)/$(RESULTS)/3_place.odb CHECK_SYNTH_DB=$(CURDIR)/$(RESULTS)/1_synth.odb \
 	  CHECK_REPORT=$(CURDIR)/$(REPORTS)/floorplan_check.txt
 
-# The damaged copy must fail, and for each of its faults.
+# The damaged copy must fail, for each of its faults.
 BAD_CASE = tests/cases/floorplan_bad
 check-floorplan-bad: place
 	mkdir -p $(FLOW_BUILD)/checks
@@ -88,7 +102,7 @@ check-floorplan-bad: place
 early: place
 	signoff run signoff/jalousie.toml --early $(RESULTS)/3_place.odb
 
-ci-place: check-place check-floorplan check-floorplan-bad
+ci-place: check-place check-place-bad check-floorplan check-floorplan-bad
 
 pins:
 	python3 flow/pin_order.py flow/jalousie.pins

@@ -2,7 +2,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/3_place.odb
+read_db $::env(PLACE_DB)
 set reports $::env(PLACE_REPORTS)
 file mkdir $reports
 set failures {}
@@ -22,7 +22,9 @@ foreach query $queries {
     return $found
   }]
 }
-source $::env(SDC_FILE)
+if {[catch {source $::env(SDC_FILE)} message]} {
+  lappend failures "constraints do not load: $message"
+}
 foreach query $queries {
   rename $query {}
   rename original_$query $query
@@ -125,6 +127,11 @@ puts $summary "scan inputs waiting for stitching: $waiting"
 close $summary
 puts [exec cat $reports/timing_summary.txt]
 
+set handle [open $reports/failures.txt w]
+foreach failure $failures {
+  puts $handle "FAIL $failure"
+}
+close $handle
 if {[llength $failures] > 0} {
   foreach failure $failures {
     puts "FAIL $failure"
