@@ -15,7 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
-.PHONY: all synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE
+.PHONY: all synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE \
+  ci model-test cases bench check-reset check-reset-bad check-scan check-scan-bad
 
 all: place
 
@@ -109,3 +110,48 @@ pins:
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)
+
+# Model, bench and sign-off of the sources
+model-test:
+	python3 -m unittest discover -s model
+
+cases:
+	python3 model/generate_cases.py
+
+SIGNOFF_OUT = build/signoff
+bench:
+	signoff run signoff/jalousie.toml -j 4 --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/sources
+
+# Own checks of reset and scan
+CHECKS := build/checks
+SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
+FINAL_NETLIST ?= $(RESULTS)/6_final.v
+SCAN_CASE := $(CHECKS)/scan_sorter
+
+check-reset: synth
+	python3 scripts/reset_xcheck.py $(SYNTH_NETLIST) --build $(CHECKS)/reset/synth
+
+check-reset-final:
+	python3 scripts/reset_xcheck.py $(FINAL_NETLIST) --build $(CHECKS)/reset/final
+
+# A copy whose m_axis_tvalid register has lost its reset must fail.
+check-reset-bad: synth
+	mkdir -p $(CHECKS)/reset_bad
+	python3 tests/cases/reset_bad/damage.py $(SYNTH_NETLIST) $(CHECKS)/reset_bad/jalousie.v
+	! python3 scripts/reset_xcheck.py $(CHECKS)/reset_bad/jalousie.v --build $(CHECKS)/reset_bad > $(CHECKS)/reset_bad/result.txt
+	grep -q "m_axis_tvalid x" $(CHECKS)/reset_bad/result.txt
+
+check-scan:
+	python3 scripts/scan_shift.py $(FINAL_NETLIST) --build $(CHECKS)/scan
+
+# A small stitched design passes, and the same with one scan input open fails.
+check-scan-bad:
+	mkdir -p $(SCAN_CASE)
+	PROJECT_DIR=$(CURDIR) BUILD_DIR=$(CURDIR)/$(SCAN_CASE) yosys -q -c tests/cases/scan_sorter/synth.tcl
+	BUILD_DIR=$(CURDIR)/$(SCAN_CASE) openroad -exit -no_init tests/cases/scan_sorter/stitch.tcl > $(SCAN_CASE)/stitch.log
+	python3 scripts/scan_shift.py $(SCAN_CASE)/sorter_stitched.v --build $(SCAN_CASE)/good
+	! python3 scripts/scan_shift.py $(SCAN_CASE)/sorter_broken.v --build $(SCAN_CASE)/broken > $(SCAN_CASE)/broken.txt
+	grep -q "^SCAN SHIFT FAIL: no scan chain from scan_in\[3\] to scan_out\[3\]" $(SCAN_CASE)/broken.txt
+
+# Landing check
+ci: model-test bench ci-place early check-reset check-reset-bad check-scan-bad

@@ -3,7 +3,7 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/jalousie/base/1_synth.v"
+synth = "build/flow/results/ihp-sg13g2/jalousie/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/jalousie/base/6_final.odb"
 gds = "build/flow/results/ihp-sg13g2/jalousie/base/6_final.gds"
 
@@ -26,3 +26,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en only selects the shift path"
+
+# Ports outside the locked limits
+# The stream ports keep their functional budgets in shift mode, where the SDC
+# sets them too, and the clock port is driven like every other input.
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
