@@ -11,18 +11,15 @@ import odb
 from openroad import Design, Tech
 
 UNIT_COLOURS = {
-    "u_input": (230, 159, 0),
-    "u_magnitude": (240, 228, 66),
-    "u_sorter": (213, 94, 0),
-    "u_gate": (204, 121, 167),
-    "u_ramp_buffer": (86, 180, 233),
-    "g_channel[0].u_scaler": (0, 158, 115),
-    "g_channel[1].u_scaler": (0, 158, 115),
-    "g_channel[2].u_scaler": (0, 158, 115),
-    "g_channel[3].u_scaler": (0, 158, 115),
-    "g_channel": (0, 210, 210),
-    "u_gain": (0, 114, 178),
-    "u_output": (153, 102, 204),
+    "u_input.": (230, 159, 0),
+    "u_magnitude.": (240, 228, 66),
+    "u_sorter.": (213, 94, 0),
+    "u_gate.": (204, 121, 167),
+    "u_ramp_buffer.": (86, 180, 233),
+    "u_reference.": (0, 210, 210),
+    "u_scaler.": (0, 158, 115),
+    "u_gain.": (0, 114, 178),
+    "u_output.": (153, 102, 204),
 }
 OTHER = (170, 170, 170)
 MACRO = (90, 90, 90)
@@ -33,8 +30,8 @@ PIN = (200, 0, 0)
 
 
 def unit_colour(name):
-    for prefix, colour in UNIT_COLOURS.items():
-        if name.startswith(prefix):
+    for unit, colour in UNIT_COLOURS.items():
+        if unit in name:
             return colour
     return OTHER
 

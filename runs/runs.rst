@@ -1,0 +1,58 @@
+Runs
+====
+
+One row per run that decided something. Timing is at the slow corner (setup) and at the slow and fast corners (hold), from the flow's own report, with ideal clocks before the clock tree. Area is the placed standard-cell area without fill.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold slow / fast (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Trial synthesis, K = 64 and 40
+     - 76e72b1
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 730,878 / 686,397 (synthesized)
+     - 01-trial-synthesis
+   * - First placement, full RTL
+     - before 42bd4b9
+     - placement
+     - -2.355
+     - -1826
+     - 
+     - 
+     - 
+     - 
+     - 02-placement-timing
+   * - Pipelined RTL, first flow
+     - f8f3672, flow d31f44b
+     - placement
+     - -0.015
+     - -0.022
+     - 
+     - 
+     - 
+     - 
+     - 02-placement-timing
+   * - Pipelined RTL, timing-driven placement
+     - 504601b
+     - placement, trial global route
+     - -0.002
+     - -0.002
+     - -0.733 / -0.306
+     - 0
+     - 
+     - 924,350 (59.4% with macros)
+     - 02-placement-timing
