@@ -26,7 +26,7 @@ Every figure below comes from one clean-checkout run of `make ci` at commit 31b8
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | flow settings and grid script checked | met in settings; not routed |
 | Static IR drop | 3% (36 mV) per rail | not measured | open |
 | DRC, LVS, antennas | clean | not run | open |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% lines, 100% branches, mutants pass both bars (one control survivor, explained in the review of the bench) | met |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% lines, 100% branches, mutants pass both bars (one control survivor that no input can reach, see tb/README.rst) | met |
 | Placed cells | about 31,000 planned | 53,042 placed instances, 59.4% placed utilization | above plan, see runs/01-trial-synthesis.rst |
 
 ## Status
