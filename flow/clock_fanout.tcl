@@ -1,0 +1,188 @@
+# Clock fanout (sourced from the POST_CTS_TCL hook)
+
+set block [ord::get_db_block]
+set fanout_limit 8
+set ::clock_splits 0
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+proc clock_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+proc is_clock_buffer {inst} {
+  return [expr {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]}]
+}
+
+# Pins sorted along the wider side of their spread, for a split in halves
+proc sorted_pins {pins} {
+  set points {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend points [list $x $y $pin]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  return [lmap point [lsort -integer -index $wide $points] {lindex $point 2}]
+}
+
+# A copy of the buffer on the same input net, which takes over the given sinks
+proc clone_clock_buffer {buffer moved} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$buffer getMaster] "clock_split_$::clock_splits"]
+  set net [odb::dbNet_create $block "clock_split_net_$::clock_splits"]
+  $net setSigType CLOCK
+  incr ::clock_splits
+  set sum_x 0
+  set sum_y 0
+  foreach pin $moved {
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+    $pin disconnect
+    $pin connect $net
+  }
+  $copy setLocation [expr {$sum_x / [llength $moved]}] [expr {$sum_y / [llength $moved]}]
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+  [$copy findITerm X] connect $net
+  return $copy
+}
+
+# Clock nets, from the port through buffers and clock gates
+set tree_nets {}
+set queue [list [[$block findBTerm $::env(CLOCK_PORT)] getNet]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  lappend tree_nets $net
+  foreach pin [clock_sinks $net] {
+    set inst [$pin getInst]
+    if {[is_clock_buffer $inst]} {
+      lappend queue [[$inst findITerm X] getNet]
+    } elseif {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm GCLK] getNet]
+    }
+  }
+}
+
+# Overloaded tree buffers
+# The tree builder can give the first buffer of a gated tree up to 16
+# branches. Each such buffer is copied until every copy drives 8 at most.
+set overloaded {}
+foreach net $tree_nets {
+  set driver [clock_driver $net]
+  if {[is_clock_buffer $driver] && [llength [clock_sinks $net]] > $fanout_limit} {
+    lappend overloaded $driver
+  }
+}
+foreach buffer $overloaded {
+  set sinks [sorted_pins [clock_sinks [[$buffer findITerm X] getNet]]]
+  set parts [expr {([llength $sinks] + $fanout_limit - 1) / $fanout_limit}]
+  set size [expr {([llength $sinks] + $parts - 1) / $parts}]
+  for {set part 1} {$part < $parts} {incr part} {
+    clone_clock_buffer $buffer [lrange $sinks [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+  }
+}
+utl::info FLW 931 "[llength $overloaded] clock buffers over the fanout limit split into $::clock_splits copies."
+
+# Spare fanout on the u_gate leaves
+# The B stepping adds about a dozen flops to u_gate, on existing leaves. A
+# leaf that clocks a u_gate register keeps at most GATE_LEAF_SINKS sinks, so
+# it has room under the limit. A fuller leaf is split when its parent has
+# room, or else hands its sink nearest to another leaf of the same gated
+# clock over to that leaf.
+proc clock_source {net} {
+  while {[is_clock_buffer [set driver [clock_driver $net]]]} {
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
+set leaves [dict create]
+set gate_leaves [dict create]
+foreach net $tree_nets {
+  foreach pin [clock_sinks $net] {
+    set inst [$pin getInst]
+    if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+      dict set leaves $net 1
+      if {[string match u_gate.* [$inst getName]]} {
+        dict set gate_leaves $net 1
+      }
+    }
+  }
+}
+set by_source [dict create]
+foreach net [dict keys $leaves] {
+  if {[is_clock_buffer [clock_driver $net]]} {
+    dict lappend by_source [clock_source $net] $net
+  }
+}
+
+set limit $::env(GATE_LEAF_SINKS)
+set moved 0
+set unresolved 0
+foreach net [dict keys $gate_leaves] {
+  set driver [clock_driver $net]
+  if {![is_clock_buffer $driver]} {
+    continue
+  }
+  set sinks [clock_sinks $net]
+  if {[llength $sinks] <= $limit} {
+    continue
+  }
+  set parent [[$driver findITerm A] getNet]
+  if {[llength [clock_sinks $parent]] < $fanout_limit} {
+    set sinks [sorted_pins $sinks]
+    clone_clock_buffer $driver [lrange $sinks [expr {[llength $sinks] / 2}] end]
+    continue
+  }
+  while {[llength $sinks] > $limit} {
+    set best ""
+    foreach other [dict get $by_source [clock_source $net]] {
+      set room [expr {[dict exists $gate_leaves $other] ? $limit : $fanout_limit}]
+      if {$other eq $net || [llength [clock_sinks $other]] >= $room} {
+        continue
+      }
+      lassign [[[clock_driver $other] findITerm X] getAvgXY] found other_x other_y
+      foreach pin $sinks {
+        lassign [$pin getAvgXY] found x y
+        set distance [expr {abs($x - $other_x) + abs($y - $other_y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $pin $other]
+        }
+      }
+    }
+    if {$best eq ""} {
+      incr unresolved
+      break
+    }
+    lassign $best distance pin other
+    $pin disconnect
+    $pin connect $other
+    incr moved
+    set sinks [clock_sinks $net]
+  }
+}
+if {$unresolved} {
+  utl::warn FLW 933 "$unresolved u_gate clock leaves keep more than $limit sinks."
+}
+utl::info FLW 932 "[dict size $gate_leaves] u_gate clock leaves, $moved sinks moved to other leaves, $::clock_splits copies in all."

@@ -1,0 +1,181 @@
+# SRAM clocks ahead of the register tree (sourced from the POST_CTS_TCL hook)
+
+# The SRAM clock pins were taken off the clock net before the tree was built.
+# Each macro now gets a buffer beside its clock pins, fed from the ungated
+# part of the tree at the point whose slow-corner arrival, plus the buffer,
+# comes nearest SRAM_CLOCK_LEAD ahead of the registers' mean arrival. This
+# pays most of the macro inputs' hold and gives the read paths that time.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lead $::env(SRAM_CLOCK_LEAD)
+set buffer_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+lassign $::env(SRAM_HALO) halo_x halo_y
+
+# Ungated tree, from the clock port through buffers only
+set root [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set taps {}
+set queue [list $root]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set sinks 0
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} {
+      continue
+    }
+    incr sinks
+    set inst [$pin getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend queue [[$inst findITerm X] getNet]
+    }
+  }
+  if {$net ne $root && $sinks < 8} {
+    lappend taps [list $net $sinks]
+  }
+}
+
+# Slow-corner arrival and place of each tap's driver
+# clock_driver comes from clock_fanout.tcl, sourced before this file.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc sram_arrival {buffer} {
+  set arrival 0.0
+  set net [get_nets [[[$buffer findITerm X] getNet] getName]]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
+  }
+  return $arrival
+}
+set candidates {}
+set room [dict create]
+foreach tap $taps {
+  lassign $tap net sinks
+  set driver [[clock_driver $net] findITerm X]
+  lassign [$driver getAvgXY] found x y
+  set arrival [get_property [get_pins "[[$driver getInst] getName]/X"] arrival_max_rise]
+  lappend candidates [list $net $arrival $x $y]
+  dict set room $net [expr {8 - $sinks}]
+}
+
+# Register mean at the slow corner
+set total 0.0
+set count 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
+}
+set mean [expr {$total / $count}]
+set target [expr {$mean - $lead}]
+utl::info FLW 921 [format "Register clock mean %.3f ns at the slow corner over %d pins, SRAM target %.3f ns." \
+  $mean $count $target]
+
+# Clock pins by macro, and a buffer beside them
+set groups [dict create]
+foreach pin $::sram_clock_pins {
+  dict lappend groups [[$pin getInst] getName] $pin
+}
+set buffers {}
+set index 0
+dict for {macro pins} $groups {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $pins]}]
+  set y [expr {$sum_y / [llength $pins]}]
+  set box [[$block findInst $macro] getBBox]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - round($halo_y * $dbu) - [$buffer_master getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + round($halo_y * $dbu)}]
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  lappend buffers [list $buffer $x $y]
+  incr index
+}
+
+# Tap choice
+# The first pick assumes a fixed buffer delay and a wire delay per um. Each
+# later round measures every macro and corrects its estimate by the miss.
+# Taps come in steps of about one buffer delay, so the rounds can swing
+# around the target: each macro keeps the best tap it was measured on.
+set estimate [dict create]
+set best [dict create]
+foreach entry $buffers {
+  dict set estimate [[lindex $entry 0] getName] 0.15
+}
+set wire_delay_per_um 0.0004
+proc hang {buffer net} {
+  upvar room room
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    dict incr room [$input getNet]
+    $input disconnect
+  }
+  $input connect $net
+  dict incr room $net -1
+}
+for {set round 0} {$round < 4} {incr round} {
+  foreach entry $buffers {
+    lassign $entry buffer x y
+    set wanted [expr {$target - [dict get $estimate [$buffer getName]]}]
+    set choice ""
+    foreach candidate $candidates {
+      lassign $candidate net arrival tap_x tap_y
+      if {[dict get $room $net] < 1 && [[$buffer findITerm A] getNet] ne $net} {
+        continue
+      }
+      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+      set error [expr {abs($arrival + $distance * $wire_delay_per_um - $wanted)}]
+      if {$choice eq "" || $error < [lindex $choice 1]} {
+        set choice [list $net $error]
+      }
+    }
+    hang $buffer [lindex $choice 0]
+  }
+
+  estimate_parasitics -placement
+  set worst 0.0
+  foreach entry $buffers {
+    set buffer [lindex $entry 0]
+    set name [$buffer getName]
+    set miss [expr {[sram_arrival $buffer] - $target}]
+    set worst [expr {max($worst, abs($miss))}]
+    dict set estimate $name [expr {[dict get $estimate $name] + $miss}]
+    if {![dict exists $best $name] || abs($miss) < abs([lindex [dict get $best $name] 1])} {
+      dict set best $name [list [[$buffer findITerm A] getNet] $miss]
+    }
+  }
+  if {$worst < $::env(SRAM_CLOCK_TOLERANCE)} {
+    break
+  }
+}
+
+foreach entry $buffers {
+  set buffer [lindex $entry 0]
+  hang $buffer [lindex [dict get $best [$buffer getName]] 0]
+}
+estimate_parasitics -placement
+foreach entry $buffers {
+  set buffer [lindex $entry 0]
+  set arrival [sram_arrival $buffer]
+  utl::info FLW 922 [format "%s: SRAM clock at %.3f ns, %.3f ns ahead of the mean." \
+    [$buffer getName] $arrival [expr {$mean - $arrival}]]
+}
