@@ -118,7 +118,7 @@ Lesser findings
 ---------------
 
 * The 2P clock-to-output at the slow corner is up to 5.57 ns. The plan quotes both macros.
-* The first latency table left out S + N, the clamp and the gain's fan-out. The plan's table has every step and totals 27 of 32 cycles.
+* The first latency table left out S + N, the clamp and the gain's fan-out. The plan's table has every step and totals 30 of 32 cycles (31 measured back to back).
 * Pairing into 64-bit words in the north band would send about 700 nets through the spine. Pairing happens at the macros, so 32 bits per cycle per channel travel each way.
 * ``m_axis_tlast`` and ``m_axis_tuser`` come from reset registers, so the four-state reset simulation sees no unknown control output.
 * The gain format holds 1.0 exactly, so -32768 and 32767 pass unchanged at gain 1.0 (``+test=edges``).

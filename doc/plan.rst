@@ -59,24 +59,24 @@ Latency from the transfer of a ramp's last input beat to the transfer of its fir
 
    * - Step
      - Cycles
-   * - input register and magnitude
-     - 3
-   * - sorter insert and floor capture
+   * - input register, magnitude and sorter insert
+     - 4
+   * - floor capture, gate decision and issue of the pass's first slot
+     - 5
+   * - ramp buffer and reference read, read register
      - 2
-   * - floor scaling and gate decision
+   * - reference magnitude (two stages) and transport north
      - 3
-   * - read issue, SRAM read, read register
-     - 3
-   * - reference magnitude and transport north
-     - 2
    * - gain (S, S + N, divider, clamp)
      - 11
-   * - multiply and round
+   * - gain register at each scaler, multiply and round
+     - 3
+   * - push into the skid buffer and output register
      - 2
-   * - output register
-     - 1
    * - total
-     - 27 of 32
+     - 30 of 32
+
+The first read of a pass waits one cycle when it meets a write, which makes 31, the figure of the back-to-back workload. The pipeline was deepened from 27 cycles when placement showed the magnitude, update, gain fan-out and gate paths too long for one cycle each (runs/02-placement-timing.rst), so the budget has no spare cycle left.
 
 Unit contracts
 --------------
@@ -85,13 +85,13 @@ Latencies count rising edges from the cycle in which an input is presented to th
 
 ``jal_magnitude`` (``clk``, ``in_valid``, ``in_data[127:0]``, ``out_valid``, ``out_sum[17:0]``). ``out_sum`` is the magnitude sum of ``in_data`` after ``MAGNITUDE_LATENCY`` cycles, with ``out_valid`` following ``in_valid``. It never stalls. Its valid bits are reset.
 
-``jal_sorter`` #(``DEPTH``) (``clk``, ``rst_n``, ``insert_valid``, ``insert_first``, ``insert_value[17:0]``, ``capture``, ``floor_valid``, ``floor_entry[17:0]``). An insert with ``insert_first`` high starts a new ramp: the value goes into an array whose entries are all 262,143, whatever the array held. ``capture`` may be high in any cycle after a ramp's last insert, up to and including the cycle of the next ramp's first insert, and captures the largest entry as it stood after the ramp's last insert. ``floor_valid`` and ``floor_entry`` follow ``capture`` by ``FLOOR_LATENCY`` cycles. A ramp may have one insert and two ramps may end on consecutive cycles. Every new value is compared with all ``DEPTH`` entries and inserted in one cycle.
+``jal_sorter`` #(``DEPTH``) (``clk``, ``rst_n``, ``insert_valid``, ``insert_first``, ``insert_value[17:0]``, ``capture``, ``floor_valid``, ``floor_entry[17:0]``). An insert with ``insert_first`` high starts a new ramp: the value goes into an array whose entries are all 262,143, whatever the array held. ``capture`` may be high in any cycle after a ramp's last insert, up to and including the cycle of the next ramp's first insert, and captures the largest entry as it stood after the ramp's last insert. ``floor_valid`` and ``floor_entry`` follow ``capture`` by ``FLOOR_LATENCY`` cycles. A ramp may have one insert and two ramps may end on consecutive cycles. Every new value is compared with all ``DEPTH`` entries and inserted in one cycle. The block is built with ``DEPTH`` = 40 (runs/01-trial-synthesis.rst).
 
-``jal_gate`` (``clk``, ``rst_n``, ``ramp_valid``, ``ramp_entry[17:0]``, ``ramp_config`` (``config_t``), ``ramp_beats[8:0]``, ``ramp_length_error``, ``record_valid``, ``record`` (``record_t``), ``record_ready``). A ramp's largest entry, its configuration record, its beat count (received bins, at most 256) and its length error arrive together on ``ramp_valid``, at most one ramp per cycle and at most three ramps not yet taken by ``record_ready``. The gate decides each ramp in order and presents the completed records in order on a valid/ready queue of three. ``record`` holds the status, F, N, ``ref_shift``, ``gain_min``, the beat count and the write controls for the reference.
+``jal_gate`` (``clk``, ``rst_n``, ``ramp_valid``, ``ramp_entry[17:0]``, ``ramp_config`` (``config_t``), ``ramp_beats[8:0]``, ``ramp_length_error``, ``record_valid``, ``record`` (``record_t``), ``record_ready``). A ramp's largest entry, its configuration record, its beat count (received bins, at most 256) and its length error arrive together on ``ramp_valid``, at most one ramp per cycle and at most three ramps not yet taken by ``record_ready``. The gate decides each ramp in order, in four cycles with C moved in a fifth, and presents the completed records in order on a valid/ready queue of three. ``record`` holds the status, F, N, ``ref_shift``, ``gain_min``, the beat count and the write controls for the reference.
 
 ``jal_gain`` (``clk``, ``rst_n``, ``advance``, ``in_valid``, ``in_magnitude[4][15:0]``, ``in_noise[21:0]``, ``in_gain_min[15:0]``, ``in_unity``, ``out_valid``, ``out_gain[15:0]``). The gain of the interface specification, from the four channels' reference magnitudes, after ``GAIN_LATENCY`` advancing cycles. ``in_unity`` forces 1.0.
 
-``jal_scaler`` #(``DELAY``) (``clk``, ``advance``, ``in_sample[31:0]``, ``in_gain[15:0]``, ``out_sample[31:0]``). A sample presented in cycle t is multiplied by the gain presented ``DELAY`` advancing cycles later, and the rounded result appears ``SCALE_LATENCY`` advancing cycles after that. ``DELAY`` is set in ``jalousie`` so that each bin meets its own gain.
+``jal_scaler`` #(``DELAY``) (``clk``, ``advance``, ``in_sample[31:0]``, ``in_gain[15:0]``, ``out_sample[31:0]``). A sample presented in cycle t is multiplied by the gain presented ``DELAY`` advancing cycles later, and the rounded result appears ``SCALE_LATENCY`` (3) advancing cycles after that, the first of them a register for the gain at the scaler. ``DELAY`` is set in ``jalousie`` so that each bin meets its own gain.
 
 Memories
 --------
