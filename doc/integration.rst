@@ -1,0 +1,47 @@
+Integration notes
+=================
+
+Jalousie is one hard block, ``jalousie``, for the radar SoC's range path. It sits between the range FFT and the Doppler stage's corner turn on two AXI4-Stream interfaces of 128 bits and runs on one clock at 137.5 MHz. This note gives what chip integration needs beyond the interface specification (doc/interface.rst).
+
+Clock and reset
+---------------
+
+``clk`` carries the functional clock (7.27 ns) and, during scan shift, the tester's 40 ns clock. There is no other clock and no asynchronous input. Every port is timed against ``clk`` at the block's pins, with budgets counted from the mean clock arrival at the block's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Delay outside the block (ns, max)
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``
+     - in
+     - 2.9
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``
+     - out
+     - 2.9
+   * - ``s_axis_tready``, ``m_axis_tready``
+     - out, in
+     - 3.6
+   * - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 3.6
+
+The minimum delay outside is 0 on every port. The SoC's clock tree should deliver ``clk`` to the pin with its insertion delay balanced to the neighbouring blocks' registers, because the block's own tree is built from the pin and its mean register arrival is reported with each release.
+
+``rst_n`` is synchronous and active low. It is sampled by one register, so it needs no synchronizer, but it must meet the 3.6 ns budget like any other input. Assert it for at least two clock edges after scan shift before functional traffic.
+
+Test
+----
+
+``scan_en`` high selects shift in every scan flop and opens every clock gate. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` at 25 MHz. In function mode ``scan_en`` must be held at 0.
+
+Power
+-----
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add, and the block's share must be stated with the SoC's grid before sign-off.
+
+Placement
+---------
+
+Both streams enter on the north edge, channel by channel with input and output bits alternating, in the order of the pin-order file (flow/jalousie.pins). Clock, reset and scan pins are on the west edge. The block blocks Metal1 to Metal5 over its whole area for SoC routing.
