@@ -15,10 +15,12 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 
-# SRAM clocks, in ns ahead of the registers' mean at the slow corner
+# SRAM clocks, in ns ahead of the registers' mean at the slow corner, with
+# a buffer at each macro and trimming stages of about 0.1 ns ahead of it
 export SRAM_CLOCK_LEAD = 0.8
 export SRAM_CLOCK_TOLERANCE = 0.05
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
+export SRAM_CLOCK_STAGE = sg13g2_buf_2
 
 # Room for the B stepping's flops on the u_gate leaves
 export GATE_LEAF_SINKS = 7

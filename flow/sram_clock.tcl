@@ -2,9 +2,9 @@
 
 # The SRAM clock pins were taken off the clock net before the tree was built.
 # Each macro now gets a buffer beside its clock pins, fed from the ungated
-# part of the tree at the point whose slow-corner arrival, plus the buffer,
-# comes nearest SRAM_CLOCK_LEAD ahead of the registers' mean arrival. This
-# pays most of the macro inputs' hold and gives the read paths that time.
+# part of the tree, so that its slow-corner arrival is SRAM_CLOCK_LEAD ahead
+# of the registers' mean arrival. This pays most of the macro inputs' hold
+# and gives the read paths that time.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lead $::env(SRAM_CLOCK_LEAD)
@@ -112,70 +112,85 @@ dict for {macro pins} $groups {
 }
 
 # Tap choice
-# The first pick assumes a fixed buffer delay and a wire delay per um. Each
-# later round measures every macro and corrects its estimate by the miss.
-# Taps come in steps of about one buffer delay, so the rounds can swing
-# around the target: each macro keeps the best tap it was measured on.
-set estimate [dict create]
-set best [dict create]
+# Each buffer hangs on the tap that a simple model (a fixed delay for the
+# buffer and a delay per um of wire) puts one stage ahead of the target.
+# Taps come in steps of about one tree buffer and the model is rough, so
+# the arrivals are then measured and trimmed with delay stages in front of
+# each buffer, until every macro is within SRAM_CLOCK_TOLERANCE.
+set fixed_delay 0.15
+set delay_per_um 0.0004
+set stage_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_STAGE)]
+set stage_delay 0.1
 foreach entry $buffers {
-  dict set estimate [[lindex $entry 0] getName] 0.15
-}
-set wire_delay_per_um 0.0004
-proc hang {buffer net} {
-  upvar room room
-  set input [$buffer findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    dict incr room [$input getNet]
-    $input disconnect
-  }
-  $input connect $net
-  dict incr room $net -1
-}
-for {set round 0} {$round < 4} {incr round} {
-  foreach entry $buffers {
-    lassign $entry buffer x y
-    set wanted [expr {$target - [dict get $estimate [$buffer getName]]}]
-    set choice ""
-    foreach candidate $candidates {
-      lassign $candidate net arrival tap_x tap_y
-      if {[dict get $room $net] < 1 && [[$buffer findITerm A] getNet] ne $net} {
-        continue
-      }
-      set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-      set error [expr {abs($arrival + $distance * $wire_delay_per_um - $wanted)}]
-      if {$choice eq "" || $error < [lindex $choice 1]} {
-        set choice [list $net $error]
-      }
+  lassign $entry buffer x y
+  set choice ""
+  foreach candidate $candidates {
+    lassign $candidate net arrival tap_x tap_y
+    if {[dict get $room $net] < 1} {
+      continue
     }
-    hang $buffer [lindex $choice 0]
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set error [expr {abs($arrival + $fixed_delay + $distance * $delay_per_um + $stage_delay - $target)}]
+    if {$choice eq "" || $error < [lindex $choice 1]} {
+      set choice [list $net $error]
+    }
   }
+  [$buffer findITerm A] connect [lindex $choice 0]
+  dict incr room [lindex $choice 0] -1
+}
 
+set stages [dict create]
+set count 0
+for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
   set worst 0.0
+  set changes {}
   foreach entry $buffers {
-    set buffer [lindex $entry 0]
-    set name [$buffer getName]
+    lassign $entry buffer x y
     set miss [expr {[sram_arrival $buffer] - $target}]
     set worst [expr {max($worst, abs($miss))}]
-    dict set estimate $name [expr {[dict get $estimate $name] + $miss}]
-    if {![dict exists $best $name] || abs($miss) < abs([lindex [dict get $best $name] 1])} {
-      dict set best $name [list [[$buffer findITerm A] getNet] $miss]
+    if {abs($miss) >= $::env(SRAM_CLOCK_TOLERANCE)} {
+      lappend changes [list $entry [expr {round(-$miss / $stage_delay)}]]
     }
   }
-  if {$worst < $::env(SRAM_CLOCK_TOLERANCE)} {
+  if {![llength $changes]} {
     break
   }
+  foreach change $changes {
+    lassign $change entry steps
+    lassign $entry buffer x y
+    set input [$buffer findITerm A]
+    for {set step 0} {$step < $steps} {incr step} {
+      set stage [odb::dbInst_create $block $stage_master "sram_clock_stage_$count"]
+      set net [odb::dbNet_create $block "sram_clock_stage_net_$count"]
+      incr count
+      $net setSigType CLOCK
+      $stage setLocation $x $y
+      $stage setPlacementStatus PLACED
+      [$stage findITerm A] connect [$input getNet]
+      [$stage findITerm X] connect $net
+      $input disconnect
+      $input connect $net
+      dict lappend stages [$buffer getName] $stage
+    }
+    for {set step 0} {$step > $steps && [llength [dict get $stages [$buffer getName]]] > 0} {incr step -1} {
+      set stage [lindex [dict get $stages [$buffer getName]] end]
+      dict set stages [$buffer getName] [lrange [dict get $stages [$buffer getName]] 0 end-1]
+      set net [$input getNet]
+      $input disconnect
+      $input connect [[$stage findITerm A] getNet]
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $net
+    }
+  }
 }
-
-foreach entry $buffers {
-  set buffer [lindex $entry 0]
-  hang $buffer [lindex [dict get $best [$buffer getName]] 0]
+if {$worst >= $::env(SRAM_CLOCK_TOLERANCE)} {
+  utl::warn FLW 923 [format "SRAM clocks up to %.3f ns off their target." $worst]
 }
-estimate_parasitics -placement
 foreach entry $buffers {
   set buffer [lindex $entry 0]
   set arrival [sram_arrival $buffer]
-  utl::info FLW 922 [format "%s: SRAM clock at %.3f ns, %.3f ns ahead of the mean." \
-    [$buffer getName] $arrival [expr {$mean - $arrival}]]
+  set trim [expr {[dict exists $stages [$buffer getName]] ? [llength [dict get $stages [$buffer getName]]] : 0}]
+  utl::info FLW 922 [format "%s: SRAM clock at %.3f ns, %.3f ns ahead of the mean, %d delay stages." \
+    [$buffer getName] $arrival [expr {$mean - $arrival}] $trim]
 }
