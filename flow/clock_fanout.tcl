@@ -1,7 +1,9 @@
 # Clock fanout (sourced from the POST_CTS_TCL hook)
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set fanout_limit 8
+set clock_buffer [[ord::get_db] findMaster $::env(CLOCK_GATE_BUFFER)]
 set ::clock_splits 0
 
 proc clock_sinks {net} {
@@ -63,6 +65,40 @@ proc clone_clock_buffer {buffer moved} {
   [$copy findITerm X] connect $net
   return $copy
 }
+
+# Clock gate outputs
+# The tree builder puts a gated tree's first buffer at the centre of its
+# sinks, which can be hundreds of um from the gate. sg13g2_slgcp_1 is too
+# weak for that wire once it is routed around the macros (0.2 pF and 1.2 ns
+# of slew at global route), so a tree buffer beside the gate drives it.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm GCLK]
+  set net [$output getNet]
+  lassign [$output getAvgXY] found x y
+  set far 0
+  foreach pin [clock_sinks $net] {
+    lassign [$pin getAvgXY] found sink_x sink_y
+    set far [expr {max($far, abs($sink_x - $x) + abs($sink_y - $y))}]
+  }
+  if {$far <= $::env(CLOCK_GATE_REACH) * $dbu} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer "clock_gate_buffer_$gate_buffers"]
+  set gated [odb::dbNet_create $block "clock_gate_net_$gate_buffers"]
+  $gated setSigType CLOCK
+  incr gate_buffers
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $output disconnect
+  $output connect $gated
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $net
+}
+utl::info FLW 934 "$gate_buffers clock gates drive their trees through a buffer beside them."
 
 # Clock nets, from the port through buffers and clock gates
 set tree_nets {}

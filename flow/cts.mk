@@ -15,10 +15,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 
+# A clock gate whose tree starts further away than this (um) gets a buffer
+export CLOCK_GATE_REACH = 50
+export CLOCK_GATE_BUFFER = sg13g2_buf_16
+
 # SRAM clocks, in ns ahead of the registers' mean at the slow corner, with
-# a buffer at each macro and trimming stages of about 0.1 ns ahead of it
+# a buffer at each macro and trimming stages of 0.1 to 0.15 ns ahead of it.
+# The tolerance is over half a stage, or the trimming can swing past it.
 export SRAM_CLOCK_LEAD = 0.8
-export SRAM_CLOCK_TOLERANCE = 0.05
+export SRAM_CLOCK_TOLERANCE = 0.08
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_STAGE = sg13g2_buf_2
 

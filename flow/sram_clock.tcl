@@ -143,12 +143,9 @@ set stages [dict create]
 set count 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
-  set worst 0.0
   set changes {}
   foreach entry $buffers {
-    lassign $entry buffer x y
-    set miss [expr {[sram_arrival $buffer] - $target}]
-    set worst [expr {max($worst, abs($miss))}]
+    set miss [expr {[sram_arrival [lindex $entry 0]] - $target}]
     if {abs($miss) >= $::env(SRAM_CLOCK_TOLERANCE)} {
       lappend changes [list $entry [expr {round(-$miss / $stage_delay)}]]
     }
@@ -184,13 +181,17 @@ for {set round 0} {$round < 8} {incr round} {
     }
   }
 }
-if {$worst >= $::env(SRAM_CLOCK_TOLERANCE)} {
-  utl::warn FLW 923 [format "SRAM clocks up to %.3f ns off their target." $worst]
-}
+
+estimate_parasitics -placement
+set worst 0.0
 foreach entry $buffers {
   set buffer [lindex $entry 0]
   set arrival [sram_arrival $buffer]
+  set worst [expr {max($worst, abs($arrival - $target))}]
   set trim [expr {[dict exists $stages [$buffer getName]] ? [llength [dict get $stages [$buffer getName]]] : 0}]
   utl::info FLW 922 [format "%s: SRAM clock at %.3f ns, %.3f ns ahead of the mean, %d delay stages." \
     [$buffer getName] $arrival [expr {$mean - $arrival}] $trim]
+}
+if {$worst >= $::env(SRAM_CLOCK_TOLERANCE)} {
+  utl::warn FLW 923 [format "SRAM clocks up to %.3f ns off their target." $worst]
 }
