@@ -113,33 +113,47 @@ dict for {macro pins} $groups {
 
 # Tap choice
 # Each buffer hangs on the tap that a simple model (a fixed delay for the
-# buffer and a delay per um of wire) puts one stage ahead of the target.
+# buffer and a delay per um of wire) puts two stages ahead of the target.
 # Taps come in steps of about one tree buffer and the model is rough, so
 # the arrivals are then measured and trimmed with delay stages in front of
-# each buffer, until every macro is within SRAM_CLOCK_TOLERANCE.
+# each buffer, until every macro is within SRAM_CLOCK_TOLERANCE. A macro
+# that is late with no stage left moves to an earlier tap.
 set fixed_delay 0.15
 set delay_per_um 0.0004
 set stage_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_STAGE)]
 set stage_delay 0.1
-foreach entry $buffers {
-  lassign $entry buffer x y
+proc hang {buffer x y wanted} {
+  upvar candidates candidates room room dbu dbu fixed_delay fixed_delay delay_per_um delay_per_um
+  set input [$buffer findITerm A]
+  set old [$input getNet]
   set choice ""
   foreach candidate $candidates {
     lassign $candidate net arrival tap_x tap_y
-    if {[dict get $room $net] < 1} {
+    if {[dict get $room $net] < 1 || $net eq $old} {
       continue
     }
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-    set error [expr {abs($arrival + $fixed_delay + $distance * $delay_per_um + $stage_delay - $target)}]
+    set error [expr {abs($arrival + $fixed_delay + $distance * $delay_per_um - $wanted)}]
     if {$choice eq "" || $error < [lindex $choice 1]} {
       set choice [list $net $error]
     }
   }
-  [$buffer findITerm A] connect [lindex $choice 0]
+  if {$old ne "NULL"} {
+    $input disconnect
+    dict incr room $old
+  }
+  $input connect [lindex $choice 0]
   dict incr room [lindex $choice 0] -1
 }
-
 set stages [dict create]
+set wanted [dict create]
+foreach entry $buffers {
+  lassign $entry buffer x y
+  dict set stages [$buffer getName] {}
+  dict set wanted [$buffer getName] [expr {$target - 2 * $stage_delay}]
+  hang $buffer $x $y [dict get $wanted [$buffer getName]]
+}
+
 set count 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
@@ -147,16 +161,23 @@ for {set round 0} {$round < 8} {incr round} {
   foreach entry $buffers {
     set miss [expr {[sram_arrival [lindex $entry 0]] - $target}]
     if {abs($miss) >= $::env(SRAM_CLOCK_TOLERANCE)} {
-      lappend changes [list $entry [expr {round(-$miss / $stage_delay)}]]
+      lappend changes [list $entry $miss]
     }
   }
   if {![llength $changes]} {
     break
   }
   foreach change $changes {
-    lassign $change entry steps
+    lassign $change entry miss
     lassign $entry buffer x y
+    set name [$buffer getName]
+    set steps [expr {round(-$miss / $stage_delay)}]
     set input [$buffer findITerm A]
+    if {$steps < 0 && ![llength [dict get $stages $name]]} {
+      dict set wanted $name [expr {[dict get $wanted $name] - $miss - $stage_delay}]
+      hang $buffer $x $y [dict get $wanted $name]
+      continue
+    }
     for {set step 0} {$step < $steps} {incr step} {
       set stage [odb::dbInst_create $block $stage_master "sram_clock_stage_$count"]
       set net [odb::dbNet_create $block "sram_clock_stage_net_$count"]
@@ -168,11 +189,11 @@ for {set round 0} {$round < 8} {incr round} {
       [$stage findITerm X] connect $net
       $input disconnect
       $input connect $net
-      dict lappend stages [$buffer getName] $stage
+      dict lappend stages $name $stage
     }
-    for {set step 0} {$step > $steps && [llength [dict get $stages [$buffer getName]]] > 0} {incr step -1} {
-      set stage [lindex [dict get $stages [$buffer getName]] end]
-      dict set stages [$buffer getName] [lrange [dict get $stages [$buffer getName]] 0 end-1]
+    for {set step 0} {$step > $steps && [llength [dict get $stages $name]]} {incr step -1} {
+      set stage [lindex [dict get $stages $name] end]
+      dict set stages $name [lrange [dict get $stages $name] 0 end-1]
       set net [$input getNet]
       $input disconnect
       $input connect [[$stage findITerm A] getNet]
@@ -188,7 +209,7 @@ foreach entry $buffers {
   set buffer [lindex $entry 0]
   set arrival [sram_arrival $buffer]
   set worst [expr {max($worst, abs($arrival - $target))}]
-  set trim [expr {[dict exists $stages [$buffer getName]] ? [llength [dict get $stages [$buffer getName]]] : 0}]
+  set trim [llength [dict get $stages [$buffer getName]]]
   utl::info FLW 922 [format "%s: SRAM clock at %.3f ns, %.3f ns ahead of the mean, %d delay stages." \
     [$buffer getName] $arrival [expr {$mean - $arrival}] $trim]
 }
