@@ -1,11 +1,14 @@
-include = "signoff/jalousie.limits.toml"
+include = ["signoff/jalousie.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+[vars]
+flow_build = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/jalousie/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/jalousie/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/jalousie/base/6_final.gds"
+synth = "$flow_build/results/ihp-sg13g2/jalousie/base/1_2_yosys.v"
+odb = "$flow_build/results/ihp-sg13g2/jalousie/base/6_final.odb"
+gds = "$flow_build/results/ihp-sg13g2/jalousie/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
