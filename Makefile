@@ -155,3 +155,6 @@ check-scan-bad:
 
 # Landing check
 ci: model-test bench ci-place early check-reset check-reset-bad check-scan-bad
+
+# Back end: scan chains, clock tree, routing and GDS
+include flow/backend.mk
