@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE \
-  ci model-test cases bench check-reset check-reset-bad check-scan check-scan-bad
+  ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff
 
 all: place
 
@@ -158,3 +158,9 @@ ci: model-test bench ci-place early check-reset check-reset-bad check-scan-bad
 
 # Back end: scan chains, clock tree, routing and GDS
 include flow/backend.mk
+
+# Full sign-off
+# The flow to GDS, the project's own checks on the final netlist and layout,
+# then the sign-off command on the whole design.
+signoff: finish report-route check-clock check-clock-bad check-floorplan check-reset check-reset-final check-reset-bad check-scan check-scan-bad
+	signoff run signoff/jalousie.toml

@@ -56,3 +56,23 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 
      - 924,350 (59.4% with macros)
      - 02-placement-timing
+   * - Clock tree, scan chains, SRAM clock lead
+     - 6d13e03
+     - clock tree
+     - +0.037
+     - 0
+     - +0.063 / +0.048
+     - 
+     - 
+     - 1,054,208
+     - 03-clock-tree
+   * - First full pass, sign-off FAIL (rtl, slack, clocks, electrical)
+     - 6d13e03 and an uncommitted global-route trial (flow), f8f3672 (RTL)
+     - GDS, sign-off
+     - -0.591 (sign-off)
+     - 
+     - -0.115 / -0.150 (sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1,055,000
+     - 04-first-full-pass

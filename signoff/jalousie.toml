@@ -64,3 +64,11 @@ modes = ["shift"]
 output_ns = [0.0, 2.9]
 driver = "sg13g2_buf_2"
 load_ff = 20
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[4]", "m_axis_tuser[5]", "m_axis_tuser[6]", "m_axis_tuser[7]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
+reason = "reserved bits of the ramp status word, zero by the interface specification"
+
+[decks]
+extra_rules = false
