@@ -2,38 +2,44 @@
 
 Jalousie is the range-domain interference suppressor of a four-receiver automotive radar SoC. After the range FFT, a chirp from another radar raises the noise floor across a whole ramp. The block takes one range bin of four channels per clock on a 128-bit AXI4-Stream, finds each ramp's noise floor with an order statistic, decides whether the ramp was hit, and scales every bin by a Wiener gain built from a clean per-bin reference. It is one flat block, `jalousie`, in IHP SG13G2 at 137.5 MHz, with four single-port and four two-port SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/routed.png)
 
-The placed block at commit 31b865b (clean-checkout run of `make ci`), drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), and unnamed combinational cells in light grey. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
+The routed block of the first full pass (runs/04-first-full-pass.rst), drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), and unnamed combinational cells in light grey. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
 
 ## Targets and measured results
 
-Every figure below comes from one clean-checkout run of `make ci` at commit 31b865b (bench, coverage and mutants from `signoff run --only lock,design,bench,coverage,mutants`, layout figures from the flow's placed database and `scripts/check_floorplan.py`), unless the row says otherwise. Timing before the clock tree uses ideal clocks and placement parasitics, so it is an estimate of the routed result.
+Routed figures come from the sign-off run of the first full pass (RTL f8f3672, flow 6d13e03 with a global-route trial, recorded in runs/04-first-full-pass.rst and runs/signoff.csv). Bench, coverage and mutants come from the clean-checkout run of `make ci` at commit 31b865b, which the sign-off run repeated with the same result.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| `clk_core` setup, slow corner with 5% OCV | 7.27 ns, 0.22 ns uncertainty | WNS -0.002 ns, TNS -0.002 ns after placement | placement bar (-0.36 ns) met; not routed |
-| Hold, slow and fast corners | 0.05 ns uncertainty | -0.733 ns slow, -0.306 ns fast after placement, 410 of 508 SRAM input pins (before the 0.8 ns SRAM clock lead) | open, clock tree stage |
-| `scan_clk` (shift mode) | 40 ns | constraints checked by `signoff --early`; not timed on a tree | open |
-| Throughput | 256 cycles a ramp | 256 (`FIGURE cycles_per_ramp`, workload run) | met |
-| Latency, last input to first output beat | 32 cycles | 31 in the workload run, 32 at worst over all runs (edges run) | met, no margin |
-| Port budgets (2.9 ns streams, 3.6 ns TREADYs, reset, test) | in the SDC, from the mean clock arrival | `signoff --early`: sdc, constrained and exceptions pass in both modes | met before routing |
-| Full scan | every flop a scan flop, eight chains | 8,428 scan flops; chains not stitched | open |
-| Clock gating | every register bank with an enable | 67 `sg13g2_slgcp_1` clock gates | met in the RTL |
-| Outline | rectangle 1.6:1 at 53% | core 2128.80 x 1330.56 um (1.600), start 53.0% (743,075 um2 cells, 757,789 um2 macros) | met |
+| `clk_core` setup, slow corner with 5% OCV | 7.27 ns, 0.22 ns uncertainty | -0.59 ns on 30 of 17,427 endpoints (``advance`` to the scalers' clock-gate enables) | open |
+| Hold, every corner | 0.05 ns uncertainty | -0.115 ns slow, -0.150 ns fast (188 endpoints, most on scan-shift paths); every SRAM input met after the tree | open |
+| `scan_clk`, shift mode | 40 ns | setup met; hold as above | open |
+| Throughput | 256 cycles a ramp | 256 (`FIGURE cycles_per_ramp`) | met |
+| Latency, last input to first output beat | 32 cycles | 31 in the workload run, 32 at worst over all runs | met, no margin |
+| Port budgets (2.9 ns streams, 3.6 ns TREADYs, reset, test) | from the mean clock arrival | sign-off `sdc`, `constrained`, `exceptions` pass; output hold -0.009 ns on 9 `m_axis_tdata` bits | open (hold) |
+| Skew at port registers | 3% of the period or 500 ps (with macros) | within -0.26 to +0.20 ns of the mean after the tree | met |
+| Clock-pin slew | 150 ps at typical | 382 ps on 55 pins of one leaf net | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 118 pins over slew, 44 over capacitance at slow | open |
+| Full scan | every flop a scan flop, eight chains | 8,428 scan flops in 8 chains of 1,053 to 1,054, shift simulated (`scripts/scan_shift.py`) | met |
+| Clock gating | every register bank with an enable | 67 `sg13g2_slgcp_1` clock gates | met |
+| Outline | rectangle 1.6:1 at 53% | core 2128.80 x 1330.56 um (1.600), start 53.0% | met |
 | Macro area goal | at least 757,000 um2 | 757,789 um2 | met |
-| Pin edges and order | streams north in the pin-order file, clock, reset and scan west | 295 north pins in order, west pins checked | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | flow settings and grid script checked | met in settings; not routed |
-| Static IR drop | 3% (36 mV) per rail | not measured | open |
-| DRC, LVS, antennas | clean | not run | open |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% lines, 100% branches, mutants pass both bars (one control survivor that no input can reach, see tb/README.rst) | met |
-| Placed cells | about 31,000 planned | 53,042 placed instances, 59.4% placed utilization | above plan, see runs/01-trial-synthesis.rst |
+| Pin edges and order | streams north in pin-order file order, clock, reset and scan west | checked by `scripts/check_floorplan.py` | met |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | sign-off `routing` passes with Metal5 as top signal layer and TopMetal1 as top supply layer | met |
+| Static IR drop | 3% (36 mV) per rail | sign-off `ir` passes with feed points at the SoC's TopMetal2 crossings 100 um apart (power 165 mW) | met |
+| DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass (main rules, the kit's extra rules left out above 10,000 cells) | met |
+| RTL against the final netlist | proved or matched over random runs | 582 of 7,682 registers differ or have no partner by name; `equiv` and `gatesim` pass | open |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% lines and branches, both mutant bars met (one control survivor that no input can reach, see tb/README.rst) | met |
+| Placed cells | about 31,000 planned | 53,042 at placement, 57,000 after the tree and routing | above plan, see runs/01-trial-synthesis.rst |
+
+The design is flat, so there is no hierarchy to time flat.
 
 ## Status
 
-The block is not signed off. The RTL, specification, model and bench are complete, and the full-size design is placed with setup met at the slow corner before the clock tree. Closed so far: function and throughput (bench, coverage, mutants), the floorplan targets, the port budgets before routing, and setup at placement. Open: scan stitching, the clock tree with the SRAM clock lead, hold at both corners, routing, GDS, IR drop, DRC and LVS, and the whole `signoff run`. The B stepping has not been started.
+The block is not signed off: the sign-off run ends in SIGNOFF FAIL on four checks, each listed in signoff/pending with its figure and cause. Closed: function, throughput and latency, coverage and mutants, the floorplan and scan targets, the clock tree with the SRAM clock lead, equivalence to the synthesized netlist, gate-level simulation, DRC, LVS, antennas, static IR drop and the four-state reset check. Open: setup and hold on the routed wires, slew and capacitance, one clock leaf's slew, and the register-by-register match against the RTL. The next stage is repair on the routed database. The RTL is not frozen yet, and the B stepping has not been started.
 
-The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 53,000 placed cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
+The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 57,000 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
 
 ## Repository
 
@@ -58,4 +64,4 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/jalousie.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint, supply and placement checks, `signoff run --early` on the placed database, and the floorplan, reset and scan checks, each with its bad case. `make` builds the flow through placement. Build results go to `build/`, which may be a link to a cache folder.
+It runs the model's tests, `signoff run signoff/jalousie.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint, supply and placement checks, `signoff run --early` on the placed database, and the floorplan, reset and scan checks, each with its bad case, in about 15 minutes. `make` builds the flow through placement, `make gds` the routed block, and `make signoff` the whole flow to GDS with the project's own checks on the final netlist and the full sign-off run. Build results go to `build/`, which may be a link to a cache folder.
