@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE \
-  ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff
+  ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff repair
 
 all: place
 
@@ -124,8 +124,8 @@ bench:
 
 # Own checks of reset and scan
 CHECKS := build/checks
+FINAL_NETLIST = $(RESULTS)/6_final.v
 SYNTH_NETLIST ?= $(RESULTS)/1_2_yosys.v
-FINAL_NETLIST ?= $(RESULTS)/6_final.v
 SCAN_CASE := $(CHECKS)/scan_sorter
 
 check-reset: synth
@@ -158,6 +158,31 @@ ci: model-test bench ci-place early check-reset check-reset-bad check-scan-bad
 
 # Back end: scan chains, clock tree, routing and GDS
 include flow/backend.mk
+
+# Repair on the routed database
+# Slew, capacitance, setup and hold are repaired on the finished block's
+# extracted parasitics and only the touched nets are routed again, with its
+# own reports, netlist and GDS in REPAIR_BUILD. Its first trial made setup
+# worse (runs/05-routed-repair-trial.rst), so sign-off reads the unrepaired
+# block until the stage is fixed.
+REPAIR_BUILD = $(FLOW_BUILD)/repair
+REPAIR_RESULTS = $(REPAIR_BUILD)/results/ihp-sg13g2/jalousie/base
+REPAIR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/finish.mk DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) \
+  WORK_HOME=$(CURDIR)/$(REPAIR_BUILD) NUM_CORES=$(ROUTE_THREADS)
+
+$(STAMPS)/repair.sha: $(STAMPS)/finish.sha FORCE
+	$(call input_hash,$@,flow/eco_repair.tcl,$<)
+
+repair: $(REPAIR_RESULTS)/6_final.gds
+
+$(REPAIR_RESULTS)/6_final.gds: $(STAMPS)/repair.sha $(RESULTS)/6_final.gds
+	mkdir -p $(REPAIR_RESULTS) $(REPAIR_BUILD)/eco
+	cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 6_1_fill.sdc clock_period.txt mem.json) $(REPAIR_RESULTS)/
+	$(REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
+	  ECO_INPUT_DB=$(CURDIR)/$(RESULTS)/6_1_fill.odb ECO_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef \
+	  ECO_OUTPUT_DB=$(CURDIR)/$(REPAIR_RESULTS)/6_1_fill.odb ECO_DIR=$(CURDIR)/$(REPAIR_BUILD)/eco
+	$(REPAIR_FLOW) do-6_report do-gds
 
 # Full sign-off
 # The flow to GDS, the project's own checks on the final netlist and layout,

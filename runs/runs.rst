@@ -76,3 +76,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC and LVS pass
      - 1,055,000
      - 04-first-full-pass
+   * - Repair on the routed database, first trial (not used)
+     - 6d13e03, script flow/eco_repair.tcl
+     - GDS
+     - -3.08 (flow report)
+     - -26.61
+     - 
+     - 
+     - 0 (router)
+     - 
+     - 05-routed-repair-trial
