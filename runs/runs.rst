@@ -86,3 +86,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router)
      - 
      - 05-routed-repair-trial
+   * - Full pass with the committed flow, sign-off FAIL (rtl, slack, clocks, electrical)
+     - a8313ef (flow), f8f3672 (RTL)
+     - GDS, sign-off
+     - -0.764 (sign-off)
+     - 
+     - -0.105 / -0.058 (sign-off)
+     - 0
+     - 0 (router), DRC and LVS pass
+     - 1,069,767
+     - 06-committed-flow-signoff

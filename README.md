@@ -4,40 +4,41 @@ Jalousie is the range-domain interference suppressor of a four-receiver automoti
 
 ![Routed layout](runs/routed.png)
 
-The routed block of the first full pass (runs/04-first-full-pass.rst), drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), and unnamed combinational cells in light grey. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
+The routed block of the first full pass, built by the committed flow (commit a8313ef, RTL f8f3672, build `flow`) and drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), and unnamed combinational cells in light grey. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
 
 ## Targets and measured results
 
-Routed figures come from the sign-off run of the first full pass (RTL f8f3672, flow 6d13e03 with a global-route trial, recorded in runs/04-first-full-pass.rst and runs/signoff.csv). Bench, coverage and mutants come from the clean-checkout run of `make ci` at commit 31b865b, which the sign-off run repeated with the same result.
+Routed figures come from `signoff run signoff/jalousie.toml` on that block (runs/06-committed-flow-signoff.rst), the project's own checks on its final netlist, and the flow's stage reports. Bench, coverage and mutants come from the clean-checkout run of `make ci` at commit 2587585, which the sign-off run repeated with the same result.
 
 | Target | Required | Measured | Status |
 |---|---|---|---|
-| `clk_core` setup, slow corner with 5% OCV | 7.27 ns, 0.22 ns uncertainty | -0.59 ns on 30 of 17,427 endpoints (``advance`` to the scalers' clock-gate enables) | open |
-| Hold, every corner | 0.05 ns uncertainty | -0.115 ns slow, -0.150 ns fast (188 endpoints, most on scan-shift paths); every SRAM input met after the tree | open |
+| `clk_core` setup, slow corner with 5% OCV | 7.27 ns, 0.22 ns uncertainty | -0.76 ns on 31 of 17,427 endpoints (split sample to the reference update in slice 0) | open |
+| Hold, every corner | 0.05 ns uncertainty | -0.106 ns slow, -0.058 ns fast on up to 16 scan-shift endpoints; every SRAM input met | open |
 | `scan_clk`, shift mode | 40 ns | setup met; hold as above | open |
 | Throughput | 256 cycles a ramp | 256 (`FIGURE cycles_per_ramp`) | met |
 | Latency, last input to first output beat | 32 cycles | 31 in the workload run, 32 at worst over all runs | met, no margin |
-| Port budgets (2.9 ns streams, 3.6 ns TREADYs, reset, test) | from the mean clock arrival | sign-off `sdc`, `constrained`, `exceptions` pass; output hold -0.009 ns on 9 `m_axis_tdata` bits | open (hold) |
-| Skew at port registers | 3% of the period or 500 ps (with macros) | within -0.26 to +0.20 ns of the mean after the tree | met |
-| Clock-pin slew | 150 ps at typical | 382 ps on 55 pins of one leaf net | open |
-| Slew, capacitance, fanout | Liberty and SDC limits | 118 pins over slew, 44 over capacitance at slow | open |
-| Full scan | every flop a scan flop, eight chains | 8,428 scan flops in 8 chains of 1,053 to 1,054, shift simulated (`scripts/scan_shift.py`) | met |
+| Port budgets (2.9 ns streams, 3.6 ns TREADYs, reset, test) | from the mean clock arrival | sign-off `sdc`, `constrained`, `exceptions` and output timing pass | met |
+| Skew at port registers | the plan's 0.30 ns (sign-off: 500 ps with macros) | -0.352 to +0.305 ns of the mean at slow (`scripts/clock_report.tcl`); sign-off's own bar met | open (plan) |
+| SRAM clock lead | 0.80 plus or minus 0.15 ns | 0.80 to 0.93 ns after the tree; 1.03 to 1.40 ns on three macros after routing | open |
+| Clock-pin slew | 150 ps at typical | 379 ps on 49 pins of one leaf net | open |
+| Slew, capacitance, fanout | Liberty and SDC limits | 26 pins over slew, 30 over capacitance at slow | open |
+| Full scan | every flop a scan flop, eight chains | 8,428 scan flops in 8 chains of 1,053 to 1,054, shift simulated (`scripts/scan_shift.py`, run 04's netlist) | met |
 | Clock gating | every register bank with an enable | 67 `sg13g2_slgcp_1` clock gates | met |
 | Outline | rectangle 1.6:1 at 53% | core 2128.80 x 1330.56 um (1.600), start 53.0% | met |
 | Macro area goal | at least 757,000 um2 | 757,789 um2 | met |
 | Pin edges and order | streams north in pin-order file order, clock, reset and scan west | checked by `scripts/check_floorplan.py` | met |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | sign-off `routing` passes with Metal5 as top signal layer and TopMetal1 as top supply layer | met |
-| Static IR drop | 3% (36 mV) per rail | sign-off `ir` passes with feed points at the SoC's TopMetal2 crossings 100 um apart (power 165 mW) | met |
+| Static IR drop | 3% (36 mV) per rail | 0.20% (2.4 mV) with feed points at the SoC's TopMetal2 crossings 100 um apart, at 166 mW | met |
 | DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass (main rules, the kit's extra rules left out above 10,000 cells) | met |
 | RTL against the final netlist | proved or matched over random runs | 582 of 7,682 registers differ or have no partner by name; `equiv` and `gatesim` pass | open |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% lines and branches, both mutant bars met (one control survivor that no input can reach, see tb/README.rst) | met |
-| Placed cells | about 31,000 planned | 53,042 at placement, 57,000 after the tree and routing | above plan, see runs/01-trial-synthesis.rst |
+| Placed cells | about 31,000 planned | 53,042 at placement, 57,979 routed | above plan, see runs/01-trial-synthesis.rst |
 
 The design is flat, so there is no hierarchy to time flat.
 
 ## Status
 
-The block is not signed off: the sign-off run ends in SIGNOFF FAIL on four checks, each listed in signoff/pending with its figure and cause. Closed: function, throughput and latency, coverage and mutants, the floorplan and scan targets, the clock tree with the SRAM clock lead, equivalence to the synthesized netlist, gate-level simulation, DRC, LVS, antennas, static IR drop and the four-state reset check. Open: setup and hold on the routed wires, slew and capacitance, one clock leaf's slew, and the register-by-register match against the RTL. The next stage is repair on the routed database. The RTL is not frozen yet, and the B stepping has not been started.
+The block is not signed off: the sign-off run ends in SIGNOFF FAIL on four checks, each listed in signoff/pending with its figure and cause, with the project's clock report as a fifth open item. Closed: function, throughput and latency, coverage and mutants, the floorplan and scan targets, equivalence to the synthesized netlist, gate-level simulation, DRC, LVS, antennas, static IR drop and the four-state reset check. Open: setup and hold on the routed wires, slew and capacitance, one clock leaf's slew, the skew and SRAM clock lead after routing, and the register-by-register match against the RTL. The next stage is repair on the routed database, whose first trial made setup worse (runs/05-routed-repair-trial.rst). `make signoff` has not yet been run end to end from a clean checkout. The RTL is not frozen yet, and the B stepping has not been started.
 
 The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 57,000 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
 
