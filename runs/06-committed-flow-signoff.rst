@@ -44,4 +44,6 @@ Global routing had no overflow (26.8% of the resources used) and detailed routin
 
 The bounded hold repair at global route left far fewer hold misses and slew faults than run 04, and setup moved to the slice 0 update path, which the routes around the macros lengthened. The project's clock report (``scripts/clock_report.tcl``) fails on this block where it passed after the tree: skew at the port registers is 0.656 ns at slow against the plan's 0.30 ns, and three SRAM clocks lead by 1.03 to 1.40 ns against 0.80 plus or minus 0.15 ns, because routing lengthened the register tree more than the SRAM taps. Sign-off's own skew bar (500 ps from the mean with macros) is met.
 
+On its final netlist the project's checks pass: ``scripts/scan_shift.py`` traces eight chains of 1,053 to 1,054 flops holding all 8,428 flops and shifts each at its traced length, and ``scripts/reset_xcheck.py`` sees no unknown control output in 579 cycles from the second reset edge.
+
 This is the run of record for the README. Its misses stand in signoff/pending.

@@ -22,7 +22,7 @@ Routed figures come from `signoff run signoff/jalousie.toml` on that block (runs
 | SRAM clock lead | 0.80 plus or minus 0.15 ns | 0.80 to 0.93 ns after the tree; 1.03 to 1.40 ns on three macros after routing | open |
 | Clock-pin slew | 150 ps at typical | 379 ps on 49 pins of one leaf net | open |
 | Slew, capacitance, fanout | Liberty and SDC limits | 26 pins over slew, 30 over capacitance at slow | open |
-| Full scan | every flop a scan flop, eight chains | 8,428 scan flops in 8 chains of 1,053 to 1,054, shift simulated (`scripts/scan_shift.py`, run 04's netlist) | met |
+| Full scan | every flop a scan flop, eight chains | 8,428 scan flops in 8 chains of 1,053 to 1,054, shift simulated on the final netlist (`scripts/scan_shift.py`) | met |
 | Clock gating | every register bank with an enable | 67 `sg13g2_slgcp_1` clock gates | met |
 | Outline | rectangle 1.6:1 at 53% | core 2128.80 x 1330.56 um (1.600), start 53.0% | met |
 | Macro area goal | at least 757,000 um2 | 757,789 um2 | met |
