@@ -1,7 +1,13 @@
 # Floorplan settings
 
+# Outline
+# Fixed at RTL freeze from the 53% start at 1.6:1 (doc/plan.rst), so that a
+# later synthesis change moves no macro, pin or strap. The floorplan reports
+# the start that the synthesized area gives against these figures.
 export START_UTILIZATION = 0.53
 export OUTLINE_ASPECT = 1.6
+export CORE_WIDTH = 2130.72
+export CORE_HEIGHT = 1330.56
 export CORE_MARGIN = 10
 export SLICE_CHANNEL = 150
 export SLICE_GAP = 10

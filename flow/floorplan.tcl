@@ -1,4 +1,4 @@
-# Outline from the synthesized area (PRE_FLOORPLAN_TCL)
+# Outline and slices (PRE_FLOORPLAN_TCL)
 
 # Synthesized area
 # We take out the ABC buffers first, so that the starting utilization counts
@@ -24,7 +24,7 @@ if {![info exists macros]} {
 }
 
 # Core outline
-set core_area [expr {($cell_area + $macro_area) / $::env(START_UTILIZATION)}]
+# Width and height are set numbers. They must still fall on the site grid.
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -33,9 +33,13 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {sqrt($core_area * $::env(OUTLINE_ASPECT))}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
+set core_width $::env(CORE_WIDTH)
+set core_height $::env(CORE_HEIGHT)
+foreach {size step} [list $core_width $site_width $core_height $row_height] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    utl::error FLW 805 "Core size $size um is off the $step um grid."
+  }
+}
 
 # Slices and the spaces they leave
 set widest 0.0

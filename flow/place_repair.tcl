@@ -1,5 +1,8 @@
 # Setup repair after detailed placement (POST_DETAIL_PLACE_TCL)
 
+# The detailed placement step reads the platform's nominal RC again.
+source $::env(LAYER_PARASITICS_FILE)
+
 # We repair setup only. Hold waits for the clock tree, which clocks the SRAMs
 # about 0.8 ns early and so moves every hold figure at their pins.
 estimate_parasitics -placement

@@ -85,3 +85,7 @@ max = 32
 [[goal]]
 figure = "macro_area_um2"
 min = 757000
+
+[[goal]]
+figure = "die_area_um2"
+max = 2911000
