@@ -1,6 +1,6 @@
 # Jalousie back-end targets: scan, clock tree, routing and GDS
 
-.PHONY: cts route finish gds report-cts report-route check-clock check-clock-bad power-sources
+.PHONY: cts global-route route finish gds report-cts report-route check-clock check-clock-bad power-sources
 
 # Each stage reads its own settings file, which includes those of the
 # stages before it and flow/config.mk. The router's result depends on its
@@ -35,6 +35,11 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
 	$(ROUTE_FLOW) do-route
+
+# Global route alone, where a change is judged before detailed routing
+global-route: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha
+	$(ROUTE_FLOW) do-5_1_grt
+	sed -n '/Final congestion report/,/^Total/p' $(STAGE_LOGS)/5_1_grt.log > $(STAGE_REPORTS)/overflow.txt
 
 $(RESULTS)/6_final.odb: $(STAMPS)/finish.sha $(RESULTS)/5_route.odb
 	$(FINISH_FLOW) do-finish

@@ -16,8 +16,15 @@ if {[string match 5_* $stage] || [string match 6_* $stage]} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $reports/$stage.spef
-  foreach corner {slow fast} {
-    read_spef -corner $corner $reports/$stage.spef
+
+  # Sign-off's corners: the nominal extraction with its capacitance scaled
+  foreach corner {slow fast} scale {1.12 0.88} {
+    set scaled $reports/${stage}_$corner.spef
+    exec sed "1,20s/^\\*C_UNIT 1 PF/*C_UNIT $scale PF/" $reports/$stage.spef > $scaled
+    if {[catch {exec grep -q "^\\*C_UNIT $scale PF" $scaled}]} {
+      utl::error FLW 833 "No capacitance unit line in $stage.spef."
+    }
+    read_spef -corner $corner $scaled
   }
   set parasitics extracted
 } else {
