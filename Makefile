@@ -178,22 +178,23 @@ REPAIR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(REPAIR_BUILD) NUM_CORES=$(ROUTE_THREADS)
 
 $(STAMPS)/repair.sha: $(STAMPS)/finish.sha FORCE
-	$(call input_hash,$@,flow/eco_repair.tcl flow/repair.mk,$<)
+	$(call input_hash,$@,flow/routed_repair.tcl flow/repair.mk,$<)
 
 repair: $(REPAIR_RESULTS)/6_final.gds
 
 $(REPAIR_RESULTS)/6_final.gds: $(STAMPS)/repair.sha $(RESULTS)/6_final.gds
-	mkdir -p $(REPAIR_RESULTS) $(REPAIR_BUILD)/eco
+	mkdir -p $(REPAIR_RESULTS) $(REPAIR_BUILD)/routed_repair
 	cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 6_1_fill.sdc clock_period.txt mem.json) $(REPAIR_RESULTS)/
-	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(SLOW_CAP_SCALE) PF/' $(RESULTS)/6_final.spef > $(REPAIR_BUILD)/eco/slow.spef
-	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(FAST_CAP_SCALE) PF/' $(RESULTS)/6_final.spef > $(REPAIR_BUILD)/eco/fast.spef
-	grep -q '^\*C_UNIT $(SLOW_CAP_SCALE) PF' $(REPAIR_BUILD)/eco/slow.spef
-	grep -q '^\*C_UNIT $(FAST_CAP_SCALE) PF' $(REPAIR_BUILD)/eco/fast.spef
-	cp flow/eco_repair.tcl $(REPAIR_BUILD)/eco/eco_repair.tcl
-	$(REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/$(REPAIR_BUILD)/eco/eco_repair.tcl RUN_LOG_NAME_STEM=eco_repair \
-	  ECO_INPUT_DB=$(CURDIR)/$(RESULTS)/6_1_fill.odb \
-	  ECO_SPEF_SLOW=$(CURDIR)/$(REPAIR_BUILD)/eco/slow.spef ECO_SPEF_FAST=$(CURDIR)/$(REPAIR_BUILD)/eco/fast.spef \
-	  ECO_OUTPUT_DB=$(CURDIR)/$(REPAIR_RESULTS)/6_1_fill.odb ECO_DIR=$(CURDIR)/$(REPAIR_BUILD)/eco
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(SLOW_CAP_SCALE) PF/' $(RESULTS)/6_final.spef > $(REPAIR_BUILD)/routed_repair/slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(FAST_CAP_SCALE) PF/' $(RESULTS)/6_final.spef > $(REPAIR_BUILD)/routed_repair/fast.spef
+	grep -q '^\*C_UNIT $(SLOW_CAP_SCALE) PF' $(REPAIR_BUILD)/routed_repair/slow.spef
+	grep -q '^\*C_UNIT $(FAST_CAP_SCALE) PF' $(REPAIR_BUILD)/routed_repair/fast.spef
+	cp flow/routed_repair.tcl $(REPAIR_BUILD)/routed_repair/routed_repair.tcl
+	$(REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/$(REPAIR_BUILD)/routed_repair/routed_repair.tcl RUN_LOG_NAME_STEM=routed_repair \
+	  REPAIR_INPUT_DB=$(CURDIR)/$(RESULTS)/6_1_fill.odb \
+	  REPAIR_SPEF_SLOW=$(CURDIR)/$(REPAIR_BUILD)/routed_repair/slow.spef \
+	  REPAIR_SPEF_FAST=$(CURDIR)/$(REPAIR_BUILD)/routed_repair/fast.spef \
+	  REPAIR_OUTPUT_DB=$(CURDIR)/$(REPAIR_RESULTS)/6_1_fill.odb REPAIR_DIR=$(CURDIR)/$(REPAIR_BUILD)/routed_repair
 	$(REPAIR_FLOW) do-6_report do-gds
 	openroad -python -exit scripts/layout_picture.py $(REPAIR_RESULTS)/6_final.odb $(REPAIR_BUILD)/6_final.png 4
 

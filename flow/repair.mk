@@ -3,16 +3,16 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))finish.mk
 
 # Margins (ns) of the repair on the routed database
-export ECO_HOLD_MARGIN = 0.05
-export ECO_SETUP_MARGIN = 0.2
+export REPAIR_HOLD_MARGIN = 0.05
+export REPAIR_SETUP_MARGIN = 0.2
 
 # Buffers that the repair puts beside a driver with no stronger size, and
 # at a load pin whose slew comes from the wire
-export ECO_DRIVER_BUFFER = sg13g2_buf_8
-export ECO_REPEATER = sg13g2_buf_4
+export REPAIR_DRIVER_BUFFER = sg13g2_buf_8
+export REPAIR_REPEATER = sg13g2_buf_4
 
 # Capacitance margin (percent) for nets that the repair's own routing lengthens
-export ECO_CAP_MARGIN = 10
+export REPAIR_CAP_MARGIN = 10
 
 # Port registers within this (ns) of the register mean, as the plan keeps
 # them, less a margin for the change that routing brings

@@ -9,30 +9,30 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(ECO_INPUT_DB)
+read_db $::env(REPAIR_INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-set eco_dir $::env(ECO_DIR)
+set repair_dir $::env(REPAIR_DIR)
 
 # Routed parasitics
 # Extraction in this session would drop the router's patches and leave
 # wires that detailed routing rejects (DRT-1010), so the finishing stage's
 # SPEF is read, scaled to each corner's RC (see the Makefile).
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
+read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
+read_spef -corner fast $::env(REPAIR_SPEF_FAST)
 
 proc report_state {stage} {
-  global eco_dir
+  global repair_dir
   report_worst_slack -max
   report_worst_slack -min
   report_tns -max
-  report_check_types -max_slew -max_capacitance -violators > $eco_dir/electrical_$stage.rpt
-  report_checks -path_delay max -group_path_count 20 -fields {cap slew} -digits 3 > $eco_dir/setup_$stage.rpt
-  report_checks -path_delay min -group_path_count 20 -fields {cap slew} -digits 3 > $eco_dir/hold_$stage.rpt
+  report_check_types -max_slew -max_capacitance -violators > $repair_dir/electrical_$stage.rpt
+  report_checks -path_delay max -group_path_count 20 -fields {cap slew} -digits 3 > $repair_dir/setup_$stage.rpt
+  report_checks -path_delay min -group_path_count 20 -fields {cap slew} -digits 3 > $repair_dir/hold_$stage.rpt
 }
 report_state before
 
@@ -202,8 +202,8 @@ utl::info FLW 879 "$strays registers moved to a clock leaf nearer to them, $move
 # strength of its driver, up to three times. The wire stays as routed, so
 # its extracted load stays valid for the next round.
 proc violating_pins {stage} {
-  global eco_dir
-  set report $eco_dir/electrical_$stage.rpt
+  global repair_dir
+  set report $repair_dir/electrical_$stage.rpt
   report_check_types -max_slew -max_capacitance -violators > $report
   set pins [dict create]
   set stream [open $report]
@@ -275,10 +275,10 @@ for {set round 1} {$round <= 3} {incr round} {
 # Margin on small drivers
 # Nets that the repair's own routing touches can grow: run 09 left one
 # register at 305.8 fF against 300 after rerouting. Gates and registers on
-# signal nets are therefore sized up until they are ECO_CAP_MARGIN percent
+# signal nets are therefore sized up until they are REPAIR_CAP_MARGIN percent
 # under the 300 fF limit of the small cells. Buffers and clock nets are left
 # to their own, higher limits.
-set_max_capacitance [expr {0.3 * (1.0 - $::env(ECO_CAP_MARGIN) / 100.0)}] [current_design]
+set_max_capacitance [expr {0.3 * (1.0 - $::env(REPAIR_CAP_MARGIN) / 100.0)}] [current_design]
 set margin_upsized 0
 for {set round 1} {$round <= 2} {incr round} {
   set drivers [dict create]
@@ -338,14 +338,14 @@ foreach pin [violating_pins buffers] {
   set net [get_nets -of_objects $output]
   if {![string match sg13g2_buf_* $master]} {
     dict set buffered [$inst getName] 1
-    insert_buffer -buffer_cell $::env(ECO_DRIVER_BUFFER) -net $net \
+    insert_buffer -buffer_cell $::env(REPAIR_DRIVER_BUFFER) -net $net \
       -location [pin_location [sta::sta_to_db_pin $output]] \
-      -buffer_name eco_driver_$driver_buffers -net_name eco_driver_net_$driver_buffers
+      -buffer_name repair_driver_$driver_buffers -net_name repair_driver_net_$driver_buffers
     incr driver_buffers
   } elseif {[get_property [get_pins $pin] direction] eq "input"} {
-    insert_buffer -buffer_cell $::env(ECO_REPEATER) -load_pins [get_pins $pin] \
+    insert_buffer -buffer_cell $::env(REPAIR_REPEATER) -load_pins [get_pins $pin] \
       -location [pin_location [sta::sta_to_db_pin [get_pins $pin]]] \
-      -buffer_name eco_repeater_$repeaters -net_name eco_repeater_net_$repeaters
+      -buffer_name repair_repeater_$repeaters -net_name repair_repeater_net_$repeaters
     incr repeaters
   } else {
     utl::warn FLW 876 "$pin keeps its violation: its driver is the strongest buffer."
@@ -455,8 +455,8 @@ utl::info FLW 880 "[dict size $early_trees] gated trees with early port register
 # Hold and setup
 # Hold delay cells go at the endpoints, on short new nets. Setup is repaired
 # by sizing and pin swaps only, without new buffers on routed wires.
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -max_iterations 200 -verbose
 report_state repaired
 
@@ -502,20 +502,20 @@ utl::info FLW 871 "[dict size $touched] nets routed again."
 global_route -end_incremental
 
 # Detailed route and fill
-detailed_route -output_drc $::env(ECO_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
-write_db $::env(ECO_DIR)/routed.odb
+detailed_route -output_drc $::env(REPAIR_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+write_db $::env(REPAIR_DIR)/routed.odb
 # Antenna repair as the flow's routing stage does it: the first call can
 # report nothing to repair while the check still finds a violation.
 set antenna_rounds 0
 if {[repair_antennas]} {
-  detailed_route -output_drc $::env(ECO_DIR)/eco_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPAIR_DIR)/antenna_drc.rpt -droute_end_iter 64 -verbose 1
 }
 while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
   repair_antennas
-  detailed_route -output_drc $::env(ECO_DIR)/eco_antenna_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPAIR_DIR)/antenna_drc.rpt -droute_end_iter 64 -verbose 1
   incr antenna_rounds
 }
-check_antennas -report_file $::env(ECO_DIR)/antennas.log
+check_antennas -report_file $::env(REPAIR_DIR)/antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
-write_db $::env(ECO_OUTPUT_DB)
+write_db $::env(REPAIR_OUTPUT_DB)

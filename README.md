@@ -41,7 +41,7 @@ The design is flat, so there is no hierarchy to time flat.
 
 The block is signed off at the targets. `make signoff` at commit 8048558, on the repaired block of run 10, gives SIGNOFF PASS (30 checks pass, and `frozen`, `rebuilt`, `levels` and `faults` have nothing to judge in this design), and every project check passes with its bad case. Nothing is pending, so signoff/pending has been removed.
 
-Timing, slew and capacitance were closed by a repair stage on the routed block (`make repair`, `flow/eco_repair.tcl`). It reads the flow's extraction scaled to sign-off's slow and fast RC corners, moves clock-leaf registers and buffers that stand across a macro from their leaf, makes weak drivers stronger, sets the SRAM clock lead and the output stage's clock trees back to the plan, and repairs hold and setup (runs/07 to 10).
+Timing, slew and capacitance were closed by a repair stage on the routed block (`make repair`, `flow/routed_repair.tcl`). It reads the flow's extraction scaled to sign-off's slow and fast RC corners, moves clock-leaf registers and buffers that stand across a macro from their leaf, makes weak drivers stronger, sets the SRAM clock lead and the output stage's clock trees back to the plan, and repairs hold and setup (runs/07 to 10).
 
 `make signoff` has been run from a clean checkout: a fresh clone at e936472 built the flow to GDS, and `make signoff` at the later commits found every stage up to date by the content of its inputs and ran the repair, the project's checks and the sign-off command on that build (runs/07 to 10).
 
