@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE \
-  ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff repair
+  eco-rtl ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff repair
 
 all: place
 
@@ -158,6 +158,22 @@ ci: model-test bench ci-place early check-reset check-reset-bad check-scan-bad
 
 # Back end: scan chains, clock tree, routing and GDS
 include flow/backend.mk
+
+# B stepping sources
+# The base RTL stays as it is. The stepping's change is a patch applied to a
+# copy, which its bench, synthesis and sign-off read.
+ECO_BUILD = build/eco
+ECO_RTL = $(ECO_BUILD)/rtl
+ECO_PATCH = eco/hold-ramps.patch
+
+eco-rtl: $(ECO_BUILD)/rtl.sha
+
+$(ECO_BUILD)/rtl.sha: FORCE
+	@mkdir -p $(ECO_BUILD)
+	@sha256sum $(RTL_FILES) $(ECO_PATCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL) && cp rtl/*.sv $(ECO_RTL)/ && \
+	  patch --quiet -p2 -d $(ECO_RTL) < $(ECO_PATCH) && mv $@.new $@ && echo "patched $(ECO_RTL)"; fi
 
 # Repair on the routed database
 # Slew, capacitance, setup and hold are repaired on the finished block's
