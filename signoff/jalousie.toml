@@ -70,5 +70,11 @@ what = "constant_output"
 names = ["m_axis_tuser[4]", "m_axis_tuser[5]", "m_axis_tuser[6]", "m_axis_tuser[7]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
 reason = "reserved bits of the ramp status word, zero by the interface specification"
 
+# The block's share of the 36 mV static drop budget per rail. The SoC's grid
+# down to the feed points takes the rest.
+[[goal]]
+figure = "ir_drop_mv"
+max = 12
+
 [decks]
 extra_rules = false
