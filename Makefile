@@ -194,7 +194,7 @@ REPAIR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(REPAIR_BUILD) NUM_CORES=$(ROUTE_THREADS)
 
 $(STAMPS)/repair.sha: $(STAMPS)/finish.sha FORCE
-	$(call input_hash,$@,flow/routed_repair.tcl flow/repair.mk,$<)
+	$(call input_hash,$@,flow/routed_repair.tcl flow/clock_procs.tcl flow/repair.mk,$<)
 
 repair: $(REPAIR_RESULTS)/6_final.gds
 
@@ -205,7 +205,7 @@ $(REPAIR_RESULTS)/6_final.gds: $(STAMPS)/repair.sha $(RESULTS)/6_final.gds
 	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(FAST_CAP_SCALE) PF/' $(RESULTS)/6_final.spef > $(REPAIR_BUILD)/routed_repair/fast.spef
 	grep -q '^\*C_UNIT $(SLOW_CAP_SCALE) PF' $(REPAIR_BUILD)/routed_repair/slow.spef
 	grep -q '^\*C_UNIT $(FAST_CAP_SCALE) PF' $(REPAIR_BUILD)/routed_repair/fast.spef
-	cp flow/routed_repair.tcl $(REPAIR_BUILD)/routed_repair/routed_repair.tcl
+	cp flow/routed_repair.tcl flow/clock_procs.tcl $(REPAIR_BUILD)/routed_repair/
 	$(REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/$(REPAIR_BUILD)/routed_repair/routed_repair.tcl RUN_LOG_NAME_STEM=routed_repair \
 	  REPAIR_INPUT_DB=$(CURDIR)/$(RESULTS)/6_1_fill.odb \
 	  REPAIR_SPEF_SLOW=$(CURDIR)/$(REPAIR_BUILD)/routed_repair/slow.spef \

@@ -6,16 +6,6 @@ set fanout_limit 8
 set clock_buffer [[ord::get_db] findMaster $::env(CLOCK_GATE_BUFFER)]
 set ::clock_splits 0
 
-proc clock_sinks {net} {
-  set sinks {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
-
 proc clock_driver {net} {
   foreach pin [$net getITerms] {
     if {[$pin isOutputSignal]} {

@@ -1,5 +1,6 @@
 # After the clock tree (POST_CTS_TCL)
 
+source $::env(FLOW_DIR)/clock_procs.tcl
 source $::env(FLOW_DIR)/clock_fanout.tcl
 source $::env(FLOW_DIR)/sram_clock.tcl
 

@@ -18,6 +18,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set repair_dir $::env(REPAIR_DIR)
 
+# Procs from the copy that the Makefile puts beside this script
+source $repair_dir/clock_procs.tcl
+
 # Routed parasitics
 # Extraction in this session would drop the router's patches and leave
 # wires that detailed routing rejects (DRT-1010), so the finishing stage's
@@ -63,16 +66,6 @@ foreach inst [$block getInsts] {
 # the tree is built changed global routing enough to leave it congested
 # (runs/08-clock-leaves.rst), so it is done here, and only the nets of the
 # moved pins and cells are routed again.
-proc clock_sinks {net} {
-  set sinks {}
-  foreach pin [$net getITerms] {
-    if {[$pin isInputSignal]} {
-      lappend sinks $pin
-    }
-  }
-  return $sinks
-}
-
 proc is_register {pin} {
   return [string match sg13g2_sdf* [[[$pin getInst] getMaster] getName]]
 }
@@ -102,17 +95,6 @@ proc leaf_source {net} {
     set net [[$buffer findITerm A] getNet]
   }
   return $net
-}
-
-proc pin_centre {pins} {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [$pin getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
 proc leaf_room {net} {
@@ -248,6 +230,18 @@ proc next_size {master} {
   return [lindex $best 0]
 }
 
+proc size_up {instances} {
+  set changed 0
+  foreach inst $instances {
+    set stronger [next_size [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+      replace_cell [$inst getName] $stronger
+      incr changed
+    }
+  }
+  return $changed
+}
+
 set upsized 0
 for {set round 1} {$round <= 3} {incr round} {
   set drivers [dict create]
@@ -257,14 +251,7 @@ for {set round 1} {$round <= 3} {incr round} {
       dict set drivers $inst 1
     }
   }
-  set changed 0
-  foreach inst [dict keys $drivers] {
-    set stronger [next_size [[$inst getMaster] getName]]
-    if {$stronger ne ""} {
-      replace_cell [$inst getName] $stronger
-      incr changed
-    }
-  }
+  set changed [size_up [dict keys $drivers]]
   utl::info FLW 873 "Round $round: $changed drivers made stronger."
   incr upsized $changed
   if {!$changed} {
@@ -293,14 +280,7 @@ for {set round 1} {$round <= 2} {incr round} {
       dict set drivers $inst 1
     }
   }
-  set changed 0
-  foreach inst [dict keys $drivers] {
-    set stronger [next_size [[$inst getMaster] getName]]
-    if {$stronger ne ""} {
-      replace_cell [$inst getName] $stronger
-      incr changed
-    }
-  }
+  set changed [size_up [dict keys $drivers]]
   incr margin_upsized $changed
   if {!$changed} {
     break
@@ -359,25 +339,7 @@ utl::info FLW 875 "$upsized drivers made stronger, $driver_buffers buffers besid
 # that the tree was built for. Each macro's clock buffer gets delay stages
 # in front of it until its lead is back within tolerance. The stages sit
 # beside the buffer, so their nets are short.
-proc sram_arrival {buffer} {
-  set arrival 0.0
-  set net [get_nets -of_objects [get_pins [$buffer getName]/X]]
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
-  }
-  return $arrival
-}
-
-set total 0.0
-set count 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  incr count
-}
-set register_mean [expr {$total / $count}]
+lassign [register_clock_mean] register_mean
 set sram_stages 0
 foreach buffer [$block getInsts] {
   if {![string match sram_clock_buffer_* [$buffer getName]]} {

@@ -38,17 +38,10 @@ while {[llength $queue]} {
 }
 
 # Slow-corner arrival and place of each tap's driver
-# clock_driver comes from clock_fanout.tcl, sourced before this file.
+# clock_driver comes from clock_fanout.tcl and sram_arrival from
+# clock_procs.tcl, both sourced before this file.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-proc sram_arrival {buffer} {
-  set arrival 0.0
-  set net [get_nets [[[$buffer findITerm X] getNet] getName]]
-  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
-    set arrival [expr {max($arrival, [get_property $pin arrival_max_rise])}]
-  }
-  return $arrival
-}
 set candidates {}
 set room [dict create]
 foreach tap $taps {
@@ -61,16 +54,7 @@ foreach tap $taps {
 }
 
 # Register mean at the slow corner
-set total 0.0
-set count 0
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
-    continue
-  }
-  set total [expr {$total + [get_property $pin arrival_max_rise]}]
-  incr count
-}
-set mean [expr {$total / $count}]
+lassign [register_clock_mean] mean count
 set target [expr {$mean - $lead}]
 utl::info FLW 921 [format "Register clock mean %.3f ns at the slow corner over %d pins, SRAM target %.3f ns." \
   $mean $count $target]
@@ -83,15 +67,7 @@ foreach pin $::sram_clock_pins {
 set buffers {}
 set index 0
 dict for {macro pins} $groups {
-  set sum_x 0
-  set sum_y 0
-  foreach pin $pins {
-    lassign [$pin getAvgXY] found x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $pins]}]
-  set y [expr {$sum_y / [llength $pins]}]
+  lassign [pin_centre $pins] x y
   set box [[$block findInst $macro] getBBox]
   if {$y - [$box yMin] < [$box yMax] - $y} {
     set y [expr {[$box yMin] - round($halo_y * $dbu) - [$buffer_master getHeight]}]
