@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE \
-  eco-rtl ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff repair
+  eco-rtl ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff repair handoff
 
 all: place
 
@@ -227,3 +227,5 @@ signoff: repair report-route
 	done; \
 	signoff run signoff/jalousie.toml -D flow_build=$(REPAIR_BUILD) || failed="$$failed signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+
+include flow/handoff.mk
