@@ -229,3 +229,85 @@ signoff: repair report-route
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
 
 include flow/handoff.mk
+
+# B stepping as a functional ECO
+# The patched RTL is synthesised with the base's settings, and the registers
+# whose next state changed get their fan-in cones from that netlist, copied
+# into the signed-off database and routed only where it changed. ECO_WORK
+# holds the whole build and ECO_BASE is the database it starts from.
+ECO_WORK ?= $(ECO_BUILD)
+ECO_BASE ?= $(REPAIR_RESULTS)
+ECO_SYNTH = $(ECO_WORK)/synth
+ECO_DESIGN_JSON = $(ECO_SYNTH)/design.json
+ECO_SYNTH_RESULTS = $(ECO_SYNTH)/results/ihp-sg13g2/jalousie/base
+ECO_LAYOUT = $(ECO_WORK)/layout
+ECO_RESULTS = $(ECO_LAYOUT)/results/ihp-sg13g2/jalousie/base
+ECO_DIR = $(ECO_LAYOUT)/eco
+ECO_STAMPS = $(ECO_WORK)/stamps
+ECO_THREADS = 4
+ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
+ECO_SYNTH_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(CURDIR)/$(ECO_DESIGN_JSON) \
+  WORK_HOME=$(CURDIR)/$(ECO_SYNTH) NUM_CORES=$(ECO_THREADS)
+ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/eco.mk DESIGN_JSON=$(CURDIR)/$(ECO_DESIGN_JSON) \
+  WORK_HOME=$(CURDIR)/$(ECO_LAYOUT) NUM_CORES=$(ROUTE_THREADS)
+
+.PHONY: eco-synth eco check-eco
+
+$(ECO_STAMPS)/synth.sha: eco-rtl FORCE
+	@mkdir -p $(ECO_STAMPS)
+	@{ openroad -version; yosys -V; sha256sum $(SYNTH_INPUTS); cat $(ECO_BUILD)/rtl.sha; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis of the patched RTL
+# The description is the base's with every source taken from the patched
+# copy, in the same order. The netlist is also written as Yosys JSON, which
+# the ECO script reads for its structure.
+eco-synth: $(ECO_SYNTH_RESULTS)/1_2_yosys.json
+
+$(ECO_SYNTH_RESULTS)/1_2_yosys.json: $(ECO_STAMPS)/synth.sha
+	mkdir -p $(ECO_SYNTH)
+	python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
+	  assert all(f.startswith("rtl/") for f in d["files"]), "sources outside rtl/"; \
+	  d["files"] = [os.path.join(sys.argv[2], os.path.basename(f)) for f in d["files"]]; \
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO_RTL) $(ECO_DESIGN_JSON)
+	rm -f $(ECO_SYNTH_RESULTS)/1_synth.odb
+	$(ECO_SYNTH_FLOW) do-yosys-canonicalize do-yosys do-1_synth
+	yosys -q -p '$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_SYNTH_RESULTS)/1_2_yosys.v; hierarchy -top jalousie; write_json $@'
+
+# ECO on the routed base
+# The base's SPEF is scaled to the sign-off corners as for the repair. The
+# script is copied beside its outputs first, because OpenROAD reads it while
+# it runs.
+ECO_INPUTS = flow/eco.tcl flow/eco_patch.py flow/eco.mk flow/repair.mk flow/finish.mk flow/route.mk flow/cts.mk
+ECO_NETLIST = $(ECO_RESULTS)/6_final.v
+
+$(ECO_STAMPS)/eco.sha: $(ECO_STAMPS)/synth.sha FORCE
+	@{ openroad -version; sha256sum $(ECO_INPUTS) $(ECO_BASE)/6_final.odb $(ECO_BASE)/6_final.spef; cat $<; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco.sha $(ECO_SYNTH_RESULTS)/1_2_yosys.json
+	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
+	cp $(addprefix $(ECO_BASE)/,1_2_yosys.sdc 1_synth.sdc 6_1_fill.sdc clock_period.txt mem.json) $(ECO_RESULTS)/
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(SLOW_CAP_SCALE) PF/' $(ECO_BASE)/6_final.spef > $(ECO_DIR)/slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(FAST_CAP_SCALE) PF/' $(ECO_BASE)/6_final.spef > $(ECO_DIR)/fast.spef
+	grep -q '^\*C_UNIT $(SLOW_CAP_SCALE) PF' $(ECO_DIR)/slow.spef
+	grep -q '^\*C_UNIT $(FAST_CAP_SCALE) PF' $(ECO_DIR)/fast.spef
+	cp flow/eco.tcl flow/eco_patch.py $(ECO_DIR)/
+	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_INPUT_DB=$(CURDIR)/$(ECO_BASE)/6_final.odb ECO_OUTPUT_DB=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(ECO_DIR)/slow.spef ECO_SPEF_FAST=$(CURDIR)/$(ECO_DIR)/fast.spef \
+	  ECO_NETLIST_JSON=$(CURDIR)/$(ECO_SYNTH_RESULTS)/1_2_yosys.json \
+	  ECO_PATCH_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco_patch.py ECO_DIR=$(CURDIR)/$(ECO_DIR)
+	$(ECO_FLOW) do-6_report do-gds
+
+# Checks of the ECO's final netlist: every chain shifts, and every register
+# leaves reset at a known value.
+check-eco: eco
+	python3 scripts/scan_shift.py $(ECO_NETLIST) --build $(ECO_WORK)/checks/scan
+	python3 scripts/reset_xcheck.py $(ECO_NETLIST) --build $(ECO_WORK)/checks/reset

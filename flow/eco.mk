@@ -1,0 +1,22 @@
+# Settings of the functional ECO on the routed database
+
+include $(dir $(lastword $(MAKEFILE_LIST)))repair.mk
+
+# New flops take the base's scan flop, and a flop that finds no room on its
+# gated clock's leaves keeps the gate's enable in a hold mux.
+export ECO_FLOP = sg13g2_sdfrbpq_1
+export ECO_HOLD_MUX = sg13g2_mux2_1
+export ECO_TIE = sg13g2_tiehi
+
+# Fanout limit of a clock leaf and of a shared tie cell, and how far (um) a
+# new flop may stand from the centre of its leaf's registers
+export ECO_LEAF_SINKS = 8
+export ECO_LEAF_REACH = 30
+export ECO_TIE_LOADS = 8
+
+# Cells added plus moved, which the ECO keeps within
+export ECO_CELL_BUDGET = 150
+
+# Wire capacitance (pF/um) of new and changed nets until they are routed:
+# Metal3's with the slow corner's 12% and some detour
+export ECO_WIRE_CAP = 0.00022
