@@ -47,3 +47,65 @@ Placement
 ---------
 
 Both streams enter on the north edge, channel by channel with input and output bits alternating, in the order of the pin-order file (flow/jalousie.pins). Clock, reset and scan pins are on the west edge. The block blocks Metal1 to Metal5 over its whole area for SoC routing.
+
+Hand-off views
+--------------
+
+We deliver each revision of the block as one folder, ``build/handoff/<revision>/``, which ``make handoff`` builds from the revision's final routed and repaired database and from the reports of its sign-off run. It is never committed. ``SHA256SUMS`` in the folder lists every file it holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Make target
+     - Final database
+     - Sign-off reports
+   * - ``jalousie`` (base)
+     - ``handoff-base``
+     - ``make repair``, ``build/flow/repair/results/ihp-sg13g2/jalousie/base/``
+     - ``make signoff``, ``build/signoff/jalousie/``
+   * - ``jalousie-eco`` (B stepping)
+     - ``handoff-eco``, once the ECO stage exists
+     - the ECO stage's results
+     - ``build/signoff/jalousie-eco/``
+
+Every file below is also a make target of its own, which writes that view again alone. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File in the revision's folder
+     - Source
+   * - Layout
+     - ``gds/jalousie.gds``
+     - final GDS with the SRAM macros merged
+   * - LEF abstract
+     - ``lef/jalousie.lef``
+     - ``write_abstract_lef -bloat_occupied_layers`` on the final database
+   * - Timing models
+     - ``lib/jalousie_<corner>.lib``
+     - ``write_timing_model`` on the final database and the corner's SPEF, one session a corner
+   * - Netlist
+     - ``verilog/jalousie.v``
+     - final netlist, without supply ports
+   * - Parasitics
+     - ``spef/jalousie_<corner>.spef``
+     - final extraction with its capacitance unit scaled to 1.12 (slow), 1 (typical) and 0.88 (fast), as sign-off reads it
+   * - Constraints
+     - ``sdc/jalousie_func.sdc``, ``sdc/jalousie_shift.sdc``
+     - the block's constraints in each mode, written out by the timer
+   * - Timing reports
+     - ``reports/timing/<mode>/<corner>/*.rpt``
+     - sign-off run, copied
+   * - IR drop reports
+     - ``reports/ir/``
+     - sign-off run, copied, with its ``report.json`` in ``reports/``
+
+The hand-off stops when the sign-off run did not pass, when a report is missing, or when the run judged another database or GDS than the final ones (by the hashes of its inputs).
+
+The abstract has the signal pins on Metal3 (west edge) and Metal4 (north edge) and the supply pins ``VDD`` and ``VSS`` on the TopMetal1 straps. Metal1 to TopMetal1 are obstructed over the bounding box of the block's shapes, which in the base runs from 0 to 2145.265 um in x and from 10.71 to 1353.24 um in y. TopMetal2 is not used. ``make handoff`` rejects an abstract in which a port of the netlist has no pin, a supply pin lies off TopMetal1, a layer from Metal1 to Metal5 is not obstructed or TopMetal2 appears, and a timing model that lacks a port.
+
+The timing models are written from the ``func`` mode's constraints, timed on the hand-off SPEF of the same corner. In the base, models written from the ``shift`` mode had the same arcs within 0.5 ps, so one model a corner serves both modes. ``scan_en`` has no arc, because both modes hold it constant. The constraints give every input an ``sg13g2_buf_2`` driver, but the models are written without it on ``clk``, because the SoC's tree drives that pin and the timer would count the driver into every arc (109 ps at the fast corner in the base). The models carry no derate and no clock uncertainty, which the SoC applies at its own level. ``VDD`` and ``VSS`` appear in them as plain inputs with no capacitance.
+
+The constraint files are the ones sign-off times, with the clock propagated, in ns and pF. They load without the project's scripts, and ``make handoff`` reads each in the bare timer with only the netlist and the kit's typical views, and rejects a warning. Their port budgets count from the clock pin of one register (``-reference_pin``). We choose the register nearest the block's mean clock arrival at all three corners together, which in the base is within 12.4 ps of the mean at each. Sign-off picks the nearest one at each corner on its own, and apart from that register the files equal the constraints that sign-off read at every corner.
