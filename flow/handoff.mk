@@ -17,8 +17,10 @@ HANDOFF_BASE_NAME = jalousie
 HANDOFF_BASE_RESULTS ?= $(REPAIR_RESULTS)
 HANDOFF_BASE_SIGNOFF ?= $(SIGNOFF_OUT)/jalousie
 
-# The B stepping is made by the ECO stage on the base. Once that stage
-# exists, add its handoff_revision line below and handoff-eco to handoff.
+# The B stepping is made by the ECO stage on the base. To hand it off, add
+# its handoff_revision line below and handoff-eco to handoff. The rules take
+# their paths when this file is read, so it must be included after
+# ECO_RESULTS is set.
 HANDOFF_ECO_NAME = jalousie-eco
 HANDOFF_ECO_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_ECO_SIGNOFF ?= $(SIGNOFF_OUT)/jalousie-eco
