@@ -3,6 +3,8 @@ Jalousie interface specification
 
 Jalousie receives one range bin of four receiver channels per clock on a 128-bit AXI4-Stream, holds each ramp of 256 bins while it finds the ramp's noise floor, and sends every bin out again scaled by a Wiener gain. This document gives what is seen at the ports and what the registers hold, fully enough to verify the block from. Sizes and formats are those of the block as built, with sorter depth ``SORT_DEPTH`` = K.
 
+The block comes in two revisions. The B stepping is the base with one functional change, a hold that keeps the reference frozen for a few ramps after a ramp that fails the gate (see Reference hold). Every statement here holds for both unless it names one of them.
+
 Ports
 -----
 
@@ -146,10 +148,10 @@ A beat with ``s_axis_tuser[0]`` high is a configuration beat. ``s_axis_tlast`` i
      - 0
      - Start a new acquisition with the next ramp
    * - 74:72
-     - reserved
-     - 3 bits
+     - ``hold_ramps``
+     - 0 to 7
      - 2
-     - Ignored in this revision (``hold_ramps`` of the B stepping)
+     - B stepping: well-formed ramps whose reference is held after a ramp that fails the gate. Reserved and ignored in the base
 
 ``relearn`` is not a register. A configuration beat with bit 68 high sets a pending request, which the next ramp to start takes into its record and clears. A later configuration beat with bit 68 low does not cancel a pending request.
 
@@ -173,7 +175,7 @@ Each ramp's sorter starts with K entries of 262,143 (2^18 - 1) and inserts the s
 Gate, clean floor and acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block keeps a clean floor C with 4 fraction bits (26 bits, C/16 in sum units), an ``acquired`` flag and a count of interfered ramps in a row. Reset clears ``acquired`` and the count. C is not reset. Each ramp's gate decision is taken once its floor is known, in the order the ramps arrived, and uses the state left by the decisions of all earlier ramps. The decision uses the ramp's own record, and its kind is the first that applies:
+The block keeps a clean floor C with 4 fraction bits (26 bits, C/16 in sum units), an ``acquired`` flag and a count of interfered ramps in a row, and the B stepping also a hold counter (see Reference hold). Reset clears ``acquired`` and the count. C is not reset. Each ramp's gate decision is taken once its floor is known, in the order the ramps arrived, and uses the state left by the decisions of all earlier ramps. The decision uses the ramp's own record, and its kind is the first that applies:
 
 .. list-table::
    :header-rows: 1
@@ -203,9 +205,95 @@ The reference holds one complex value (rI, rQ, 16 bits each) for every bin and c
 
 * acquiring ramp: r = x for every bin and channel,
 * clean ramp: r = r + ((x - r + 2^(``ref_shift`` - 1)) >> ``ref_shift``) on I and Q separately, and r = x when ``ref_shift`` is 0,
-* interfered ramp, length error, or any ramp while ``acquired`` is clear and the ramp is not acquiring: no change.
+* interfered ramp, length error, held ramp (B stepping), or any ramp while ``acquired`` is clear and the ramp is not acquiring: no change.
 
 The update never leaves the range between r and x, so it always fits 16 bits.
+
+Reference hold (B stepping)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tail of a burst of interference can pass the gate as clean and still spoil the reference. The B stepping therefore keeps the reference frozen for the ``hold_ramps`` well-formed ramps that follow a ramp that fails the gate. The base freezes it for the failing ramp alone, and ignores ``hold_ramps``.
+
+Each ramp uses the ``hold_ramps`` of its own record, copied when its first beat is accepted. A configuration beat that arrives after a ramp's last beat, even before that ramp's gate decision, applies only to later ramps.
+
+The B stepping keeps a hold counter H (0 to 7). Each ramp's gate decision updates it in ramp order, once the gate table has given the ramp's kind, and sets the ramp's ``frozen`` flag:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - ``frozen``
+     - H after the decision
+   * - length error
+     - 0
+     - unchanged
+   * - acquiring
+     - 0
+     - 0
+   * - interfered
+     - 1
+     - max(H - 1, ``hold_ramps``), where H - 1 stays 0 when H is 0
+   * - clean
+     - 1 when H is above 0 (a held ramp), else 0
+     - H - 1, or 0 when H is 0
+
+A held ramp is a clean ramp in every other respect. It reports ``interfered`` 0, moves C as any clean ramp does, and is scaled by the gain from its own N and the reference, which it leaves unchanged. Only its reference write is blocked. The ``frozen`` flag that blocks a ramp's write is the one reported in its status, and a ramp with a length error writes no reference whatever its flag.
+
+Reset clears ``acquired``, so the first well-formed ramp after reset acquires and clears H before any ramp reads it. H itself is not reset, and the value it had before reset never shows at the ports. A configuration beat with ``relearn`` makes the next well-formed ramp an acquiring one, which clears H and is never frozen. An interfered ramp that reaches ``reacquire_count`` loads H like any other interfered ramp, and the well-formed ramp after it acquires and clears it. A ramp with a length error neither loads nor steps H, so it never counts as a held ramp.
+
+With ``hold_ramps`` 0 for every ramp, H stays 0 and the B stepping behaves exactly as the base.
+
+As an example, take ``hold_ramps`` at its reset value 2, ``acquired`` set and H at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ramp
+     - Kind
+     - H before
+     - ``frozen``
+     - H after
+     - Reference
+   * - 1
+     - clean
+     - 0
+     - 0
+     - 0
+     - updated
+   * - 2
+     - interfered
+     - 0
+     - 1
+     - 2
+     - unchanged
+   * - 3
+     - clean
+     - 2
+     - 1
+     - 1
+     - unchanged
+   * - 4
+     - length error
+     - 1
+     - 0
+     - 1
+     - unchanged
+   * - 5
+     - clean
+     - 1
+     - 1
+     - 0
+     - unchanged
+   * - 6
+     - clean
+     - 0
+     - 0
+     - 0
+     - updated
+
+In the base, ramps 3 and 5 report ``frozen`` 0 and update the reference.
+
+No register tells software which revision it drives, but the behaviour does. After an interfered ramp with ``hold_ramps`` of 1 or more (the reset value is 2), the next well-formed ramp, if it is clean, reports ``frozen`` 1 in the B stepping and 0 in the base.
 
 Gain and output
 ~~~~~~~~~~~~~~~
@@ -233,7 +321,7 @@ Ramp status
      - the ramp's kind is interfered
    * - 1
      - ``frozen``
-     - the reference was held for this ramp by the gate (in this revision equal to ``interfered``)
+     - the gate held the reference for this ramp: an interfered ramp, or in the B stepping also a held ramp (in the base it equals ``interfered``)
    * - 2
      - ``acquiring``
      - the ramp's kind is acquiring
@@ -283,7 +371,7 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Configuration registers
      - a configuration beat and a ramp's first beat
      - They are different beats of one stream, so their order decides. A ramp uses the configuration last loaded before its first beat
-   * - Gate state (C, ``acquired``, count)
+   * - Gate state (C, ``acquired``, count, and H in the B stepping)
      - decisions of several complete ramps
      - Taken one at a time, in arrival order, whatever the output is doing
 
