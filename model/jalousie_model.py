@@ -12,6 +12,7 @@ DEFAULT_SORT_DEPTH = 40
 SORT_EMPTY = (1 << 18) - 1
 GAIN_ONE = 1 << 15
 COUNT_MODULUS = 16
+STEPPINGS = ("A", "B")
 
 ACQUIRING = "acquiring"
 CLEAN = "clean"
@@ -71,9 +72,11 @@ class Config:
     clean_floor_min: int = 64
     reacquire_count: int = 8
     relearn: bool = False
+    hold_ramps: int = 0
 
     @classmethod
-    def from_word(cls, data):
+    def from_word(cls, data, stepping="A"):
+        # The base ignores bits 74:72, which acts as hold_ramps 0
         return cls(
             floor_scale=data & 0x3FF,
             gate_ratio=(data >> 16) & 0xFF,
@@ -83,6 +86,7 @@ class Config:
             clean_floor_min=(data >> 48) & 0xFFFF,
             reacquire_count=(data >> 64) & 0xF,
             relearn=bool((data >> 68) & 1),
+            hold_ramps=(data >> 72) & 0x7 if stepping == "B" else 0,
         )
 
     def to_word(self):
@@ -95,6 +99,7 @@ class Config:
             | self.clean_floor_min << 48
             | self.reacquire_count << 64
             | int(self.relearn) << 68
+            | self.hold_ramps << 72
         )
 
 
@@ -104,8 +109,14 @@ def default_floor_scale(sort_depth):
     return math.floor(64 * 1.2533 / spread + 0.5)
 
 
-def reset_config(sort_depth=DEFAULT_SORT_DEPTH):
-    return Config(floor_scale=default_floor_scale(sort_depth))
+def reset_config(sort_depth=DEFAULT_SORT_DEPTH, stepping="A"):
+    check_stepping(stepping)
+    return Config(floor_scale=default_floor_scale(sort_depth), hold_ramps=2 if stepping == "B" else 0)
+
+
+def check_stepping(stepping):
+    if stepping not in STEPPINGS:
+        raise ValueError(f"stepping {stepping!r} is not one of {', '.join(STEPPINGS)}")
 
 
 def check_sort_depth(sort_depth):
@@ -150,9 +161,9 @@ def scale_sample(sample, gain_value):
     return (sample * gain_value + (1 << 14)) >> 15
 
 
-def status_word(kind, floor):
+def status_word(kind, floor, frozen=None):
     interfered = int(kind == INTERFERED)
-    frozen = interfered
+    frozen = interfered if frozen is None else int(frozen)
     acquiring = int(kind == ACQUIRING)
     length_error = int(kind == LENGTH_ERROR)
     return interfered | frozen << 1 | acquiring << 2 | length_error << 3 | (floor & 0x3FFFFF) << 8
@@ -166,6 +177,7 @@ class GateState:
     acquired: bool = False
     count: int = 0
     carried_relearn: bool = False
+    hold: int = 0
 
 
 def gate(state, record, floor, length_error):
@@ -180,17 +192,24 @@ def gate(state, record, floor, length_error):
 
     clean_floor = known(state.clean_floor, "clean floor")
     noise = max(0, floor - (clean_floor >> 4))
+    hold_left = max(known(state.hold, "hold counter") - 1, 0)
 
     # The count is taken as four bits that wrap, since no width is given for it
     if 256 * floor > clean_floor * record.gate_ratio:
         count = (state.count + 1) % COUNT_MODULUS
+        hold = max(hold_left, record.hold_ramps)
         if record.reacquire_count != 0 and count == record.reacquire_count:
-            return INTERFERED, noise, replace(state, acquired=False, count=0)
-        return INTERFERED, noise, replace(state, count=count)
+            return INTERFERED, noise, replace(state, acquired=False, count=0, hold=hold)
+        return INTERFERED, noise, replace(state, count=count, hold=hold)
 
     step = (16 * floor - clean_floor) >> record.clean_shift
     clean_floor = max(clean_floor + step, 16 * record.clean_floor_min)
-    return CLEAN, noise, replace(state, clean_floor=clean_floor, count=0)
+    return CLEAN, noise, replace(state, clean_floor=clean_floor, count=0, hold=hold_left)
+
+
+def frozen(kind, state_before):
+    """Whether the gate holds the ramp's reference, which its status reports."""
+    return kind == INTERFERED or (kind == CLEAN and state_before.hold > 0)
 
 
 # Block
@@ -212,20 +231,25 @@ class RampResult:
     gains: list
     state_before: GateState
     state_after: GateState
+    frozen: bool = False
 
 
 class Jalousie:
-    def __init__(self, sort_depth=DEFAULT_SORT_DEPTH):
+    """The block, as the base (stepping "A") or the B stepping, which adds hold_ramps."""
+
+    def __init__(self, sort_depth=DEFAULT_SORT_DEPTH, stepping="A"):
         check_sort_depth(sort_depth)
+        check_stepping(stepping)
         self.sort_depth = sort_depth
-        self.gate_state = GateState()
+        self.stepping = stepping
+        self.gate_state = GateState(hold=None)
         self.reference = [[None] * CHANNELS for _ in range(BINS)]
         self.ramps = []
         self.reset()
 
     def reset(self):
-        # C and the reference keep their values
-        self.config = reset_config(self.sort_depth)
+        # C, the reference and the hold counter keep their values
+        self.config = reset_config(self.sort_depth, self.stepping)
         self.pending_relearn = False
         self.open_ramp = None
         self.gate_state = replace(self.gate_state, acquired=False, count=0, carried_relearn=False)
@@ -239,7 +263,7 @@ class Jalousie:
     def accept(self, data, last=0, user=0):
         if user & 1:
             outputs = self._end_ramp() if self.open_ramp else []
-            self.config = Config.from_word(data)
+            self.config = Config.from_word(data, self.stepping)
             self.pending_relearn = self.pending_relearn or self.config.relearn
             return outputs
 
@@ -269,6 +293,7 @@ class Jalousie:
         floor = floor_from_sums(sums, record.floor_scale, self.sort_depth)
         state_before = self.gate_state
         kind, noise, state_after = gate(state_before, record, floor, length_error)
+        ramp_frozen = frozen(kind, state_before)
         unity = kind in (ACQUIRING, LENGTH_ERROR) or noise == 0
 
         # Output pass reads the reference as earlier ramps left it
@@ -284,14 +309,14 @@ class Jalousie:
                 scaled = [(0, 0)] * CHANNELS
             gains.append(gain_value)
             last = int(index == BINS - 1)
-            user = status_word(kind, floor) if last else 0
+            user = status_word(kind, floor, ramp_frozen) if last else 0
             outputs.append(Beat(pack_samples(scaled), last, user))
 
         # Reference update
         if kind == ACQUIRING:
             for index in range(BINS):
                 self.reference[index] = list(ramp.samples[index])
-        elif kind == CLEAN:
+        elif kind == CLEAN and not ramp_frozen:
             for index in range(BINS):
                 self.reference[index] = [
                     (update_reference(ref_i, x_i, record.ref_shift), update_reference(ref_q, x_q, record.ref_shift))
@@ -300,7 +325,7 @@ class Jalousie:
 
         self.gate_state = state_after
         self.ramps.append(
-            RampResult(record, received, floor, kind, noise, gains, state_before, state_after)
+            RampResult(record, received, floor, kind, noise, gains, state_before, state_after, ramp_frozen)
         )
         return outputs
 

@@ -545,5 +545,193 @@ class CaseFilesTest(unittest.TestCase):
                     self.assertEqual(model.process(beats), outputs)
 
 
+
+# B stepping
+
+def hold_config_beat(hold_ramps, **fields):
+    return config_beat(hold_ramps=hold_ramps, **fields)
+
+
+def frozen_bits(model):
+    return [int(ramp.frozen) for ramp in model.ramps]
+
+
+class HoldGateTest(unittest.TestCase):
+    record = Config(**BASE, hold_ramps=2)
+    holding = GateState(clean_floor=6400, acquired=True, count=1, hold=5)
+
+    def test_acquiring_clears(self):
+        kind, _, state = jm.gate(self.holding, replace(self.record, relearn=True), 400, False)
+        self.assertEqual((kind, state.hold), (ACQUIRING, 0))
+        self.assertFalse(jm.frozen(kind, self.holding))
+
+    def test_length_error_leaves(self):
+        kind, _, state = jm.gate(self.holding, replace(self.record, hold_ramps=7), 262143, True)
+        self.assertEqual((kind, state.hold), (LENGTH_ERROR, 5))
+        self.assertFalse(jm.frozen(kind, self.holding))
+
+    def test_interfered_keeps_longer(self):
+        kind, _, state = jm.gate(self.holding, self.record, 2000, False)
+        self.assertEqual((kind, state.hold, state.count), (INTERFERED, 4, 2))
+        _, _, state = jm.gate(self.holding, replace(self.record, hold_ramps=6), 2000, False)
+        self.assertEqual(state.hold, 6)
+        _, _, state = jm.gate(replace(self.holding, hold=0), replace(self.record, hold_ramps=0), 2000, False)
+        self.assertEqual(state.hold, 0)
+        self.assertTrue(jm.frozen(INTERFERED, replace(self.holding, hold=0)))
+
+    def test_reacquire_loads(self):
+        kind, _, state = jm.gate(self.holding, replace(self.record, reacquire_count=2, hold_ramps=7), 2000, False)
+        self.assertEqual((kind, state.acquired, state.count, state.hold), (INTERFERED, False, 0, 7))
+
+    def test_clean_steps_down(self):
+        kind, noise, state = jm.gate(self.holding, self.record, 480, False)
+        self.assertEqual((kind, noise, state.hold, state.clean_floor), (CLEAN, 80, 4, 6560))
+        self.assertTrue(jm.frozen(kind, self.holding))
+        _, _, state = jm.gate(replace(self.holding, hold=0), self.record, 480, False)
+        self.assertEqual(state.hold, 0)
+        self.assertFalse(jm.frozen(CLEAN, replace(self.holding, hold=0)))
+
+    def test_unknown_counter_read_raises(self):
+        with self.assertRaises(jm.UnknownValueError):
+            jm.gate(replace(self.holding, hold=None), self.record, 480, False)
+        _, _, state = jm.gate(replace(self.holding, hold=None), self.record, 480, True)
+        self.assertIsNone(state.hold)
+
+
+class HoldConfigTest(unittest.TestCase):
+    def test_field(self):
+        word = Config(**BASE, hold_ramps=5).to_word()
+        self.assertEqual(word >> 72 & 0x7, 5)
+        self.assertEqual(Config.from_word(word, "B").hold_ramps, 5)
+        self.assertEqual(Config.from_word(word).hold_ramps, 0)
+        self.assertEqual(Config.from_word(word | 1 << 75, "B"), Config(**BASE, hold_ramps=5))
+
+    def test_reset_value(self):
+        self.assertEqual(jm.reset_config(stepping="B"), Config(floor_scale=138, hold_ramps=2))
+        self.assertEqual(jm.reset_config(64, "B").hold_ramps, 2)
+        self.assertEqual(Jalousie(stepping="B").config.hold_ramps, 2)
+        self.assertEqual(Jalousie().config.hold_ramps, 0)
+        with self.assertRaises(ValueError):
+            Jalousie(stepping="C")
+
+
+class HoldBlockTest(unittest.TestCase):
+    def setUp(self):
+        self.model = Jalousie(stepping="B")
+
+    def statuses(self, beats):
+        return [status(ramp) for ramp in split_ramps(self.model.process(beats))]
+
+    def test_reset_value_holds_two_ramps(self):
+        # F = (400 x 138) >> 6 = 862 for the quiet ramps and 4312 for the interfered one
+        beats = uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100) * 3
+        self.assertEqual(self.statuses(beats), [0x4 | 862 << 8, 0x3 | 4312 << 8, 0x2 | 862 << 8, 0x2 | 862 << 8,
+                                                862 << 8])
+
+        base = Jalousie()
+        self.assertEqual([status(ramp) for ramp in split_ramps(base.process(beats))][2:], [862 << 8] * 3)
+
+    def test_held_ramp_blocks_only_its_write(self):
+        beats = [hold_config_beat(1)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(110)
+        statuses = self.statuses(beats)
+        held = self.model.ramps[2]
+        self.assertEqual(statuses[2], 0x2 | 440 << 8)
+        self.assertEqual((held.kind, held.noise, held.state_after.clean_floor), (CLEAN, 40, 6480))
+        self.assertEqual(set(held.gains), {29789})
+        self.assertEqual(self.model.reference[0], [(100, 0)] * CHANNELS)
+
+        self.assertEqual(self.statuses(uniform_ramp(110)), [440 << 8])
+        self.assertEqual(self.model.ramps[3].noise, 35)
+        self.assertEqual(set(self.model.ramps[3].gains), {30131})
+        self.assertEqual(self.model.reference[0], [(101, 0)] * CHANNELS)
+
+    def test_config_after_last_beat(self):
+        beats = [hold_config_beat(2)] + uniform_ramp(100) + uniform_ramp(500) + [hold_config_beat(0)]
+        beats += uniform_ramp(100) * 3
+        beats += uniform_ramp(500) + [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500)
+        beats += uniform_ramp(100) * 8
+        self.model.process(beats)
+        self.assertEqual([ramp.record.hold_ramps for ramp in self.model.ramps], [2, 2] + [0] * 4 + [7] * 10)
+        self.assertEqual(frozen_bits(self.model), [0, 1, 1, 1, 0, 1, 0, 1] + [1] * 7 + [0])
+
+    def test_hold_ramps_seven(self):
+        beats = [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100) * 8
+        self.model.process(beats)
+        self.assertEqual(frozen_bits(self.model), [0, 1] + [1] * 7 + [0])
+        self.assertEqual([ramp.state_after.hold for ramp in self.model.ramps], [0, 7, 6, 5, 4, 3, 2, 1, 0, 0])
+
+    def test_hold_ramps_zero_is_base(self):
+        beats = [hold_config_beat(0, reacquire_count=2)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(110)
+        beats += indexed_ramp(last_at=BINS) + uniform_ramp(500, length=20) + uniform_ramp(500) + uniform_ramp(500)
+        beats += uniform_ramp(100) + uniform_ramp(520) + uniform_ramp(104) + uniform_ramp(108)
+        beats += [hold_config_beat(0, relearn=True)] + uniform_ramp(130) + uniform_ramp(90)
+        base = Jalousie()
+        self.assertEqual(self.model.process(beats), base.process(beats))
+        self.assertEqual(frozen_bits(self.model), [int(ramp.kind == INTERFERED) for ramp in base.ramps])
+        kinds = [ramp.kind for ramp in base.ramps]
+        self.assertEqual((kinds.count(INTERFERED), kinds.count(ACQUIRING), kinds[1:3]), (3, 3, [INTERFERED, CLEAN]))
+
+    def test_relearn_during_hold(self):
+        beats = [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100)
+        beats += [hold_config_beat(7, relearn=True)] + uniform_ramp(120) + uniform_ramp(120)
+        statuses = self.statuses(beats)
+        self.assertEqual(self.model.ramps[2].state_after.hold, 6)
+        self.assertEqual(statuses[3:], [0x4 | 480 << 8, 480 << 8])
+        self.assertEqual(self.model.ramps[3].state_after, GateState(clean_floor=7680, acquired=True))
+        self.assertEqual(self.model.reference[0], [(120, 0)] * CHANNELS)
+
+    def test_length_errors_before_and_during_hold(self):
+        beats = [hold_config_beat(2)] + uniform_ramp(100) + uniform_ramp(500, length=30) + uniform_ramp(100)
+        statuses = self.statuses(beats)
+        self.assertEqual(statuses[1:], [0x8 | 262143 << 8, 400 << 8])
+        self.assertEqual(self.model.ramps[1].state_after.hold, 0)
+
+        beats = uniform_ramp(500) + uniform_ramp(500, length=100) + uniform_ramp(500, length=300)
+        beats += [hold_config_beat(2)] + uniform_ramp(500, length=200, last=False) + [hold_config_beat(2)]
+        beats += uniform_ramp(100) * 3
+        statuses = self.statuses(beats)
+        self.assertEqual([value & 0xF for value in statuses], [0x3, 0x8, 0x8, 0x8, 0x2, 0x2, 0x0])
+        self.assertEqual([ramp.state_after.hold for ramp in self.model.ramps[3:]], [2, 2, 2, 2, 1, 0, 0])
+        self.assertEqual([ramp.state_after.count for ramp in self.model.ramps[3:7]], [1, 1, 1, 1])
+
+    def test_interfered_during_hold(self):
+        beats = [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100) * 2
+        beats += [hold_config_beat(2)] + uniform_ramp(500) + uniform_ramp(100) * 5
+        beats += uniform_ramp(500) + uniform_ramp(100) + [hold_config_beat(6)] + uniform_ramp(500)
+        self.model.process(beats)
+        holds = [ramp.state_after.hold for ramp in self.model.ramps]
+        self.assertEqual(holds, [0, 7, 6, 5, 4, 3, 2, 1, 0, 0, 2, 1, 6])
+        self.assertEqual(frozen_bits(self.model), [0, 1, 1, 1, 1, 1, 1, 1, 1, 0, 1, 1, 1])
+
+    def test_reacquire_during_hold(self):
+        beats = [hold_config_beat(5, reacquire_count=2)] + uniform_ramp(100) + uniform_ramp(500) * 2
+        beats += uniform_ramp(100) * 2
+        statuses = self.statuses(beats)
+        self.assertEqual([value & 0xF for value in statuses], [0x4, 0x3, 0x3, 0x4, 0x0])
+        self.assertEqual(self.model.ramps[2].state_after, GateState(clean_floor=6400, acquired=False, hold=5))
+        self.assertEqual(self.model.ramps[3].state_after.hold, 0)
+
+    def test_reset_in_hold(self):
+        beats = [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100)
+        beats += uniform_ramp(100, length=50, last=False)
+        self.model.process(beats)
+        self.model.reset()
+        self.assertEqual(self.model.gate_state.hold, 6)
+        self.assertEqual(self.model.config.hold_ramps, 2)
+
+        after = uniform_ramp(100, length=20) + uniform_ramp(100) * 2 + uniform_ramp(500) + uniform_ramp(100) * 3
+        forgetful = Jalousie(stepping="B")
+        forgetful.gate_state = replace(self.model.gate_state, hold=None)
+        forgetful.reference = self.model.reference
+        self.assertEqual(self.model.process(after), forgetful.process(after))
+        self.assertEqual(frozen_bits(self.model)[3:], [0, 0, 0, 1, 1, 1, 0])
+        self.assertEqual(self.model.ramps[3].state_after.hold, 6)
+
+    def test_unknown_counter_never_reaches_output(self):
+        self.assertIsNone(self.model.gate_state.hold)
+        self.model.process(uniform_ramp(500, length=30) + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100))
+        self.assertEqual(frozen_bits(self.model), [0, 0, 1, 1])
+
+
 if __name__ == "__main__":
     unittest.main()
