@@ -206,7 +206,7 @@ module jalousie_tb;
 
   task automatic set_profile();
     case (test_name)
-      "workload", "reset", "config", "quadrants", "edges": begin
+      "workload", "reset", "config", "quadrants", "edges", "hold_workload", "hold_config", "hold_reset": begin
         in_gap_percent = 0;
         out_stall_percent = 0;
       end
@@ -216,7 +216,7 @@ module jalousie_tb;
         long_stall_beat = 300;
         long_stall_cycles = 900;
       end
-      "startup", "relearn": begin
+      "startup", "relearn", "hold_relearn": begin
         in_gap_percent = 20;
         in_gap_longest = 6;
       end
@@ -226,7 +226,7 @@ module jalousie_tb;
         out_stall_percent = 10;
         out_stall_longest = 3;
       end
-      "random": begin
+      "random", "hold_random": begin
         random_traffic = 1'b1;
         pick_random_traffic();
       end
@@ -334,7 +334,7 @@ module jalousie_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     run_label = $sformatf("test=%s seed=%0d", test_name, seed);
-    workload = (test_name == "workload");
+    workload = (test_name == "workload" || test_name == "hold_workload");
     random_state = name_hash(test_name) ^ (32'(seed) * 32'h9e37_79b9);
     if (random_state == 0)
       random_state = 1;
