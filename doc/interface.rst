@@ -175,7 +175,7 @@ Each ramp's sorter starts with K entries of 262,143 (2^18 - 1) and inserts the s
 Gate, clean floor and acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block keeps a clean floor C with 4 fraction bits (26 bits, C/16 in sum units), an ``acquired`` flag and a count of interfered ramps in a row, and the B stepping also a hold counter (see Reference hold). Reset clears ``acquired`` and the count. C is not reset. Each ramp's gate decision is taken once its floor is known, in the order the ramps arrived, and uses the state left by the decisions of all earlier ramps. The decision uses the ramp's own record, and its kind is the first that applies:
+The block keeps a clean floor C with 4 fraction bits (26 bits, C/16 in sum units), an ``acquired`` flag and a count of interfered ramps in a row, and in the B stepping also a hold counter (see Reference hold). Reset clears ``acquired`` and the count. C is not reset. Each ramp's gate decision is taken once its floor is known, in the order the ramps arrived, and uses the state left by the decisions of all earlier ramps. The decision uses the ramp's own record, and its kind is the first that applies:
 
 .. list-table::
    :header-rows: 1
