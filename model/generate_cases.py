@@ -654,24 +654,28 @@ def case_hold_workload(sort_depth):
 def case_hold_config(sort_depth):
     case = Case("hold_config", 12, sort_depth, "B")
     case.targets = steady_targets(case.rng, [9, 10, 88, 170, 171, 240], 900, 7000)
-    case.config(hold_ramps=7)
+    case.config(hold_ramps=7, reacquire_count=0)
     case.ramp()
     case.ramp()
     case.ramp(interference=1100)
-    case.config(hold_ramps=0)
+    case.config(hold_ramps=0, reacquire_count=0)
     for _ in range(8):
         case.ramp()
     case.ramp(interference=1100)
-    case.config(hold_ramps=7)
+    case.config(hold_ramps=7, reacquire_count=0)
     case.ramp()
     case.ramp()
-    case.config(hold_ramps=0)
+    case.config(hold_ramps=0, reacquire_count=0)
     case.ramp(interference=1100)
     case.ramp()
     case.ramp(interference=1100)
     case.ramp(interference=1100)
     case.ramp()
-    case.config(hold_ramps=1)
+    case.config(hold_ramps=1, reacquire_count=0)
+    case.ramp(interference=1100)
+    case.ramp()
+    case.ramp()
+    case.config(hold_ramps=1, reacquire_count=1)
     case.ramp(interference=1100)
     case.ramp()
     case.ramp()
@@ -679,11 +683,14 @@ def case_hold_config(sort_depth):
     ramps = result.ramps
 
     require(result.kinds() == [ACQUIRING, CLEAN, INTERFERED] + [CLEAN] * 8 + [INTERFERED, CLEAN, CLEAN]
-            + [INTERFERED, CLEAN, INTERFERED, INTERFERED, CLEAN] + [INTERFERED, CLEAN, CLEAN], "hold config kinds")
-    require([ramp.record.hold_ramps for ramp in ramps] == [7] * 3 + [0] * 9 + [7] * 2 + [0] * 5 + [1] * 3,
+            + [INTERFERED, CLEAN, INTERFERED, INTERFERED, CLEAN] + [INTERFERED, CLEAN, CLEAN]
+            + [INTERFERED, ACQUIRING, CLEAN], "hold config kinds")
+    require([ramp.record.hold_ramps for ramp in ramps] == [7] * 3 + [0] * 9 + [7] * 2 + [0] * 5 + [1] * 6,
             "hold config records")
-    require(frozen_flags(result) == [0, 0, 1] + [1] * 7 + [0, 1, 0, 0] + [1, 0, 1, 1, 0] + [1, 1, 0],
+    require(frozen_flags(result) == [0, 0, 1] + [1] * 7 + [0, 1, 0, 0] + [1, 0, 1, 1, 0] + [1, 1, 0] + [1, 0, 0],
             "hold config frozen flags")
+    require(ramps[18].state_before.count == 2 and not ramps[22].state_after.acquired,
+            "reacquire_count 0 and 1 are not both seen")
     require(ramps[2].state_after.hold == 7 and ramps[11].state_after.hold == 0,
             "the hold counter is not loaded from the failing ramp's own record")
 
@@ -706,8 +713,16 @@ def case_hold_relearn(sort_depth):
     case.ramp(interference=1100)
     case.ramp(interference=1100, length=100)
     case.ramp(length=300)
-    for _ in range(4):
+
+    # A one-beat ramp costs a whole output pass, so after the first two every full ramp still waits in the record
+    # queue when the one-beat ramp behind it is decided, even with input gaps. The waiting ramps take each of the
+    # queue's three positions.
+    case.ramp(length=1)
+    case.ramp(length=1)
+    for _ in range(3):
         case.ramp()
+        case.ramp(length=1)
+    case.ramp()
     case.config(hold_ramps=7, reacquire_count=3)
     case.ramp(interference=1100)
     case.ramp()
@@ -738,22 +753,26 @@ def case_hold_relearn(sort_depth):
     ramps = result.ramps
     holds = [ramp.state_after.hold for ramp in ramps]
 
-    require(result.kinds() == [ACQUIRING, LENGTH_ERROR, CLEAN, INTERFERED, LENGTH_ERROR, LENGTH_ERROR] + [CLEAN] * 4
-            + [INTERFERED, CLEAN, CLEAN, INTERFERED] + [CLEAN] * 5 + [INTERFERED, CLEAN, INTERFERED, CLEAN]
+    require(result.kinds() == [ACQUIRING, LENGTH_ERROR, CLEAN, INTERFERED] + [LENGTH_ERROR] * 4
+            + [CLEAN, LENGTH_ERROR] * 3 + [CLEAN] + [INTERFERED, CLEAN, CLEAN, INTERFERED] + [CLEAN] * 5
+            + [INTERFERED, CLEAN, INTERFERED, CLEAN]
             + [ACQUIRING, CLEAN, INTERFERED, INTERFERED, ACQUIRING, CLEAN, INTERFERED, LENGTH_ERROR, ACQUIRING, CLEAN],
             "hold relearn kinds")
-    require(frozen_flags(result) == [0, 0, 0, 1, 0, 0, 1, 1, 1, 0] + [1] * 8 + [0, 1, 1, 1, 1]
+    require(frozen_flags(result) == [0, 0, 0, 1, 0, 0, 0, 0] + [1, 0] * 3 + [0] + [1] * 8 + [0, 1, 1, 1, 1]
             + [0, 0, 1, 1, 0, 0, 1, 0, 0, 0], "hold relearn frozen flags")
-    require(holds == [0, 0, 0, 3, 3, 3, 2, 1, 0, 0, 7, 6, 5, 4, 3, 2, 1, 0, 0, 2, 1, 6, 5]
+    require(holds == [0, 0, 0, 3, 3, 3, 3, 3, 2, 2, 1, 1, 0, 0, 0, 7, 6, 5, 4, 3, 2, 1, 0, 0, 2, 1, 6, 5]
             + [0, 0, 5, 5, 0, 0, 5, 5, 0, 0], "hold relearn counter")
+    require({index % 3 for index in (8, 10, 12)} == {0, 1, 2}
+            and all(ramps[index].beats == 1 and result.ends[index] == result.ends[index - 1] + 1 for index in (9, 11, 13)),
+            "the full ramps right before one-beat ramps do not take every queue position")
 
     # A short ramp's floor would fail the gate if it were judged
     short = ramps[1]
     require(256 * short.floor > short.state_before.clean_floor * short.record.gate_ratio,
             "the short ramp before the hold would not fail the gate")
-    require(ramps[23].record.relearn and ramps[23].state_before.hold == 5, "relearn does not meet a hold")
-    require(not ramps[26].state_after.acquired, "reacquire_count is not reached inside a hold")
-    require(ramps[30].record.relearn and ramps[30].state_after.carried_relearn, "a short ramp does not carry relearn")
+    require(ramps[28].record.relearn and ramps[28].state_before.hold == 5, "relearn does not meet a hold")
+    require(not ramps[31].state_after.acquired, "reacquire_count is not reached inside a hold")
+    require(ramps[35].record.relearn and ramps[35].state_after.carried_relearn, "a short ramp does not carry relearn")
     require_holds_visible(result)
     return result
 

@@ -216,11 +216,11 @@ module jalousie_tb;
         long_stall_beat = 300;
         long_stall_cycles = 900;
       end
-      "startup", "relearn", "hold_relearn": begin
+      "startup", "relearn": begin
         in_gap_percent = 20;
         in_gap_longest = 6;
       end
-      "lengths": begin
+      "lengths", "hold_relearn": begin
         in_gap_percent = 10;
         in_gap_longest = 3;
         out_stall_percent = 10;
