@@ -128,7 +128,9 @@ Every flop is a scan flop. The flow replaces the flops with scan flops and stitc
 Floorplan
 ---------
 
-The core is a 1.6:1 rectangle at 53% starting utilization (synthesized cell area plus macro area over the core area). The first estimate is about 2,080 x 1,300 um. The flow computes it from the synthesized area.
+The core is a 1.6:1 rectangle at 53% starting utilization (synthesized cell area plus macro area over the core area). The first estimate was about 2,080 x 1,300 um.
+
+The outline was frozen with the RTL and is now set as numbers in the floorplan settings, so that a later synthesis change can move no macro, pin or strap. It comes from the synthesized area at RTL freeze: 745,842 um2 of cells (ABC's buffers left out) and 757,789 um2 of macros make 1,503,631 um2, which at 53% asks for a core of 2,837,040 um2. At 1.6:1 that is 2,130.6 um wide, rounded to the 0.48 um site to 2,130.72 um, and 2,837,040 / 2,130.72 = 1,331.5 um tall, rounded to the 3.78 um row to 1,330.56 um (352 rows). The core is then 2,835,050 um2 and the start is 53.0%. A 10 um pin margin, rounded up to the site and row, makes the die 2,150.88 x 1,353.24 um (2.911 mm2), which is the locked die-area goal. The floorplan step still reports the start that each synthesis gives against these figures, and the floorplan check holds it to 53%.
 
 .. code-block:: text
 
