@@ -21,17 +21,19 @@ read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 proc report_state {stage} {
   global eco_dir
-  set stream [open $eco_dir/timing_$stage.txt w]
+  set lines {}
   foreach corner {slow fast} {
     foreach path {max min} {
-      puts $stream [format "%s %s worst %.3f tns %.3f" $corner $path \
+      lappend lines [format "%s %s worst %.3f tns %.3f" $corner $path \
         [worst_slack -corner $corner -$path] [total_negative_slack -corner $corner -$path]]
     }
   }
+  set stream [open $eco_dir/timing_$stage.txt w]
+  puts $stream [join $lines \n]
   close $stream
   report_checks -path_delay max -group_path_count 10 -fields {cap slew} -digits 3 > $eco_dir/setup_$stage.rpt
   report_checks -path_delay min -group_path_count 10 -fields {cap slew} -digits 3 > $eco_dir/hold_$stage.rpt
-  utl::info FLW 960 "Timing $stage: [join [split [string trim [read [set in [open $eco_dir/timing_$stage.txt]]][close $in]] \n] {, }]"
+  utl::info FLW 960 "Timing $stage: [join $lines {, }]"
 }
 report_state before
 set base_hold [expr {min([worst_slack -corner slow -min], [worst_slack -corner fast -min])}]
@@ -219,45 +221,50 @@ proc is_kept {inst} {
   return [expr {[$master isBlock] || [string match sg13g2_sdf* $name] || [string match sg13g2_*lgcp* $name]}]
 }
 
-set removed {}
-set queue $old_nets
-while {[llength $queue]} {
-  set net [$block findNet [lindex $queue 0]]
-  set queue [lrange $queue 1 end]
-  if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
-    continue
-  }
-  set driver ""
-  set loads 0
-  set diodes {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    } elseif {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-      lappend diodes [$iterm getInst]
-    } else {
-      incr loads
+proc sweep {names} {
+  global block removed old_nets
+  set queue $names
+  while {[llength $queue]} {
+    set net [$block findNet [lindex $queue 0]]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL" || [$net isSpecial] || [llength [$net getBTerms]]} {
+      continue
     }
-  }
-  if {$loads || ($driver ne "" && [is_kept $driver])} {
-    continue
-  }
-  foreach diode $diodes {
-    lappend removed [$diode getName]
-    odb::dbInst_destroy $diode
-  }
-  if {$driver ne ""} {
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-        lappend queue [[$iterm getNet] getName]
-        lappend old_nets [[$iterm getNet] getName]
+    set driver ""
+    set loads 0
+    set diodes {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes [$iterm getInst]
+      } else {
+        incr loads
       }
     }
-    lappend removed [$driver getName]
-    odb::dbInst_destroy $driver
+    if {$loads || ($driver ne "" && [is_kept $driver])} {
+      continue
+    }
+    foreach diode $diodes {
+      lappend removed [$diode getName]
+      odb::dbInst_destroy $diode
+    }
+    if {$driver ne ""} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend queue [[$iterm getNet] getName]
+          lappend old_nets [[$iterm getNet] getName]
+        }
+      }
+      lappend removed [$driver getName]
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
   }
-  odb::dbNet_destroy $net
 }
+
+set removed {}
+sweep $old_nets
 utl::info FLW 967 "[llength $removed] cells without loads removed."
 
 # First places
@@ -514,7 +521,8 @@ foreach name [lsort [dict keys $flops]] {
 }
 
 # Chains from scan_in to scan_out, through buffers and delay cells. Each
-# link is a flop and the pin that takes its output on towards the next flop.
+# link is a flop and the scan input of the next one, or for the last flop
+# the first pin on its way to scan_out.
 proc trace_chain {chain} {
   global block
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -542,7 +550,7 @@ proc trace_chain {chain} {
         set path [expr {$first eq "" ? $iterm : $first}]
         if {[[$iterm getMTerm] getName] eq "SCD"} {
           set next $inst
-          set forward $path
+          set forward $iterm
           break
         } elseif {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
           foreach output [$inst getITerms] {
@@ -567,12 +575,15 @@ proc trace_chain {chain} {
 # Balance
 # The chains must stay within one flop of each other, so surplus flops move
 # down the chains in turn, each to the nearest flop of the next chain. The
-# flops stay in place and only their scan nets change.
+# flops stay in place and only their scan nets change. A flop leaves its
+# chain by its successor's scan input taking the flop's own scan input net:
+# the pin after the flop's output can be a buffer that also drives logic.
+# Delay cells left without a load are swept afterwards.
 proc move_flops {from to count} {
   set source [trace_chain $from]
   set targets [lmap link [trace_chain $to] {list {*}[inst_centre [lindex $link 0]] [lindex $link 0]}]
   set pairs {}
-  foreach link $source {
+  foreach link [lrange $source 0 end-1] {
     lassign $link flop forward
     lassign [inst_centre $flop] x y
     set best ""
@@ -614,6 +625,8 @@ for {set chain 0} {$chain < $chains - 1} {incr chain} {
   }
   incr transfers [expr {abs($surplus)}]
 }
+sweep $old_nets
+
 set chain_of [dict create]
 set lengths {}
 for {set chain 0} {$chain < $chains} {incr chain} {

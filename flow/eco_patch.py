@@ -19,6 +19,9 @@ import sys
 # Scan outputs are tied low in the RTL and stitched in the layout.
 INSERTED_OUTPUTS = ("scan_out",)
 
+# The kit's fanout limit
+FANOUT = 8
+
 WORDS = 8192
 MASK = (1 << WORDS) - 1
 # A word with fewer ones or zeros than this can hide a difference, so such
@@ -465,6 +468,94 @@ def main():
     for point in changed:
         result = build(new_points[point], endpoint_target(point))
         connections.append((point, result))
+
+    # Fanout
+    # A reused net must stay within the kit's fanout limit. Its new loads go
+    # to a buffered copy of it with room, or on a new buffer where the net has
+    # room for one more, or else on a copy of its driver.
+    uses = {}
+    references = [reference for master, pins in gates for reference in pins.values()]
+    references += [reference for point, reference in connections]
+    for reference in references:
+        if reference.startswith("db:"):
+            uses[reference[3:]] = uses.get(reference[3:], 0) + 1
+
+    # Loads that the reconnected endpoints and the logic left dead behind
+    # them give up
+    dropped = set()
+    queue = []
+    for point, reference in connections:
+        kind, name = point.split(":", 1)
+        if kind == "reg" and name[:-2] not in added_registers:
+            cell = base_registers[renamed.get(name[:-2], name[:-2])]
+            dropped.add((cell, "D"))
+            queue.append(base.cells[cell][1]["D"])
+        elif kind in ("gate", "macro"):
+            cell, pin = name.rsplit("/", 1)
+            dropped.add((cell, pin))
+            queue.append(base.cells[cell][1][pin])
+        elif kind == "port":
+            net = base.ports[name][1]
+            first = None
+            while base.driver.get(net, ("",))[0] == "cell" and is_passthrough(base.cells[base.driver[net][1]][0]):
+                first = base.driver[net][1]
+                net = base.cells[first][1]["A"]
+            if first is not None:
+                dropped.add((first, "A"))
+                queue.append(net)
+    dead = set()
+    while queue:
+        net = queue.pop()
+        kind = base.driver.get(net)
+        if net in uses or kind is None or kind[0] != "cell" or kind[1] in dead:
+            continue
+        master, pins, directions = base.cells[kind[1]]
+        if is_flop(master) or is_macro(master) or is_clock_gate(master):
+            continue
+        if any(cell == "port" or ((cell, pin) not in dropped and cell not in dead
+                                  and not base.cells[cell][0].startswith("sg13g2_antenna"))
+               for cell, pin in base.loads.get(net, [])):
+            continue
+        dead.add(kind[1])
+        queue.extend(other for pin, other in pins.items() if directions[pin] == "input" and other is not None)
+
+    def fanout(net):
+        return sum(1 for cell, pin in base.loads.get(net, [])
+                   if cell == "port" or ((cell, pin) not in dropped and cell not in dead
+                                         and not base.cells[cell][0].startswith("sg13g2_antenna")))
+
+    replaced = {}
+    spares = []
+    for net, count in sorted(uses.items()):
+        if fanout(net) + count <= FANOUT:
+            continue
+        word = base_sim.word(net)
+        others = [other for other in by_word.get(word, []) if other != net
+                  and fanout(other) + uses.get(other, 0) + count <= FANOUT
+                  and base_sim.support(other) == base_sim.support(net)]
+        if others:
+            replaced["db:" + net] = "db:" + others[0]
+            uses[others[0]] = uses.get(others[0], 0) + count
+            continue
+        output = "eco_net_%d" % (len(gates) + len(spares) + 1)
+        if fanout(net) < FANOUT and count <= FANOUT:
+            spares.append(("sg13g2_buf_2", {"A": "db:" + net, "X": "new:" + output}))
+        else:
+            kind = base.driver[net]
+            master, pins, directions = base.cells[kind[1]]
+            copy = {pin: "db:" + other for pin, other in pins.items()
+                    if directions[pin] == "input" and other is not None}
+            for reference in copy.values():
+                other = reference[3:]
+                if fanout(other) + uses.get(other, 0) + 1 > FANOUT:
+                    raise SystemExit("no room to copy the driver of %s: %s is full" % (net, other))
+                uses[other] = uses.get(other, 0) + 1
+            copy[kind[2]] = "new:" + output
+            spares.append((master, copy))
+        replaced["db:" + net] = "new:" + output
+    gates = [(master, {pin: replaced.get(reference, reference) for pin, reference in pins.items()})
+             for master, pins in gates] + spares
+    connections = [(point, replaced.get(reference, reference)) for point, reference in connections]
 
     with open(patch_path, "w") as stream:
         for candidate, old in sorted(renamed.items()):
