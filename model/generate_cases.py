@@ -780,7 +780,9 @@ def case_hold_relearn(sort_depth):
 def case_hold_reset(sort_depth):
     case = Case("hold_reset", 14, sort_depth, "B")
     case.targets = steady_targets(case.rng, [30, 31, 120, 200], 1000, 5000)
-    case.config(hold_ramps=7)
+    first_config = dict(floor_scale=case.floor_scale + 20, gate_ratio=40, ref_shift=2, gain_min=4096,
+                        clean_floor_min=100, hold_ramps=7)
+    case.config(**first_config)
     case.ramp()
     case.ramp(interference=900)
     case.ramp()
@@ -817,6 +819,12 @@ def case_hold_reset(sort_depth):
     require(result.ramps_in(1)[-1].state_after.hold == 2, "the second reset is not in a hold")
     require(result.kinds(2) == [ACQUIRING, CLEAN] and frozen_flags(result, 2) == [0, 0], "third segment")
     require_holds_visible(result)
+
+    # The reset of the other fields must show in the outputs too
+    stale = Case("hold_reset", 14, sort_depth, "B")
+    kept = jm.Config(**{**first_config, "hold_ramps": 2})
+    stale.segments = [[Beat(kept.to_word(), 1, 1)] + segment for segment in case.segments[1:]]
+    require(run_model(stale).outputs != result.outputs[1:], "the configuration reset changes no output")
     return result
 
 
