@@ -146,3 +146,33 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 1,079,445
      - 10-port-registers
+   * - Sign-off's corner capacitance in the flow, outline fixed (judged at global route, timed at sign-off RC)
+     - 1c22865
+     - global route
+     - -0.487
+     - -15.9
+     - +0.087 / -0.066
+     - 0
+     - 
+     - 
+     - 11-corner-rc
+   * - Area growth from synthesis to sign-off, by stage and class (run 10's databases)
+     - e936472 (flow), 5fed798 (repair), script 9833437
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 745,842 synthesized, 1,079,445 signed off
+     - 14-area-growth
+   * - DRC with the kit's extra rules on run 10's GDS
+     - e936472 (flow), 5fed798 (repair)
+     - DRC
+     - 
+     - 
+     - 
+     - 
+     - 0 markers of 862 rules
+     - 
+     - 16-extra-rules-drc
