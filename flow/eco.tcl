@@ -104,7 +104,7 @@ proc add_cell {master name} {
   return $cell
 }
 
-# Constants come from a tie cell next to the cell that reads them.
+# Constants come from one new tie cell for each value.
 set ties [dict create]
 proc patch_net {reference} {
   global block flops ties
@@ -715,7 +715,6 @@ report_state patched
 # paths through the new logic are repaired and the base's paths are left as
 # signed off.
 set hold_margin [expr {max(0.0, min($::env(REPAIR_HOLD_MARGIN), $base_hold - 0.005))}]
-set cells_before [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -verbose
 if {[worst_slack -corner slow -max] < 0} {
   repair_timing -setup -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_iterations 50 -verbose

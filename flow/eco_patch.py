@@ -1,15 +1,4 @@
-"""Functional patch from a resynthesised netlist onto a routed database.
-
-Both netlists are simulated with the same random words on their registers,
-ports and macro outputs. An endpoint (register D, clock-gate enable, macro
-input, output port) has changed when its word or its set of source points
-differs. The new netlist's logic behind a changed endpoint is then copied
-gate by gate, down to nets that the database already has with the same word
-and the same sources, which are reused (or their complement, through an
-inverter).
-
-usage: eco_patch.py NETLIST.json DATABASE.tsv LIBERTY PATCH.txt
-"""
+"""Functional patch of a routed database from a resynthesised netlist (usage: NETLIST.json DATABASE.tsv LIBERTY PATCH.txt)"""
 
 import json
 import random
@@ -304,8 +293,9 @@ def main():
     new, new_names = read_synthesised(synthesised_path)
     base = read_database(database_path)
 
-    # Registers by name; a merge that synthesis now keeps under another bit
-    # pairs with the base's unmatched register whose next state agrees.
+    # Registers by name
+    # A merged pair that synthesis now keeps under the other bit pairs with
+    # the base's unmatched register whose next state agrees.
     new_registers = {register_key(name): name for name, cell in new.cells.items() if is_flop(cell[0])}
     base_registers = {register_key(name): name for name, cell in base.cells.items() if is_flop(cell[0])}
     sources = {}
@@ -338,6 +328,11 @@ def main():
         return key
 
     # Changed endpoints
+    # Both netlists are simulated with the same random words on registers,
+    # ports and macro outputs. An endpoint has changed when its word or its
+    # set of source points differs. Its logic in the new netlist is copied
+    # gate by gate, down to nets that the database has with the same word
+    # and sources (or their complement, through an inverter).
     new_points = endpoints(new)
     base_points = endpoints(base)
     changed = []
