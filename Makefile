@@ -219,16 +219,21 @@ $(REPAIR_RESULTS)/6_final.gds: $(STAMPS)/repair.sha $(RESULTS)/6_final.gds
 # then the sign-off command on the whole design.
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
+# The B stepping follows on the base's final database, with its own checks
+# and sign-off configuration.
 SIGNOFF_CHECKS = check-clock check-clock-bad check-floorplan check-reset check-reset-final check-reset-bad check-scan check-scan-bad
+ECO_SIGNOFF_CHECKS = check-eco
 signoff: repair report-route
 	@failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/jalousie.toml -D flow_build=$(REPAIR_BUILD) || failed="$$failed signoff"; \
+	for check in $(ECO_SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	signoff run signoff/jalousie-eco.toml -D base=$(REPAIR_RESULTS) -D eco_build=$(ECO_WORK) || failed="$$failed signoff-eco"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
-
-include flow/handoff.mk
 
 # B stepping as a functional ECO
 # The patched RTL is synthesised with the base's settings, and the registers
@@ -311,3 +316,6 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco.sha $(ECO_SYNTH_RESULTS)/1_2_yosys
 check-eco: eco
 	python3 scripts/scan_shift.py $(ECO_NETLIST) --build $(ECO_WORK)/checks/scan
 	python3 scripts/reset_xcheck.py $(ECO_NETLIST) --build $(ECO_WORK)/checks/reset
+
+# Hand-off views of both revisions
+include flow/handoff.mk

@@ -2,7 +2,7 @@
 # Each revision's views are built from its final database and results and
 # from its sign-off run's reports, into HANDOFF_DIR/<revision>/.
 
-.PHONY: handoff-base handoff-check-bad
+.PHONY: handoff-base handoff-eco handoff-check-bad
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -17,10 +17,8 @@ HANDOFF_BASE_NAME = jalousie
 HANDOFF_BASE_RESULTS ?= $(REPAIR_RESULTS)
 HANDOFF_BASE_SIGNOFF ?= $(SIGNOFF_OUT)/jalousie
 
-# The B stepping is made by the ECO stage on the base. To hand it off, add
-# its handoff_revision line below and handoff-eco to handoff. The rules take
-# their paths when this file is read, so it must be included after
-# ECO_RESULTS is set.
+# The B stepping is made by the ECO stage on the base. The rules take their
+# paths when this file is read, so it is included after ECO_RESULTS is set.
 HANDOFF_ECO_NAME = jalousie-eco
 HANDOFF_ECO_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_ECO_SIGNOFF ?= $(SIGNOFF_OUT)/jalousie-eco
@@ -157,8 +155,9 @@ $$(HANDOFF_$(2)_OUT)/reports/report.json: $(HANDOFF_$(2)_SIGNOFF)/report.json \
 endef
 
 $(eval $(call handoff_revision,base,BASE))
+$(eval $(call handoff_revision,eco,ECO))
 
-handoff: handoff-base
+handoff: handoff-base handoff-eco
 
 # The abstract and view check must reject a LEF without a port's pin and
 # with an obstruction on TopMetal2, and a view without a port's pin. The
