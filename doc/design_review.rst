@@ -39,22 +39,22 @@ Serious findings
      - B stepping with ``hold_ramps`` 2: gating only the write enables at the macro pins leaves the status reporting "reference frozen" 0 for ramps whose reference was held.
      - serious
      - The frozen flag is computed per ramp in ``jal_gate`` and drives both the write enables and the status. The ECO changes that flag.
-     - B-stepping bench run (not built yet)
+     - B stepping ``+test=hold_workload``, ``+test=hold_config``, model tests
    * - DR-6
      - B stepping: a configuration beat sets ``hold_ramps`` to 0 before ramp k's gate decision, and the live register loads the counter with 0.
      - serious
      - ``hold_ramps`` rides the per-ramp record, and the counter loads the failing ramp's own value.
-     - B-stepping bench run (not built yet)
+     - B stepping ``+test=hold_config``, model test
    * - DR-7
      - B stepping: ``relearn`` during a hold reloads C, but the held write enables block the reference load.
      - serious
      - An acquiring ramp clears the hold counter and is never frozen.
-     - B-stepping bench run (not built yet)
+     - B stepping ``+test=hold_relearn``, model test
    * - DR-8
      - ECO room reserved near the 2P macros, while the write enable is formed in ``jal_gate`` in the north band, up to 1,300 um away.
      - serious
      - All ECO logic sits in ``jal_gate``, which is placed at lower density with spare clock-leaf fanout.
-     - ECO run (not built yet); ``check_floorplan.py`` reports the room over ``jal_gate`` (33% density), the clock report its free leaf sinks (313)
+     - ECO run (runs/15-eco.rst): 76 cells added and none moved, every new flop on an existing clock leaf; ``check_floorplan.py`` reports the room over ``jal_gate``, the clock report its free leaf sinks
    * - DR-9
      - With ``ref_shift`` 3 and a steady target at +10 with noise of plus or minus 4, a truncated update settles near 6.5, and at -10 near -13.5.
      - serious
@@ -107,7 +107,7 @@ Second pass
      - A short ramp keeps sorter entries at their maximum, so its F is huge and it would count as interfered, start a false acquisition after ``reacquire_count`` such ramps, and in the B stepping freeze the next H ramps.
      - serious
      - A ramp with a length error is its own kind: interfered 0, the count of interfered ramps unchanged, a pending ``relearn`` carried over, and (B stepping) the hold counter untouched.
-     - ``+test=relearn``, ``+test=lengths``, model test
+     - ``+test=relearn``, ``+test=lengths``, B stepping ``+test=hold_relearn``, model test
    * - DR-17
      - With reads winning the ramp buffer port and a one-word write buffer, a 3-beat ramp followed by a 1-beat ramp while a full ramp leaves loses a word.
      - serious
