@@ -1,7 +1,7 @@
 B stepping as a functional ECO
 ==============================
 
-The B stepping (the reference hold of the hold-ramps patch) was put onto the routed block by ``make eco`` at commit 8856dc2, with ``ECO_BASE`` pointed at run 10's repaired database. This was a development run: the base database of record is to be rebuilt by a fresh run, and the ECO is then run again on it. Nothing in the script names an instance or net of run 10; flops, leaves, chains and reused nets are all found by query.
+The B stepping (the reference hold of the hold-ramps patch) was put onto the routed block by ``make eco`` at commit 2e93ec0, with ``ECO_BASE`` pointed at run 10's repaired database and the whole build in ``ECO_WORK``. This was a development run: the base database of record is to be rebuilt by a fresh run, and the ECO is then run again on it. Nothing in the script names an instance or net of run 10, since flops, leaves, chains and reused nets are all found by query.
 
 The patched RTL was resynthesised with the base's settings, which gave 86,377 cells against the base's 85,642. The patch comes from simulating the new netlist and the base database side by side on the same 8,192 random words at every register, port and macro output. An endpoint whose word or set of source points differs has changed, and the new netlist's logic behind it is copied down to nets that the database already has with the same word and sources. Eighteen endpoints changed: the twelve new flops of ``jal_gate``, the two output-stage registers that the base had merged (``u_output.status_q[0]`` into ``status_q[1]``, ``pass_q[77]`` into ``pass_q[78]``), the existing registers ``u_output.status_q[1]``, ``pass_q[73]`` and ``reference_write``, and the output ``m_axis_tuser[0]``. Synthesis now keeps ``u_gate.base_room_q[26]`` for a merged pair where the base kept bit 27, so the patch pairs the two by their next state and leaves the register alone. Compared with its own synthesised netlist, the base database gives no changed endpoint.
 
@@ -136,5 +136,7 @@ The worst setup path is still the base's, ``m_axis_tready`` to the enable of an 
 ``record`` fails because runs/signoff.csv holds no row for ``jalousie-eco``. We did not record this development run's figures, since the ECO will be run again on the rebuilt base. The frozen check counts 440 rerouted nets against the script's 196, because detailed routing also moved neighbours of the changed nets. ``make check-eco`` passed on the ECO's final netlist: every chain shifts at its traced length of 1,055 or 1,056 flops, and the reset check saw no unknown output and every beat come out as it went in.
 
 The first complete run failed sign-off on ``equiv``, ``rtl``, ``gatesim``, ``power``, ``ir`` and ``electrical``, and ``make check-eco`` failed its reset check. Moving a flop out of a chain had reconnected the pin after the flop's output, which was a hold delay cell that also fed ``g_channel[2].u_scaler.delay_q[1]``. A flop now leaves its chain by its successor's scan input taking the flop's own scan input net, and delay cells left without a load are removed. Three reused nets had also gone over the fanout limit (12 loads at worst), so new loads now go to a buffered copy of the net with room, to a new buffer, or to a copy of its driver.
+
+The cell budget was seen to stop the script with a bound of 50 (``[ERROR FLW-0975] 76 cells added or moved, over the budget of 50.``), and the sign-off goal to fail with the same bound (``fail eco_cells: 76 (at most 50)``).
 
 Left unchecked: the hold mux for an output-stage flop without room on its gated leaves was not exercised, since every leaf had room. Setup repair was not needed. The ECO has not yet been run on the rebuilt base of record.
