@@ -43,6 +43,35 @@ Power
 
 The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add. The block's share is 12 mV (1%) per rail, from its TopMetal1 pins down to the cells, and the other 24 mV belong to the SoC's grid from its supply down to the feed points on the block's pins. The block's sign-off configuration holds its measured drop to the 12 mV share as a goal. Measured with feed points 100 um apart, the drop is 2.05 mV (0.17%) at 167 mW (run 10).
 
+Revisions
+---------
+
+Two revisions ship. The base, ``jalousie``, freezes the reference for a ramp that fails the gate. The B stepping, ``jalousie-eco``, is the base's routed block changed by a functional ECO, and it also freezes the reference for the next ``hold_ramps`` well-formed ramps (configuration bits 74:72, reset value 2, specified in doc/interface.rst). Both have the same ports, pins, pin order, outline, supply pins, clock tree and port budgets, so one integration serves both. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - B stepping
+   * - Configuration bits 74:72
+     - reserved, ignored
+     - ``hold_ramps``, 0 to 7, reset value 2
+   * - Status bit ``frozen``
+     - set for an interfered ramp
+     - also set for each held ramp
+   * - Flops
+     - 8,428
+     - 8,442 (12 in the gate, and two status and record bits of the output stage that the base's synthesis had merged with equal ones)
+   * - Scan chain lengths
+     - 1,053 to 1,054
+     - 1,055 to 1,056
+   * - Clock tree
+     - as built
+     - the same cells and places, 14 more sinks on existing leaves
+
+Software cannot read which revision it drives. With ``hold_ramps`` at 1 or more, a clean well-formed ramp right after an interfered one reports ``frozen`` 1 in the B stepping and 0 in the base. Setting ``hold_ramps`` to 0 in every configuration beat gives the base's behaviour on the B stepping. Reset, test and the supply's IR share are the same for both. The scan test program must use the B stepping's chain lengths with that revision.
+
 Placement
 ---------
 
@@ -65,9 +94,9 @@ We deliver each revision of the block as one folder, ``build/handoff/<revision>/
      - ``make repair``, ``build/flow/repair/results/ihp-sg13g2/jalousie/base/``
      - ``make signoff``, ``build/signoff/jalousie/``
    * - ``jalousie-eco`` (B stepping)
-     - ``handoff-eco``, once the ECO stage exists
-     - the ECO stage's results
-     - ``build/signoff/jalousie-eco/``
+     - ``handoff-eco``
+     - ``make eco``, ``build/eco/layout/results/ihp-sg13g2/jalousie/base/``
+     - ``make signoff``, ``build/signoff/jalousie-eco/``
 
 Every file below is also a make target of its own, which writes that view again alone. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
