@@ -43,9 +43,9 @@ The block is signed off at the targets. `make signoff` at commit 8048558, on the
 
 Timing, slew and capacitance were closed by a repair stage on the routed block (`make repair`, `flow/routed_repair.tcl`). It reads the flow's extraction scaled to sign-off's slow and fast RC corners, moves clock-leaf registers and buffers that stand across a macro from their leaf, makes weak drivers stronger, sets the SRAM clock lead and the output stage's clock trees back to the plan, and repairs hold and setup (runs/07 to 10).
 
-`make signoff` has been run from a clean checkout: a fresh clone at e936472 built the flow to GDS, and `make signoff` at the later commits found every stage up to date by the content of its inputs and ran the repair, the project's checks and the sign-off command on that build (runs/07 to 10).
+Run 10 was not one `make signoff` from a clean checkout. A fresh clone at e936472 built the flow to GDS, and `make signoff` at the later commits found the flow's stages up to date by the content of their inputs and ran only the repair, the project's checks and the sign-off command on that build. That build had also been brought back by hand after a failed global route (runs/08). The flow has since changed (sign-off's corner capacitance in the flow, the outline fixed as numbers, clock leaves split at the tree, a full global route after the global-route repair, runs 11 and 12), and a new run of record from a clean clone is in progress; until it is recorded here, the figures above are run 10's.
 
-The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test. The B stepping has not been started.
+The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test. The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. On run 10's base it added 76 cells and moved none, and its sign-off passed every check but `record` (runs/15-eco.rst). It has not yet been run on the new base.
 
 The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 58,000 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
 
