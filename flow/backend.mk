@@ -11,8 +11,8 @@ ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/route.mk NUM_CORES=$(ROUTE_THR
 FINISH_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/finish.mk
 
 # Stage inputs
-CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/scan_stitch.tcl flow/clock_procs.tcl flow/clock_fanout.tcl flow/clock_leaves.tcl \
-  flow/sram_clock.tcl flow/cts.tcl
+CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/scan_stitch.tcl flow/clock_procs.tcl flow/clock_fanout.tcl flow/sram_clock.tcl \
+  flow/cts.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_global.tcl
 FINISH_INPUTS = flow/finish.mk
 

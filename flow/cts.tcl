@@ -2,7 +2,6 @@
 
 source $::env(FLOW_DIR)/clock_procs.tcl
 source $::env(FLOW_DIR)/clock_fanout.tcl
-source $::env(FLOW_DIR)/clock_leaves.tcl
 source $::env(FLOW_DIR)/sram_clock.tcl
 
 # Port budgets from the built tree

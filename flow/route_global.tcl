@@ -20,15 +20,4 @@ proc repair_timing_helper {args} {
   repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN) -repair_tns $::env(TNS_END_PERCENT) \
     -skip_last_gasp -max_iterations $::env(ROUTE_REPAIR_ITERATIONS) -verbose
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(ROUTE_HOLD_BUFFER_PERCENT) -verbose
-
-  # Full global route after the repair
-  # The stock step routes the repaired nets incrementally, which only reroutes
-  # nets whose pins moved. Where hold buffers crowd a slice channel it can't
-  # make room and stops with GRT-0116, although the first, full route had no
-  # overflow (runs 08 and 12). We legalize and route every net again here,
-  # with the congestion iterations of the first route, so the stock
-  # incremental step after this has nothing left to do.
-  detailed_placement
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-  estimate_parasitics -global_routing
 }
