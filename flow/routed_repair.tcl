@@ -436,7 +436,15 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-check_placement -verbose
+
+# A cell sized up in place can be left over a locked neighbour, which the
+# locked pass does not move (a read register over the tie cell beside it in
+# the run of record). A second pass with every cell free moves only what
+# still overlaps, and its nets are routed again with the others.
+if {[catch {check_placement -verbose}]} {
+  detailed_placement
+  check_placement -verbose
+}
 
 # Wires of the touched nets
 set touched [dict create]
