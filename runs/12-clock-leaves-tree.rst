@@ -27,4 +27,31 @@ The first global route had no overflow (27.8% of the resources used), as in run 
 
 This is the failure of b2051ff (runs/08-clock-leaves.rst) again, where the same warnings came before it. The stage stops at the error and writes neither the congestion report nor a database, so we ran the same stage again with the incremental routes allowed to finish with overflow, to read the congested state. At two threads instead of eight the hold repair took another course (it stopped after fewer iterations at -1.40 ns of hold TNS, with no GRT-0304 warning), and the incremental route passed with no overflow. So the congestion map of the failing state could not be read. What both failures share is the 39 nets that GRT-0304 names: tie cells at the SRAM pins of lanes 1 and 2 and hold buffers on lane 0's pairing registers in the slice channels, and a tie in the north band, all cells that legalization moved after the repair. The incremental route reroutes only such nets, with little room to negotiate, and where it can't fit them it stops. The first, full route of the same netlist had no overflow, and run 11 (without the split, whose repair took a shorter course) passed.
 
-So the split itself is kept, and the fault is fixed where it lies: ``flow/route_global.tcl`` now ends the global-route repair with a full legalization and a full global route, with the first route's congestion iterations, and the stock incremental step after it has nothing left to route (commit ee8ce96). Both versions went into a run of record from a clean clone, 67328b0 without the split and ee8ce96 with it and the full route, so that one of them would land whatever the outcome.
+We then made ``flow/route_global.tcl`` end the global-route repair with a full legalization and a full global route, with the first route's congestion iterations, so that the stock incremental step after it has nothing left to route (commit ee8ce96), and ran that from a clean clone beside the run of record without the split (67328b0). The hold repair took the same long course as in the failed run, and the full route after it is where the congested state could finally be read. Its congestion reports, written every five of its extra iterations, show only vertical overflow, all of it in global-route cells of zero vertical capacity, that is over the macros:
+
+.. code-block:: text
+
+   violation type: Vertical congestion
+   	srcs: net:g_channel\[3\].u_reference.sample\[22\]
+   	comment: capacity:0 usage:1 overflow:1
+   	bbox = (1994.4000, 799.2000) - (2001.6000, 806.4000) on Layer -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report (iteration)
+     - Overflowing cells
+     - Places
+     - Nets
+   * - 5
+     - 531, all vertical, capacity 0
+     - y 700 to 900 um over the 1P macros of slices 0 and 3 (x 0 to 250, 1,500 to 2,130 um), some at y 300 to 400 over those of slices 1 and 2
+     - reference sample buses (224), scaler delay registers (48), tree delay nets (48), reference stage clock leaves, lane pairing clocks and registers, ramp buffer stage data
+   * - 25
+     - 433, 432 vertical
+     - the same, most at x 1,500 to 2,000 um
+     - reference sample buses (320), scaler delay registers (80), scan inputs, lane clocks and read data
+
+These are the nets that run between a slice and the north band. No vertical layer passes over a macro, so each must go round through the spine. After the repair moved and added cells on them, the incremental route left their new segments over the macros, and only a full route with its congestion iterations moved them back round: after 30 extra iterations the full route ended with no overflow (28.1% of the resources used), and the incremental steps after it passed. We stopped that run during its antenna repair, once it was clear it could not finish before the run of record, so it has no timing figures.
+
+The run of record therefore went without the split and without the full route (commit 67328b0, runs/13-run-of-record.rst), and the stray registers are still moved in the routed repair. The split and the full route are kept in ee8ce96 for the next rebuild, with the diagnosis above.

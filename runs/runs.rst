@@ -156,6 +156,16 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 
      - 
      - 11-corner-rc
+   * - Clock leaves split at the tree (failed at global route), then with a full global route after the repair (passed global route, stopped)
+     - a8867fa, ee8ce96
+     - global route
+     - 
+     - 
+     - 
+     - congested after repair (GRT-0116); 0 with the full route
+     - 
+     - 
+     - 12-clock-leaves-tree
    * - Area growth from synthesis to sign-off, by stage and class (run 10's databases)
      - e936472 (flow), 5fed798 (repair), script 9833437
      - 
