@@ -18,3 +18,8 @@ export REPAIR_CAP_MARGIN = 10
 # them, less a margin for the change that routing brings
 export PORT_OFFSET_LIMIT = 0.30
 export PORT_OFFSET_MARGIN = 0.05
+
+# Delay stages allowed in front of each SRAM clock buffer. With sign-off's
+# corner capacitance in the flow, three macros still led the routed register
+# mean by 1.0 ns after the eight stages that run 10 allowed.
+export REPAIR_SRAM_STAGES = 16

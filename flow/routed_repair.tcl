@@ -345,7 +345,7 @@ foreach buffer [$block getInsts] {
   if {![string match sram_clock_buffer_* [$buffer getName]]} {
     continue
   }
-  for {set step 0} {$step < 8} {incr step} {
+  for {set step 0} {$step < $::env(REPAIR_SRAM_STAGES)} {incr step} {
     set lead [expr {$register_mean - [sram_arrival $buffer]}]
     if {$lead - $::env(SRAM_CLOCK_LEAD) < $::env(SRAM_CLOCK_TOLERANCE)} {
       break
