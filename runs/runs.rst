@@ -166,6 +166,16 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 
      - 
      - 12-clock-leaves-tree
+   * - Run of record from a clean clone (flow to GDS at 67328b0, repair and sign-off at a379dea in the same build), sign-off FAIL (clocks, electrical)
+     - 67328b0, a379dea
+     - GDS, repair, sign-off
+     - +0.263 (sign-off)
+     - 0
+     - +0.060 / +0.005 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 1,076,759
+     - 13-run-of-record
    * - Area growth from synthesis to sign-off, by stage and class (run 10's databases)
      - e936472 (flow), 5fed798 (repair), script 9833437
      - 

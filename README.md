@@ -4,50 +4,65 @@ Jalousie is the range-domain interference suppressor of a four-receiver automoti
 
 ![Routed layout](runs/routed.png)
 
-The routed and repaired block of the run of record (runs/10-port-registers.rst: flow to GDS at commit e936472 from a clean checkout, routed repair at 5fed798), drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), and unnamed combinational cells in light grey. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
+The routed and repaired block of the run of record (runs/13-run-of-record.rst, flow at a379dea), drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), and unnamed combinational cells in light grey. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
+
+Two revisions ship. The base, `jalousie`, freezes the reference for a ramp that fails the gate. The B stepping, `jalousie-eco`, also freezes it for the next `hold_ramps` ramps, and is made by a scripted ECO on the base's routed block (doc/interface.rst, doc/integration.rst).
 
 ## Targets and measured results
 
-Routed figures come from run 10: `make signoff` on that block, which runs the project's own checks on its final netlist and layout and `signoff run signoff/jalousie.toml` on the repaired database (runs/10-port-registers.rst). Bench, coverage and mutants come from the same runs.
+Base figures come from the run of record, run 13: the flow to GDS from a clean clone of 67328b0, then the routed repair, the project's checks and `signoff run signoff/jalousie.toml` at a379dea in the same build (runs/13-run-of-record.rst). B-stepping figures come from `make eco` and `signoff run signoff/jalousie-eco.toml` on run 10's base (runs/15-eco.rst), since the ECO has not yet been signed off on run 13's base.
 
-| Target | Required | Measured | Status |
-|---|---|---|---|
-| `clk_core` setup, slow corner with 5% OCV | 7.27 ns, 0.22 ns uncertainty | +0.149 ns (`m_axis_tready` to an output entry's clock-gate enable) | met |
-| Hold, every corner | 0.05 ns uncertainty | +0.142 ns slow, +0.086 ns typ, +0.027 ns fast (output hold on `m_axis_tdata[54]`) | met |
-| `scan_clk`, shift mode | 40 ns | setup met with over 32 ns to spare, hold as in `func` | met |
-| Throughput | 256 cycles a ramp | 256 (`FIGURE cycles_per_ramp`) | met |
-| Latency, last input to first output beat | 32 cycles | 31 in the workload run, 32 at worst over all runs | met, no margin |
-| Port budgets (2.9 ns streams, 3.6 ns TREADYs, reset, test) | from the mean clock arrival | sign-off `sdc`, `constrained`, `exceptions` and port timing pass | met |
-| Skew at port registers | the plan's 0.30 ns from the mean (sign-off: 500 ps with macros) | -0.261 to +0.260 ns at slow (`scripts/clock_report.tcl`), 0.265 ns in sign-off | met |
-| SRAM clock lead | 0.80 plus or minus 0.15 ns | 0.71 to 0.84 ns on all twelve clock pins | met |
-| Clock-pin slew | 150 ps at typical | 112 ps at worst | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over at any corner (worst 290.4 fF of 300, 0.549 ns of 0.595) | met |
-| Room for the B stepping on u_gate clock leaves | at most 7 sinks a leaf | 155 leaves, at most 7 sinks, 313 free | met |
-| Full scan | every flop a scan flop, eight chains | 8,428 scan flops in 8 chains of 1,053 to 1,054, shift simulated on the final netlist (`scripts/scan_shift.py`) | met |
-| Clock gating | every register bank with an enable | 67 `sg13g2_slgcp_1` clock gates | met |
-| Outline | rectangle 1.6:1 at 53% | core 2130.72 x 1330.56 um (1.601), die 2150.88 x 1353.24 um, start 53.0% | met |
-| Macro area goal | at least 757,000 um2 | 757,789 um2 | met |
-| Pin edges and order | streams north in pin-order file order, clock, reset and scan west | checked by `scripts/check_floorplan.py` | met |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | sign-off `routing` passes with Metal5 as top signal layer and TopMetal1 as top supply layer | met |
-| Static IR drop | 3% (36 mV) per rail | 0.17% (2.05 mV) with feed points at the SoC's TopMetal2 crossings 100 um apart, at 167 mW | met |
-| DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass (main rules, the kit's extra rules left out above 10,000 cells) | met |
-| RTL against the final netlist | proved or matched over random runs | 8,571 of 8,578 registers proved, 7 matched over 64 random runs of 20,000 cycles; `equiv` and `gatesim` pass | met |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants (the control survivor no input can reach, see tb/README.rst) | met |
-| Cells | about 31,000 planned | 85,642 synthesized with ABC's buffers, 58,398 placed and routed | above plan, see runs/01-trial-synthesis.rst |
+| Target | Required | Base, run 13 | Status | B stepping on run 10's base |
+|---|---|---|---|---|
+| `clk_core` setup, slow corner with 5% OCV | 7.27 ns, 0.22 ns uncertainty | +0.263 ns (`u_gate.clean_floor_q[5]` to `u_gate.base_room_q[24]`) | met | +0.147 ns |
+| Hold, every corner | 0.05 ns uncertainty | +0.060 ns slow, +0.041 ns typ, +0.005 ns fast (a ramp buffer register to its SRAM's `A_DIN[39]`) | met | +0.128 / +0.086 / +0.027 ns |
+| `scan_clk`, shift mode | 40 ns | setup met with 33 ns to spare, hold as in `func` | met | met |
+| Throughput | 256 cycles a ramp | 256 (`FIGURE cycles_per_ramp`) | met | 256 |
+| Latency, last input to first output beat | 32 cycles | 31 in the workload run, 32 at worst over all runs | met, no margin | 31, 32 at worst |
+| Port budgets (2.9 ns streams, 3.6 ns TREADYs, reset, test) | from the mean clock arrival | sign-off `sdc`, `constrained`, `exceptions` and port timing pass | met | met |
+| Skew at port registers | the plan's 0.30 ns from the mean (sign-off: 500 ps with macros) | -0.280 to +0.204 ns at slow (`scripts/clock_report.tcl`), 0.283 ns in sign-off | met | as the base |
+| SRAM clock lead | 0.80 plus or minus 0.15 ns | 0.74 to 0.85 ns on six clock pins, 0.27 to 0.49 ns on the six of slices 2 and 3 | **missed**, pending | as run 10 |
+| Clock-pin slew | 150 ps at typical | 393 ps on 13 pins of stage leaves across a macro | **missed**, pending | passes |
+| Slew, capacitance, fanout | Liberty and SDC limits | one hold buffer at 305.3 fF of 300 at slow, nothing else over | **missed**, pending | none over |
+| Room for the B stepping on u_gate clock leaves | at most 7 sinks a leaf | 154 leaves, at most 7 sinks, 312 free | met | 14 new flops on existing leaves |
+| Full scan | every flop a scan flop, eight chains | 8,428 scan flops in 8 chains of 1,053 to 1,054, shift simulated on the final netlist | met | 8,442 flops, chains of 1,055 to 1,056 |
+| Clock gating | every register bank with an enable | 67 `sg13g2_slgcp_1` clock gates | met | the same gates |
+| Outline | rectangle 1.6:1 at 53%, die at most 2,911,000 um2 | core 2130.72 x 1330.56 um (1.601), die 2150.88 x 1353.24 um (2,910,657 um2), start 53.0% | met | frozen |
+| Macro area goal | at least 757,000 um2 | 757,789 um2 | met | frozen |
+| Pin edges and order | streams north in pin-order file order, clock, reset and scan west | checked by `scripts/check_floorplan.py` | met | frozen |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | sign-off `routing` passes | met | met |
+| Static IR drop | 3% (36 mV) per rail, 12 mV of it the block's share | 2.31 mV (0.19%) with feed points at the SoC's TopMetal2 crossings 100 um apart, at 164 mW | met | met |
+| DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass (the kit's extra rules run once on run 10's GDS, no marker, runs/16) | met | met |
+| RTL against the final netlist | proved or matched over random runs | `rtl`, `equiv` and `gatesim` pass | met | met, against the patched RTL |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants | met | 12 of 12 runs, 100%, 30 of 30 and 19 of 20 |
+| ECO size | at most 150 cells added or moved | | | 76 added, 0 moved |
+| Cells | about 31,000 planned | 85,642 synthesized with ABC's buffers, 58,404 placed and routed | above plan, see runs/01-trial-synthesis.rst | 58,477 |
 
 The design is flat, so there is no hierarchy to time flat.
 
 ## Status
 
-The block is signed off at the targets. `make signoff` at commit 8048558, on the repaired block of run 10, gives SIGNOFF PASS (30 checks pass, and `frozen`, `rebuilt`, `levels` and `faults` have nothing to judge in this design), and every project check passes with its bad case. Nothing is pending, so signoff/pending has been removed.
+The base is not signed off at this commit. Run 13 gives SIGNOFF FAIL with 27 checks passing and two failing (`clocks`, `electrical`), and the project's clock report fails on the SRAM clock lead. All three stand in signoff/pending with their figures and causes. Every other project check passes with its bad case.
 
-Timing, slew and capacitance were closed by a repair stage on the routed block (`make repair`, `flow/routed_repair.tcl`). It reads the flow's extraction scaled to sign-off's slow and fast RC corners, moves clock-leaf registers and buffers that stand across a macro from their leaf, makes weak drivers stronger, sets the SRAM clock lead and the output stage's clock trees back to the plan, and repairs hold and setup (runs/07 to 10).
+Run 13 is not one `make signoff` from start to finish. The flow to GDS ran from a clean clone of 67328b0 with nothing taken from another build, but its routed repair stopped on an overlap (DPL-0033). The repair was fixed (14f2cb0, then a379dea for the SRAM clock stages), and `make signoff` at a379dea ran the repair, the checks and the sign-off command again in the same build. A second clean clone of a379dea was stopped once the misses showed.
 
-Run 10 was not one `make signoff` from a clean checkout. A fresh clone at e936472 built the flow to GDS, and `make signoff` at the later commits found the flow's stages up to date by the content of their inputs and ran only the repair, the project's checks and the sign-off command on that build. That build had also been brought back by hand after a failed global route (runs/08). The flow has since changed (sign-off's corner capacitance in the flow, the outline fixed as numbers, clock leaves split at the tree, a full global route after the global-route repair, runs 11 and 12), and a new run of record from a clean clone is in progress; until it is recorded here, the figures above are run 10's.
+Run 10 (flow at e936472, repair at 5fed798) was signed off, but on a build restored by hand after a failed global route, and with the flow's estimates at nominal RC (runs/07 to 10). Since then the flow uses sign-off's corner capacitance (runs/11-corner-rc.rst), the outline is fixed as numbers, and the routed repair is named as such. Splitting clock leaves across a macro at the tree left global routing congested after its repair; a full global route after the repair cleared that (runs/12-clock-leaves-tree.rst), and both changes wait in commit ee8ce96 for the next rebuild, which should also remove the clock-slew miss. The standard-cell area growth from synthesis to sign-off is broken down by stage and class in runs/14-area-growth.rst.
 
-The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test. The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. On run 10's base it added 76 cells and moved none, and its sign-off passed every check but `record` (runs/15-eco.rst). It has not yet been run on the new base.
+The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test.
+
+The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. On run 10's base it added 76 cells and moved none, and its sign-off passed every check but `record`, since runs/signoff.csv has no row for it yet (runs/15-eco.rst). `make signoff` now runs it after the base. Release 1.0 has not been made, because neither revision is signed off from one clean run.
 
 The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 58,000 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
+
+## Deliverables
+
+| Deliverable | Make target | Where |
+|---|---|---|
+| Base layout, netlist, timing and IR reports | `make signoff` (flow, routed repair, checks, sign-off) | `build/flow/repair/results/`, `build/signoff/jalousie/` |
+| B stepping layout, netlist, reports | `make eco`, `make check-eco`, within `make signoff` | `build/eco/layout/results/`, `build/signoff/jalousie-eco/` |
+| Hand-off views of both revisions (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, reports) | `make handoff` | `build/handoff/` |
+| Pin-order file | `make pins` writes it, the floorplan check holds it | `flow/jalousie.pins` |
+| Flow library | | `flow/` |
 
 ## Repository
 
