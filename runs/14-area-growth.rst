@@ -168,3 +168,47 @@ Limits of these figures
 -----------------------
 
 No recovery was tried, and no area figure here has been checked against a change to the flow. Where a stage repairs both design rules and setup (global route and the routed repair), the script cannot tell which of the two sized a cell, so sizing is reported by stage only. The pins that the ties drive were counted by a separate query of the repaired database, not by the script. The classes of inserted cells rest on their instance names. A cell with an unknown name goes to ``other`` and is listed by name, which we saw on a copy of the clock-tree database with two added cells, and the script stops with an error when a stage database is missing, which we saw with ``5_1_grt.odb`` taken out of a copy of the build.
+
+The run of record
+-----------------
+
+The same script on run 13's build (flow to GDS at 67328b0, repair at a379dea, ``openroad -python -exit scripts/area_report.py <build>/flow``) gives 745,842 um2 synthesized and 1,076,760 um2 after the repair, 330,918 um2 of growth. The script now also classes the repair's renamed driver and repeater buffers (``repair_driver_``, ``repair_repeater_``) as design repair. By stage and class, in um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Run 10
+     - Run 13
+   * - scan replacement
+     - +122,334
+     - +122,334
+   * - clock tree buffers
+     - +103,375
+     - +100,200
+   * - design repair buffers
+     - +30,970
+     - +31,554
+   * - tie cells
+     - +29,575
+     - +29,655
+   * - hold cells (tree, global route, repair)
+     - +28,034 (13,831, 12,031, 2,172)
+     - +29,700 (14,223, 11,721, 3,756)
+   * - clock dummy loads
+     - +10,329
+     - +7,885
+   * - clock delay buffers
+     - +4,400
+     - +4,717
+   * - SRAM clock buffers and stages, port-register stages
+     - +705
+     - +715
+   * - antenna diodes
+     - +1,225
+     - +969
+   * - sizing, all stages
+     - +256
+     - +292
+
+Sign-off's corner capacitance in the flow moved little area. The routed repair's share grew from 3,112 to 4,641 um2, most of it hold cells (230 against 133). The classes without a cause in timing or electrical rules are the same as above.
