@@ -284,9 +284,14 @@ $(ECO_SYNTH_RESULTS)/1_2_yosys.json: $(ECO_STAMPS)/synth.sha
 	yosys -q -p '$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_SYNTH_RESULTS)/1_2_yosys.v; hierarchy -top jalousie; write_json $@'
 
 # ECO on the routed base
-# The base's SPEF is scaled to the sign-off corners as for the repair. The
-# script is copied beside its outputs first, because OpenROAD reads it while
-# it runs.
+# The base's SPEF is scaled exactly to sign-off's corners, without the
+# repair's extra 3%: the ECO repairs hold only below the base's own worst
+# slack, and on run 13's base that extra margin showed hold misses on base
+# paths that sign-off does not see, which took 150 hold buffers. The script
+# is copied beside its outputs first, because OpenROAD reads it while it
+# runs.
+ECO_SLOW_CAP_SCALE = 1.12
+ECO_FAST_CAP_SCALE = 0.88
 ECO_INPUTS = flow/eco.tcl flow/eco_patch.py flow/eco.mk flow/repair.mk flow/finish.mk flow/route.mk flow/cts.mk
 ECO_NETLIST = $(ECO_RESULTS)/6_final.v
 
@@ -299,10 +304,10 @@ eco: $(ECO_RESULTS)/6_final.gds
 $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco.sha $(ECO_SYNTH_RESULTS)/1_2_yosys.json
 	mkdir -p $(ECO_RESULTS) $(ECO_DIR)
 	cp $(addprefix $(ECO_BASE)/,1_2_yosys.sdc 1_synth.sdc 6_1_fill.sdc clock_period.txt mem.json) $(ECO_RESULTS)/
-	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(SLOW_CAP_SCALE) PF/' $(ECO_BASE)/6_final.spef > $(ECO_DIR)/slow.spef
-	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(FAST_CAP_SCALE) PF/' $(ECO_BASE)/6_final.spef > $(ECO_DIR)/fast.spef
-	grep -q '^\*C_UNIT $(SLOW_CAP_SCALE) PF' $(ECO_DIR)/slow.spef
-	grep -q '^\*C_UNIT $(FAST_CAP_SCALE) PF' $(ECO_DIR)/fast.spef
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(ECO_SLOW_CAP_SCALE) PF/' $(ECO_BASE)/6_final.spef > $(ECO_DIR)/slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(ECO_FAST_CAP_SCALE) PF/' $(ECO_BASE)/6_final.spef > $(ECO_DIR)/fast.spef
+	grep -q '^\*C_UNIT $(ECO_SLOW_CAP_SCALE) PF' $(ECO_DIR)/slow.spef
+	grep -q '^\*C_UNIT $(ECO_FAST_CAP_SCALE) PF' $(ECO_DIR)/fast.spef
 	cp flow/eco.tcl flow/eco_patch.py $(ECO_DIR)/
 	$(ECO_FLOW) run RUN_SCRIPT=$(CURDIR)/$(ECO_DIR)/eco.tcl RUN_LOG_NAME_STEM=eco \
 	  ECO_INPUT_DB=$(CURDIR)/$(ECO_BASE)/6_final.odb ECO_OUTPUT_DB=$(CURDIR)/$(ECO_RESULTS)/6_1_fill.odb \
