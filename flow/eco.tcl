@@ -4,6 +4,16 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Base parasitics at each corner
+# The finishing stage's SPEF is read scaled to the sign-off corners (see the
+# Makefile), and before the constraints: their port budgets count from the
+# register nearest the mean clock arrival, which is chosen when they are
+# read. Read without wires, the choice was 0.2 ns off on run 13's base and
+# the output ports showed 158 hold misses that sign-off does not see. New
+# nets get a wire estimate below.
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -12,12 +22,6 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set eco_dir $::env(ECO_DIR)
-
-# Base parasitics at each corner
-# As in the routed repair, the finishing stage's SPEF is read scaled to the
-# sign-off corners (see the Makefile). New nets get a wire estimate below.
-read_spef -corner slow $::env(ECO_SPEF_SLOW)
-read_spef -corner fast $::env(ECO_SPEF_FAST)
 
 proc report_state {stage} {
   global eco_dir
