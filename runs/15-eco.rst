@@ -139,4 +139,27 @@ The first complete run failed sign-off on ``equiv``, ``rtl``, ``gatesim``, ``pow
 
 The cell budget was seen to stop the script with a bound of 50 (``[ERROR FLW-0975] 76 cells added or moved, over the budget of 50.``), and the sign-off goal to fail with the same bound (``fail eco_cells: 76 (at most 50)``).
 
-Left unchecked: the hold mux for an output-stage flop without room on its gated leaves was not exercised, since every leaf had room. Setup repair was not needed. The ECO has not yet been run on the rebuilt base of record.
+Left unchecked: the hold mux for an output-stage flop without room on its gated leaves was not exercised, since every leaf had room. Setup repair was not needed.
+
+On the run of record's base
+---------------------------
+
+In run 13's build (runs/13-run-of-record.rst), ``make check-eco`` first stopped on its cell budget:
+
+.. code-block:: text
+
+   [INFO FLW-0960] Timing patched: slow max worst -0.154 tns -0.932, slow min worst -0.132 tns -6.938, fast max worst 1.898 tns 0.000, fast min worst -0.173 tns -18.554
+   [INFO FLW-0974] 226 cells added, 5 removed, 9 resized, 4 moved.
+   [ERROR FLW-0975] 230 cells added or moved, over the budget of 150.
+
+The hold repair had put 158 delay cells on the output ports (``m_axis_tdata[46]`` first), where sign-off reads +0.046 ns of hold at the fast corner. The script read the constraints before the base's SPEF, and their port budgets count from the register nearest the mean clock arrival, which is chosen as they are read, so the choice was made without wires. Reading the base with sign-off's exact corner scaling (1.12 and 0.88 rather than the repair's 1.15 and 0.85, fd60161) did not change that. Reading the SPEF before the constraints (35a26ce) did:
+
+.. code-block:: text
+
+   [INFO FLW-0960] Timing patched: slow max worst 0.263 tns 0.000, slow min worst -0.036 tns -0.036, fast max worst 2.134 tns 0.000, fast min worst -0.104 tns -0.104
+   [INFO FLW-0960] Timing repaired: slow max worst 0.263 tns 0.000, slow min worst 0.060 tns 0.000, fast max worst 2.134 tns 0.000, fast min worst 0.005 tns 0.000
+   [INFO FLW-0974] 71 cells added, 5 removed, 0 resized, 0 moved.
+   [INFO FLW-0976] 178 nets routed again.
+
+Setup and hold after the ECO equal the base's at both corners. The routed repair reads its constraints in the same order, which we left for its next run (a trial with the order changed inserted 233 hold buffers against 230, so it does not explain the repair's count). The ECO's sign-off on this base inherits the base's own misses (``clocks``, ``electrical``).
+
