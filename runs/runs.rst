@@ -186,6 +186,16 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 
      - 745,842 synthesized, 1,079,445 signed off
      - 14-area-growth
+   * - B stepping by ECO on run 10's base, sign-off FAIL (record only); on run 13's base, 71 cells added after the constraint-order fix
+     - 2e93ec0 (run 10's base), 35a26ce (run 13's base)
+     - ECO, sign-off
+     - +0.147 (sign-off, run 10's base)
+     - 0
+     - +0.128 / +0.027 (sign-off, run 10's base)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass (run 10's base)
+     - 1,080,882
+     - 15-eco
    * - DRC with the kit's extra rules on run 10's GDS
      - e936472 (flow), 5fed798 (repair)
      - DRC
