@@ -44,9 +44,9 @@ The design is flat, so there is no hierarchy to time flat.
 
 The base is not signed off at this commit. Run 13 gives SIGNOFF FAIL with 27 checks passing and two failing (`clocks`, `electrical`), and the project's clock report fails on the SRAM clock lead. All three stand in signoff/pending with their figures and causes. Every other project check passes with its bad case.
 
-Run 13 is not one `make signoff` from start to finish. The flow to GDS ran from a clean clone of 67328b0 with nothing taken from another build, but its routed repair stopped on an overlap (DPL-0033). The repair was fixed (14f2cb0, then a379dea for the SRAM clock stages), and `make signoff` at a379dea ran the repair, the checks and the sign-off command again in the same build. A second clean clone of a379dea was stopped once the misses showed.
+Run 13 is not one `make signoff` from start to finish. The flow to GDS ran from a clean clone of 67328b0 with nothing taken from another build, but its routed repair stopped on an overlap (DPL-0033). The repair was fixed (14f2cb0, then a379dea for the SRAM clock stages), and `make signoff` at a379dea ran the repair, the checks and the sign-off command again in the same build. A second clean clone of a379dea was stopped once the misses showed. The commits after a379dea change only the ECO stage, the area script, records and documents, so the base's stage inputs are those of run 13.
 
-Run 10 (flow at e936472, repair at 5fed798) was signed off, but on a build restored by hand after a failed global route, and with the flow's estimates at nominal RC (runs/07 to 10). Since then the flow uses sign-off's corner capacitance (runs/11-corner-rc.rst), the outline is fixed as numbers, and the routed repair is named as such. Splitting clock leaves across a macro at the tree left global routing congested after its repair; a full global route after the repair cleared that (runs/12-clock-leaves-tree.rst), and both changes wait in commit ee8ce96 for the next rebuild, which should also remove the clock-slew miss. The standard-cell area growth from synthesis to sign-off is broken down by stage and class in runs/14-area-growth.rst.
+Run 10 (flow at e936472, repair at 5fed798) was signed off, but on a build restored by hand after a failed global route, and with the flow's estimates at nominal RC (runs/07 to 10). Since then the flow uses sign-off's corner capacitance (runs/11-corner-rc.rst), the outline is fixed as numbers, and the routed repair is named as such. Splitting clock leaves across a macro at the tree left global routing congested after its repair; a full global route after the repair cleared that (runs/12-clock-leaves-tree.rst), and both changes wait in commit ee8ce96 for the next rebuild, which is meant to remove the clock-slew miss as well. The standard-cell area growth from synthesis to sign-off is broken down by stage and class in runs/14-area-growth.rst.
 
 The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test.
 
