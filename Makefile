@@ -285,9 +285,8 @@ $(ECO_SYNTH_RESULTS)/1_2_yosys.json: $(ECO_STAMPS)/synth.sha
 
 # ECO on the routed base
 # The base's SPEF is scaled exactly to sign-off's corners, without the
-# repair's extra 3%: the ECO repairs hold only below the base's own worst
-# slack, and on run 13's base that extra margin showed hold misses on base
-# paths that sign-off does not see, which took 150 hold buffers. The script
+# repair's extra 3%, because the ECO repairs hold only below the base's own
+# worst slack and should judge the base's paths as sign-off does. The script
 # is copied beside its outputs first, because OpenROAD reads it while it
 # runs.
 ECO_SLOW_CAP_SCALE = 1.12
