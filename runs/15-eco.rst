@@ -161,5 +161,17 @@ The hold repair had put 158 delay cells on the output ports (``m_axis_tdata[46]`
    [INFO FLW-0974] 71 cells added, 5 removed, 0 resized, 0 moved.
    [INFO FLW-0976] 178 nets routed again.
 
-Setup and hold after the ECO equal the base's at both corners. The routed repair reads its constraints in the same order, which we left for its next run (a trial with the order changed inserted 233 hold buffers against 230, so it does not explain the repair's count). The ECO's sign-off on this base inherits the base's own misses (``clocks``, ``electrical``).
+Setup and hold after the ECO equal the base's at both corners. The routed repair reads its constraints in the same order, which we left for its next run (a trial with the order changed inserted 233 hold buffers against 230, so it does not explain the repair's count).
+
+Its antenna loop ran five rounds and left one net, a tree delay net that the reroute had moved (``delaynet_93_clk_core`` at a routed-repair SRAM clock trim stage, ratio 563.7 against 200 on Metal3). ``make check-eco`` passed (every chain shifts at 1,055 or 1,056 flops, and no control output is unknown after reset). Sign-off of ``jalousie-eco`` on this base:
+
+.. code-block:: text
+
+   FAIL  antenna      0 of 1 items passed, 88 s
+           fail nets: 1 nets break an antenna rule: delaynet_93_clk_core on Metal3 at sram_clock_trim_228306/A (ratio 563.73, at most 200.00)
+   PASS  frozen       6 of 6 items passed, 260 s
+   PASS  equiv        6 of 6 items passed, 182 s
+   SIGNOFF FAIL jalousie-eco (not signed off): 26 passed; failed: antenna, clocks, electrical, record; not applicable: lock, rebuilt, levels, faults
+
+with cells_added 71, cells_removed 5, cells_resized 0, cells_moved 0 and nets_rerouted 428, setup +0.268 ns at slow, hold +0.068 ns at slow and +0.004 ns at fast. ``clocks`` and ``electrical`` are the base's misses (runs/13), ``record`` has no row, and the antenna net is the ECO's own. Each stands in signoff/pending.
 

@@ -50,7 +50,7 @@ Run 10 (flow at e936472, repair at 5fed798) was signed off, but on a build resto
 
 The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test.
 
-The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. On run 10's base it added 76 cells and moved none, and its sign-off passed every check but `record`, since runs/signoff.csv has no row for it yet. On run 13's base it first went over its budget of 150 cells, because it read the constraints before the parasitics and repaired output-port hold misses that sign-off does not see. With that order fixed it added 71 cells and moved none (runs/15-eco.rst). `make signoff` now runs it after the base. Release 1.0 has not been made, because neither revision is signed off from one clean run.
+The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. On run 10's base it added 76 cells and moved none, and its sign-off passed every check but `record`, since runs/signoff.csv has no row for it yet. On run 13's base it first went over its budget of 150 cells, because it read the constraints before the parasitics and repaired output-port hold misses that sign-off does not see. With that order fixed it added 71 cells and moved none, `make check-eco` passed, and its sign-off gave SIGNOFF FAIL with 26 checks passing: the base's two misses, one antenna net that its reroute left, and `record`, which has no row for it yet (runs/15-eco.rst, signoff/pending). `make signoff` now runs it after the base. Release 1.0 has not been made, because neither revision is signed off from one clean run.
 
 The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 58,000 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
 
