@@ -23,3 +23,6 @@ export PORT_OFFSET_MARGIN = 0.05
 # corner capacitance in the flow, three macros still led the routed register
 # mean by 1.0 ns after the eight stages that run 10 allowed.
 export REPAIR_SRAM_STAGES = 16
+
+# A new hold cell whose loads lie further than this (um) moves to them
+export REPAIR_HOLD_REACH = 200

@@ -11,6 +11,15 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(REPAIR_INPUT_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Routed parasitics
+# Extraction in this session would drop the router's patches and leave
+# wires that detailed routing rejects (DRT-1010), so the finishing stage's
+# SPEF is read, scaled to each corner's RC (see the Makefile). It is read
+# before the constraints, whose port budgets count from the register nearest
+# the mean clock arrival when they are read (runs/15-eco.rst).
+read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
+read_spef -corner fast $::env(REPAIR_SPEF_FAST)
 set ::clock_tree_built 1
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
@@ -20,13 +29,6 @@ set repair_dir $::env(REPAIR_DIR)
 
 # Procs from the copy that the Makefile puts beside this script
 source $repair_dir/clock_procs.tcl
-
-# Routed parasitics
-# Extraction in this session would drop the router's patches and leave
-# wires that detailed routing rejects (DRT-1010), so the finishing stage's
-# SPEF is read, scaled to each corner's RC (see the Makefile).
-read_spef -corner slow $::env(REPAIR_SPEF_SLOW)
-read_spef -corner fast $::env(REPAIR_SPEF_FAST)
 
 proc report_state {stage} {
   global repair_dir
@@ -51,6 +53,50 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+
+# SRAM clock lead after routing
+# The routed register tree came out slower than its placement estimate, so
+# the macros led the registers' mean by up to 1.4 ns against the 0.8 ns
+# that the tree was built for. Each macro's clock buffer gets delay stages
+# behind it until its lead is back within tolerance. The stages go between
+# the buffer and the macro, where every net is short. In front of the buffer
+# (run 13) the first stage cut the tree's long routed net, whose extracted
+# wire delay then no longer counted, so each lead was computed too large and
+# the east column came out 0.27 to 0.49 ns ahead once routed. This runs
+# before any other edit, while every tree net has its extracted wires.
+set dbu [$block getDbUnitsPerMicron]
+proc pin_location {iterm} {
+  global dbu
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+proc latest_arrival {pins} {
+  return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+}
+
+lassign [register_clock_mean] register_mean
+set sram_stages 0
+foreach buffer [$block getInsts] {
+  if {![string match sram_clock_buffer_* [$buffer getName]]} {
+    continue
+  }
+  set output [get_pins [$buffer getName]/X]
+  set macro_pins [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  for {set step 0} {$step < $::env(REPAIR_SRAM_STAGES)} {incr step} {
+    set lead [expr {$register_mean - [latest_arrival $macro_pins]}]
+    if {$lead - $::env(SRAM_CLOCK_LEAD) < $::env(SRAM_CLOCK_TOLERANCE)} {
+      break
+    }
+    insert_buffer -buffer_cell $::env(SRAM_CLOCK_STAGE) -net [get_nets -of_objects $output] \
+      -location [pin_location [sta::sta_to_db_pin $output]] \
+      -buffer_name sram_clock_trim_$sram_stages -net_name sram_clock_trim_net_$sram_stages
+    incr sram_stages
+  }
+  utl::info FLW 877 [format "%s: %.3f ns ahead of the register mean after %d trimming stages." \
+    [$buffer getName] [expr {$register_mean - [latest_arrival $macro_pins]}] $step]
+}
+utl::info FLW 878 "$sram_stages delay stages added behind the SRAM clock buffers."
 
 # Clock leaves across a macro
 # The tree builder can leave a leaf's buffer, or one of its registers, on
@@ -158,6 +204,136 @@ dict for {source nets} $leaves {
     }
   }
 }
+
+# Registers across a macro from their leaf buffer
+# Both L-shaped routes from the buffer to such a register meet a macro, so
+# its wire goes round it. The distance rule above passes over a register
+# that is near the centre of its leaf with the macro between (run 13: 13
+# scaler and ramp buffer stage registers at 393 ps of clock slew). Each one
+# moves to a leaf of the same gated clock on its own side that has room.
+# The rest of a leaf's far registers get a copy of the leaf buffer at their
+# centre, fed from the leaf's parent net, or from the leaf net itself where
+# the parent has no room, so that one wire goes round the macro.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc segment_hits_macro {x0 y0 x1 y1} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box left bottom right top
+    if {$x0 == $x1} {
+      if {$x0 > $left && $x0 < $right && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+        return 1
+      }
+    } elseif {$y0 > $bottom && $y0 < $top && min($x0, $x1) < $right && max($x0, $x1) > $left} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc across_macro {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set first [expr {[segment_hits_macro $x0 $y0 $x0 $y1] || [segment_hits_macro $x0 $y1 $x1 $y1]}]
+  set second [expr {[segment_hits_macro $x0 $y0 $x1 $y0] || [segment_hits_macro $x1 $y0 $x1 $y1]}]
+  return [expr {$first && $second}]
+}
+
+proc buffer_point {net} {
+  lassign [[[clock_buffer_driving $net] findITerm X] getAvgXY] found x y
+  return [list $x $y]
+}
+
+set far_moved 0
+set leaf_copies 0
+set copies_on_leaf 0
+set far_leaves 0
+dict for {source nets} $leaves {
+  foreach net $nets {
+    set buffer [clock_buffer_driving $net]
+    set near {}
+    set far {}
+    foreach pin [leaf_registers $net] {
+      lassign [$pin getAvgXY] found x y
+      if {[across_macro [buffer_point $net] [list $x $y]]} {
+        lappend far $pin
+      } else {
+        lappend near $pin
+      }
+    }
+    if {![llength $far]} {
+      continue
+    }
+    incr far_leaves
+    if {![llength $near]} {
+      lassign [pin_centre $far] centre_x centre_y
+      $buffer setLocation $centre_x $centre_y
+      foreach pin [clock_sinks $net] {
+        if {[is_dummy_load $pin]} {
+          [$pin getInst] setLocation $centre_x $centre_y
+        }
+      }
+      continue
+    }
+    set left {}
+    foreach pin $far {
+      lassign [$pin getAvgXY] found x y
+      set best ""
+      foreach other $nets {
+        if {$other eq $net || [leaf_room $other] < 1 || [across_macro [buffer_point $other] [list $x $y]]
+            || ([string match u_gate.* [[$pin getInst] getName]] && [llength [clock_sinks $other]] >= $::env(GATE_LEAF_SINKS))} {
+          continue
+        }
+        lassign [buffer_point $other] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+          set best [list $distance $other]
+        }
+      }
+      if {$best eq ""} {
+        lappend left $pin
+        continue
+      }
+      set target [lindex $best 1]
+      $pin disconnect
+      $pin connect $target
+      dict set rewired [$net getName] $net
+      dict set rewired [$target getName] $target
+      incr far_moved
+    }
+    if {![llength $left]} {
+      continue
+    }
+    set parent [[$buffer findITerm A] getNet]
+    if {[llength [clock_sinks $parent]] >= 8} {
+      set parent $net
+      incr copies_on_leaf
+    }
+    set copy [odb::dbInst_create $block [$buffer getMaster] "repair_leaf_buffer_$leaf_copies"]
+    set copy_net [odb::dbNet_create $block "repair_leaf_net_$leaf_copies"]
+    $copy_net setSigType CLOCK
+    incr leaf_copies
+    lassign [pin_centre $left] centre_x centre_y
+    $copy setLocation $centre_x $centre_y
+    $copy setPlacementStatus PLACED
+    foreach pin $left {
+      $pin disconnect
+      $pin connect $copy_net
+    }
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $copy_net
+    dict set rewired [$net getName] $net
+    dict set rewired [$parent getName] $parent
+    dict set rewired [$copy_net getName] $copy_net
+  }
+}
+utl::info FLW 883 "$far_leaves leaves with registers across a macro: $far_moved registers moved to another leaf, $leaf_copies leaf buffer copies ($copies_on_leaf fed from the leaf itself)."
 
 set moved_leaves 0
 dict for {source nets} $leaves {
@@ -294,13 +470,6 @@ utl::info FLW 882 "$margin_upsized gates and registers sized up for the capacita
 # the routed wire. Where the driver is already the strongest buffer, the
 # slew comes from the wire's own resistance, and a repeater at the load pin
 # takes the slow edge under its own, much higher, input limit.
-set dbu [$block getDbUnitsPerMicron]
-proc pin_location {iterm} {
-  global dbu
-  lassign [$iterm getAvgXY] found x y
-  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
 set driver_buffers 0
 set repeaters 0
 set buffered [dict create]
@@ -332,34 +501,6 @@ foreach pin [violating_pins buffers] {
   }
 }
 utl::info FLW 875 "$upsized drivers made stronger, $driver_buffers buffers beside drivers, $repeaters repeaters at load pins."
-
-# SRAM clock lead after routing
-# The routed register tree came out slower than its placement estimate, so
-# the macros led the registers' mean by up to 1.4 ns against the 0.8 ns
-# that the tree was built for. Each macro's clock buffer gets delay stages
-# in front of it until its lead is back within tolerance. The stages sit
-# beside the buffer, so their nets are short.
-lassign [register_clock_mean] register_mean
-set sram_stages 0
-foreach buffer [$block getInsts] {
-  if {![string match sram_clock_buffer_* [$buffer getName]]} {
-    continue
-  }
-  for {set step 0} {$step < $::env(REPAIR_SRAM_STAGES)} {incr step} {
-    set lead [expr {$register_mean - [sram_arrival $buffer]}]
-    if {$lead - $::env(SRAM_CLOCK_LEAD) < $::env(SRAM_CLOCK_TOLERANCE)} {
-      break
-    }
-    set input [get_pins [$buffer getName]/A]
-    insert_buffer -buffer_cell $::env(SRAM_CLOCK_STAGE) -load_pins $input \
-      -location [pin_location [sta::sta_to_db_pin $input]] \
-      -buffer_name sram_clock_trim_$sram_stages -net_name sram_clock_trim_net_$sram_stages
-    incr sram_stages
-  }
-  utl::info FLW 877 [format "%s: %.3f ns ahead of the register mean after trimming." \
-    [$buffer getName] [expr {$register_mean - [sram_arrival $buffer]}]]
-}
-utl::info FLW 878 "$sram_stages delay stages added in front of the SRAM clock buffers."
 
 # Port registers early on the tree
 # Port budgets count from the registers' mean arrival, and the plan keeps
@@ -421,6 +562,50 @@ repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -max_iterations 200 -verbose
 report_state repaired
+
+# Hold cells at their loads
+# The hold repair puts its delay cell by the driver, so the cell drives the
+# whole routed wire, which this session sees without its wire. One such cell
+# read 305.3 fF against the 300 fF limit once routed (run 13). A new hold
+# cell whose loads spread further than REPAIR_HOLD_REACH from it moves to
+# their centre, and the driver, which drove that wire before, drives the
+# long part again. A chain of hold cells moves back from its end, one cell
+# a round.
+set hold_reach [expr {$::env(REPAIR_HOLD_REACH) * $dbu}]
+set seated 0
+for {set round 0} {$round < 4} {incr round} {
+  set moves 0
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] || ![string match hold* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm X]
+    set loads [lmap pin [[$output getNet] getITerms] {if {[$pin isInputSignal]} {set pin} else continue}]
+    if {![llength $loads]} {
+      continue
+    }
+    lassign [$output getAvgXY] found x y
+    set spread 0
+    foreach pin $loads {
+      lassign [$pin getAvgXY] found load_x load_y
+      set spread [expr {max($spread, abs($load_x - $x) + abs($load_y - $y))}]
+    }
+    if {$spread <= $hold_reach} {
+      continue
+    }
+    lassign [pin_centre $loads] centre_x centre_y
+    if {abs($centre_x - $x) + abs($centre_y - $y) <= $hold_reach / 2} {
+      continue
+    }
+    $inst setLocation $centre_x $centre_y
+    incr moves
+  }
+  incr seated $moves
+  if {!$moves} {
+    break
+  }
+}
+utl::info FLW 884 "$seated hold cells moved to the centre of their loads."
 
 # Legalization of new and resized cells only
 set locked {}
