@@ -55,3 +55,46 @@ We then made ``flow/route_global.tcl`` end the global-route repair with a full l
 These are the nets that run between a slice and the north band. No vertical layer passes over a macro, so each must go round through the spine. After the repair moved and added cells on them, the incremental route left their new segments over the macros, and only a full route with its congestion iterations moved them back round: after 30 extra iterations the full route ended with no overflow (28.1% of the resources used), and the incremental steps after it passed. We stopped that run during its antenna repair, once it was clear it could not finish before the run of record, so it has no timing figures.
 
 The run of record therefore went without the split and without the full route (commit 67328b0, runs/13-run-of-record.rst), and the stray registers are still moved in the routed repair. The split and the full route are kept in ee8ce96 for the next rebuild, with the diagnosis above.
+
+Judged at global route
+----------------------
+
+We ran the split and the full route once more to global route, from a clone of c0af375 with ee8ce96 on top (placement reused from a build of the same inputs, six threads), beside run 17, whose flow to global route is that of run 13. Both routed globally with no overflow. The figures are those of the flow's global-route report, with sign-off's corner capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At global route
+     - Run 17 (no split)
+     - Split and full route
+   * - setup WNS / TNS, slow
+     - -0.487 / -15.5 ns
+     - -1.809 / -31.4 ns
+   * - hold WNS / TNS
+     - -0.066 / -0.15 ns
+     - -0.270 / -4.04 ns
+   * - slew / capacitance / fanout violators
+     - 1 / 0 / 2
+     - 19 / 15 / 3
+   * - hold endpoints that the repair found
+     - 659
+     - 691
+   * - resources used after the last route
+     - 27.8%
+     - 28.1%
+
+Two causes show in the worst paths:
+
+.. code-block:: text
+
+   u_stage_gate.u_cell/GCLK (sg13g2_slgcp_1)                       0.94
+   clkbuf_leaf_98_g_channel[2].u_scaler.stage_clk/A   slew 1.22   1.96
+   ...                                                            -0.27   slack (VIOLATED)
+
+   u_ramp_buffer.g_lane[0].sample_q[17]$_SDFF_PN0_/Q   0.47 pF   slew 2.94   4.79
+   ...                                                            -1.81   slack (VIOLATED)
+
+- The split runs after the step that puts a buffer beside each clock gate whose tree starts far away. A leaf buffer that the split moved across a macro is then driven straight from its gate (`sg13g2_slgcp_1`) over the long wire: 1.22 ns of slew and 0.64 ns of wire, which the hold repair chased for hundreds of iterations (the scaler delay register's scan input at -0.407 ns, then -0.27 ns left).
+- The full route after the repair moves nets that the repair had sized for the first route: a ramp buffer sample register then drives 0.47 pF at 2.94 ns of slew. The stock incremental step only reroutes what the repair touched, so the repair's sizing still holds there.
+
+So the split at the tree, as written, makes both timing and electrical figures worse at global route, and the full route after the repair undoes part of the repair. The run of record keeps the tree as it is and the move in the routed repair, which now also takes registers across a macro from their leaf buffer (c0af375, runs/17-run-of-record.rst). A tree-stage split would have to run before the gate-buffer step and be followed by a repair on the final routes, which we have not tried.

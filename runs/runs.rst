@@ -206,3 +206,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 markers of 862 rules
      - 
      - 16-extra-rules-drc
+   * - Clock leaves split at the tree with the full global route, judged at global route beside run 17
+     - ee8ce96 on c0af375
+     - global route
+     - -1.809
+     - -31.4
+     - -0.270 (worst of both)
+     - 0
+     - 
+     - 
+     - 12-clock-leaves-tree
