@@ -335,64 +335,6 @@ dict for {source nets} $leaves {
 }
 utl::info FLW 883 "$far_leaves leaves with registers across a macro: $far_moved registers moved to another leaf, $leaf_copies leaf buffer copies ($copies_on_leaf fed from the leaf itself)."
 
-# Tree buffers above a leaf get the same treatment where every sink but the
-# dummy loads lies across a macro: run 17 still read 394 ps at a scaler
-# register and the three leaf buffers beside it, fed from a buffer 340 um
-# away on the other side of a reference and a ramp macro. Such a buffer moves
-# to its sinks with its dummy loads, so only its own input wire goes round,
-# where the sinks all lie on one side of every macro from their centre.
-set moved_tree_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [set buffer [clock_buffer_driving $net]] eq ""} {
-    continue
-  }
-  set sinks {}
-  set dummies {}
-  set blocked 0
-  foreach pin [clock_sinks $net] {
-    if {[is_dummy_load $pin]} {
-      lappend dummies [$pin getInst]
-    } elseif {[[[$pin getInst] getMaster] isBlock]} {
-      set blocked 1
-    } else {
-      lappend sinks $pin
-    }
-  }
-  if {$blocked || ![llength $sinks]} {
-    continue
-  }
-  set across 1
-  foreach pin $sinks {
-    lassign [$pin getAvgXY] found x y
-    if {![across_macro [buffer_point $net] [list $x $y]]} {
-      set across 0
-      break
-    }
-  }
-  if {!$across} {
-    continue
-  }
-  lassign [pin_centre $sinks] centre_x centre_y
-  foreach pin $sinks {
-    lassign [$pin getAvgXY] found x y
-    if {[across_macro [list $centre_x $centre_y] [list $x $y]]} {
-      set across 0
-      break
-    }
-  }
-  if {!$across} {
-    continue
-  }
-  foreach inst [concat [list $buffer] $dummies] {
-    $inst setLocation $centre_x $centre_y
-  }
-  dict set rewired [$net getName] $net
-  set parent [[$buffer findITerm A] getNet]
-  dict set rewired [$parent getName] $parent
-  incr moved_tree_buffers
-}
-utl::info FLW 885 "$moved_tree_buffers tree buffers moved across a macro to their sinks."
-
 set moved_leaves 0
 dict for {source nets} $leaves {
   foreach net $nets {
