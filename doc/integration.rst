@@ -36,12 +36,12 @@ Test
 
 ``scan_en`` high selects shift in every scan flop and opens every clock gate. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` at 25 MHz. In function mode ``scan_en`` must be held at 0.
 
-Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in ``shift``), so the tester's own timing of its changes is not signed off there. The flow times it against ``clk_core`` over five cycles instead. Its buffer tree reaches 8,495 scan and clock-gate enables. In the run of record (run 13) the latest is the enable of a scaler's clock gate, 8.62 ns after the pin at the slow corner, whose clock arrives 1.45 ns after the edge at the pin and which needs 0.52 ns of setup. With the 0.22 ns setup uncertainty, ``scan_en`` must therefore settle at the pin at least 7.9 ns before the ``clk`` edge that first uses its new value, in both directions. It may change at the clock edge itself, because its earliest path still meets hold with 0.99 ns to spare. A tester that changes ``scan_en`` on the falling edge of the 40 ns shift clock leaves 20 ns.
+Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in ``shift``), so the tester's own timing of its changes is not signed off there. The flow times it against ``clk_core`` over five cycles instead. Its buffer tree reaches 8,495 scan and clock-gate enables. In run 13 the latest is the enable of a scaler's clock gate, 8.62 ns after the pin at the slow corner, whose clock arrives 1.45 ns after the edge at the pin and which needs 0.52 ns of setup. With the 0.22 ns setup uncertainty, ``scan_en`` must therefore settle at the pin at least 7.9 ns before the ``clk`` edge that first uses its new value, in both directions. It may change at the clock edge itself, because its earliest path still meets hold with 0.99 ns to spare. A tester that changes ``scan_en`` on the falling edge of the 40 ns shift clock leaves 20 ns.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add. The block's share is 12 mV (1%) per rail, from its TopMetal1 pins down to the cells, and the other 24 mV belong to the SoC's grid from its supply down to the feed points on the block's pins. The block's sign-off configuration holds its measured drop to the 12 mV share as a goal. Measured with feed points 100 um apart, the drop is 2.31 mV (0.19%) at 164 mW in the run of record (run 13), and 2.05 mV in the B stepping on run 10's base.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add. The block's share is 12 mV (1%) per rail, from its TopMetal1 pins down to the cells, and the other 24 mV belong to the SoC's grid from its supply down to the feed points on the block's pins. The block's sign-off configuration holds its measured drop to the 12 mV share as a goal. Measured with feed points 100 um apart, the drop is 2.30 mV (0.19%) at 164 mW in the run of record (run 17), and 2.05 mV in the B stepping on run 10's base.
 
 Revisions
 ---------

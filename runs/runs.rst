@@ -216,3 +216,23 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 
      - 
      - 12-clock-leaves-tree
+   * - Run of record from a fresh clone on a new machine, SIGNOFF FAIL (clock-pin slew open)
+     - c0af375
+     - sign-off
+     - +0.216 (sign-off)
+     - 0
+     - +0.084 / +0.003 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 1,076,701
+     - 17-run-of-record
+   * - Routed repair moving tree buffers across a macro, on run 17's block: SIGNOFF FAIL, reverted
+     - f2d7149
+     - sign-off
+     - -0.610 (sign-off)
+     - -4.43
+     - -1.809 / -0.523 (sign-off)
+     - 0
+     - 
+     - 
+     - 17-run-of-record
