@@ -335,6 +335,52 @@ dict for {source nets} $leaves {
 }
 utl::info FLW 883 "$far_leaves leaves with registers across a macro: $far_moved registers moved to another leaf, $leaf_copies leaf buffer copies ($copies_on_leaf fed from the leaf itself)."
 
+# A tree net above the leaves can also feed a register directly. Run 17
+# read 394 ps of clock slew at a scaler register hung on such a net, whose
+# buffer stands north of slice 2's reference and ramp macros while the
+# register lies south of both. A register across a macro from the buffer of
+# a net that is no leaf moves to the nearest leaf of its gated clock on its
+# own side that has room. The buffers stay where they are.
+set upper_moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [set buffer [clock_buffer_driving $net]] eq ""} {
+    continue
+  }
+  set source [[leaf_source $net] getName]
+  if {![dict exists $leaves $source] || [lsearch -exact [dict get $leaves $source] $net] >= 0} {
+    continue
+  }
+  foreach pin [leaf_registers $net] {
+    lassign [$pin getAvgXY] found x y
+    if {![across_macro [buffer_point $net] [list $x $y]]} {
+      continue
+    }
+    set best ""
+    foreach other [dict get $leaves $source] {
+      if {[leaf_room $other] < 1 || [across_macro [buffer_point $other] [list $x $y]]
+          || ([string match u_gate.* [[$pin getInst] getName]] && [llength [clock_sinks $other]] >= $::env(GATE_LEAF_SINKS))} {
+        continue
+      }
+      lassign [buffer_point $other] other_x other_y
+      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+      if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+        set best [list $distance $other]
+      }
+    }
+    if {$best eq ""} {
+      utl::warn FLW 886 "[[$pin getInst] getName] stays across a macro from its clock buffer: no leaf with room on its side."
+      continue
+    }
+    set target [lindex $best 1]
+    $pin disconnect
+    $pin connect $target
+    dict set rewired [$net getName] $net
+    dict set rewired [$target getName] $target
+    incr upper_moved
+  }
+}
+utl::info FLW 885 "$upper_moved registers moved from a tree net above the leaves to a leaf on their side of a macro."
+
 set moved_leaves 0
 dict for {source nets} $leaves {
   foreach net $nets {
