@@ -123,7 +123,7 @@ Sign-off of the repaired block (``signoff run signoff/jalousie.toml`` in ``make 
 The remaining miss
 ------------------
 
-The 11 pins are a scaler stage register and the registers of three leaf buffers. The net that feeds them is not a leaf. Its buffer, ``clkbuf_5_10_0_g_channel[2].u_scaler.stage_clk`` at (1834, 584) um, stands north of slice 2's reference and ramp macros, and its sinks (the register and the three leaf buffers) lie at y = 244 to 259 um, south of both, with only a dummy load beside the buffer. The routed repair's leaf passes do not see such a net.
+The worst of the 11 pins is a scaler stage register, and the net that feeds it is not a leaf. Its buffer, ``clkbuf_5_10_0_g_channel[2].u_scaler.stage_clk`` at (1834, 584) um, stands north of slice 2's reference and ramp macros, and its sinks (the register and the three leaf buffers) lie at y = 244 to 259 um, south of both, with only a dummy load beside the buffer. The routed repair's leaf passes do not see such a net.
 
 Commit f2d7149 moved every tree buffer whose sinks, other than its dummy loads, all lie across a macro to their centre with its dummy loads. We stopped the run before its ECO, and ``make signoff`` at 7b1d2d6 ran the repair again in the same build. It moved 22 tree buffers and made the block much worse:
 
