@@ -340,8 +340,12 @@ utl::info FLW 883 "$far_leaves leaves with registers across a macro: $far_moved 
 # buffer stands north of slice 2's reference and ramp macros while the
 # register lies south of both. A register across a macro from the buffer of
 # a net that is no leaf moves to the nearest leaf of its gated clock on its
-# own side that has room. The buffers stay where they are.
+# own side that has room. Where no leaf has room, the register gets a copy
+# of the net's buffer beside it, fed from the same net, so the net's fanout
+# stays as it was and only the copy's input wire goes round. The tree's
+# buffers stay where they are.
 set upper_moved 0
+set upper_copies 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [set buffer [clock_buffer_driving $net]] eq ""} {
     continue
@@ -368,7 +372,19 @@ foreach net [$block getNets] {
       }
     }
     if {$best eq ""} {
-      utl::warn FLW 886 "[[$pin getInst] getName] stays across a macro from its clock buffer: no leaf with room on its side."
+      set copy [odb::dbInst_create $block [$buffer getMaster] "repair_leaf_buffer_$leaf_copies"]
+      set copy_net [odb::dbNet_create $block "repair_leaf_net_$leaf_copies"]
+      $copy_net setSigType CLOCK
+      incr leaf_copies
+      incr upper_copies
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      $pin disconnect
+      $pin connect $copy_net
+      [$copy findITerm A] connect $net
+      [$copy findITerm X] connect $copy_net
+      dict set rewired [$net getName] $net
+      dict set rewired [$copy_net getName] $copy_net
       continue
     }
     set target [lindex $best 1]
@@ -379,7 +395,7 @@ foreach net [$block getNets] {
     incr upper_moved
   }
 }
-utl::info FLW 885 "$upper_moved registers moved from a tree net above the leaves to a leaf on their side of a macro."
+utl::info FLW 885 "$upper_moved registers moved from a tree net above the leaves to a leaf on their side of a macro, $upper_copies behind a copy of the net's buffer beside them."
 
 set moved_leaves 0
 dict for {source nets} $leaves {
