@@ -236,3 +236,23 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 
      - 
      - 17-run-of-record
+   * - Routed repair moving registers off tree nets above the leaves, on run 17's block: 2 registers left over the clock-slew limit, stopped
+     - 4c2f937
+     - routed repair
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 18-upper-tree-registers
+   * - The same with a buffer copy where no leaf has room, on run 17's block: SIGNOFF FAIL on one hold endpoint (-0.023 ns, fast)
+     - 05414ab
+     - sign-off
+     - see 18-upper-tree-registers
+     - 0
+     - -0.023 at fast (one endpoint)
+     - 0
+     - 0 (router)
+     - 
+     - 18-upper-tree-registers
