@@ -46,3 +46,30 @@ The rest of the repair did what it did in run 17 (26 SRAM clock stages, 212 regi
    PASS  clocks       10 of 10 items passed, 439 s
 
 So the clock-slew miss is gone, and one hold miss takes its place: the scan input of one of the two registers that now sit behind a copy. The repair's session reads the net above the copy from the SPEF, in which the copy's input pin has no node, so it counts no wire delay to the copy, and the register's clock arrives later than the session computed. Its hold repair therefore left that scan path 23 ps short at the fast corner. The ECO of the B stepping on this base, whose timer reads the same miss (-0.023 ns) from the finished block's SPEF, repaired it with its own hold margin of 0. For the base, the fix belongs in the repair: a hold pass after the copies are routed, or a wire estimate for the copy's input. It was not run in this session.
+
+The B stepping on this base
+---------------------------
+
+``make eco`` and ``make check-eco`` ran in the same build on run 18's repaired block:
+
+.. code-block:: text
+
+   [INFO FLW-0960] Timing before: slow max worst 0.214 tns 0.000, slow min worst 0.084 tns 0.000, fast max worst 2.133 tns 0.000, fast min worst -0.023 tns -0.023
+   [INFO FLW-0960] Timing repaired: slow max worst 0.214 tns 0.000, slow min worst 0.084 tns 0.000, fast max worst 2.133 tns 0.000, fast min worst 0.004 tns 0.000
+   [INFO FLW-0974] 72 cells added, 5 removed, 0 resized, 0 moved.
+   [INFO FLW-0976] 180 nets routed again.
+   SCAN SHIFT: 8442 of 8442 scan flops on the chains, lengths 1055 to 1056
+   RESET XCHECK PASS: 579 cycles checked from the second reset edge, no control output unknown, 256 beats out as they went in, 22 s
+
+Its hold margin is 0 here, because the base's own worst hold slack is below 0, so its hold repair also mended the base's one miss. One antenna round left no violation. ``signoff run signoff/jalousie-eco.toml --record`` from the main checkout, with ``base`` and ``eco_build`` pointed at this build:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 190 s
+   PASS  clocks       10 of 10 items passed, 324 s
+   PASS  frozen       6 of 6 items passed, 368 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS jalousie-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Setup +0.215 / +1.445 / +2.129 ns and hold +0.086 / +0.041 / +0.004 ns (slow, typ, fast), 72 cells added and none moved or resized, 391 nets with changed wires, 58,457 cells, 2.31 mV of IR drop at 159 mW. ``--release`` was not run for either revision (the base has an open item), and ``make handoff`` was not run.
