@@ -72,4 +72,4 @@ Its hold margin is 0 here, because the base's own worst hold slack is below 0, s
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS jalousie-eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
-Setup +0.215 / +1.445 / +2.129 ns and hold +0.086 / +0.041 / +0.004 ns (slow, typ, fast), 72 cells added and none moved or resized, 391 nets with changed wires, 58,457 cells, 2.31 mV of IR drop at 159 mW. ``--release`` was not run for either revision (the base has an open item), and ``make handoff`` was not run.
+Setup +0.215 / +1.445 / +2.129 ns and hold +0.086 / +0.041 / +0.004 ns (slow, typ, fast), 72 cells added and none moved or resized, 391 nets with changed wires, 58,457 cells, 2.31 mV of IR drop at 159 mW. ``--release`` was not run for either revision (the base has an open item). ``make handoff-eco``, with ``HANDOFF_ECO_RESULTS`` pointed at this ECO's results, wrote the B stepping's GDS, LEF abstract, Liberty views and SPEF at the slow, typical and fast corners, netlist, SDC of both modes and the sign-off reports, each with its check. The base's views were not written, since its sign-off fails.

@@ -256,3 +256,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router)
      - 
      - 18-upper-tree-registers
+   * - B stepping by ECO on run 18's base: SIGNOFF PASS, row recorded
+     - 05414ab (base), a75b3fb (record)
+     - ECO, sign-off
+     - +0.215 (sign-off)
+     - 0
+     - +0.086 / +0.004 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 1,078,155
+     - 18-upper-tree-registers

@@ -52,7 +52,7 @@ The routed repair now fixes the SRAM clock lead, the capacitance miss and the cl
 
 The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test.
 
-The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. On run 18's base it added 72 cells, removed 5 and moved none, and its hold repair, with a margin of 0, also mended the base's one hold miss. `make check-eco` passed (chains of 1,055 to 1,056 flops, reset clean). Its sign-off on that block, `signoff run signoff/jalousie-eco.toml --record` from the main checkout, gave SIGNOFF PASS with 30 checks passing, and wrote its row to runs/signoff.csv. It is signed off on a base that is not, and `--release` was not run for it. `make signoff` runs the ECO after the base.
+The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. On run 18's base it added 72 cells, removed 5 and moved none, and its hold repair, with a margin of 0, also mended the base's one hold miss. `make check-eco` passed (chains of 1,055 to 1,056 flops, reset clean). Its sign-off on that block, `signoff run signoff/jalousie-eco.toml --record` from the main checkout, gave SIGNOFF PASS with 30 checks passing, and wrote its row to runs/signoff.csv. It is signed off on a base that is not, and `--release` was not run for it. `make handoff-eco` wrote its hand-off views from that build. The base's views are not written while its sign-off fails. `make signoff` runs the ECO after the base.
 
 The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 58,000 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
 
