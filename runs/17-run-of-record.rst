@@ -134,7 +134,7 @@ Commit f2d7149 moved every tree buffer whose sinks, other than its dummy loads, 
    fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_ramp_buffer.g_lane[3].u_odd_gate.u_cell/GCLK 381 fF (at most 300)
    fail slew/func/typ_1p20V_25C: 258.16 ps (at most 150), u_ramp_buffer.g_stage[2].stage_data_q[10]$_DFF_P_/CLK; 4 of 8428 pins over
 
-A moved buffer's input wire now goes round the macro instead, from whatever drives it. Where that is a clock gate (lane 3's odd-register gate), the gate drives the long wire at 381 fF, and its registers' clock arrives late enough to miss hold by 1.8 ns. The repair's session still sees the old wires of the moved buffers, so its hold repair never saw that. We reverted f2d7149 (4d6813c), and ``make signoff`` at the revert ran c0af375's repair again in the same build; its figures are those above, which were read from the first repair's sign-off run. A fix must move only buffers driven by another tree buffer, and must judge the move on new wires, which this session cannot estimate. The miss stands in signoff/pending with its figure.
+A moved buffer's input wire now goes round the macro instead, from whatever drives it. Where that is a clock gate (lane 3's odd-register gate), the gate drives the long wire at 381 fF, and its registers' clock arrives late enough to miss hold by 1.8 ns. The repair's session still sees the old wires of the moved buffers, so its hold repair never saw that. We reverted f2d7149 (4d6813c) and started ``make signoff`` at the revert in the same build, but stopped it during the repair to free the cores for run 18 (runs/18-upper-tree-registers.rst). The figures above are those of the first repair's sign-off run at c0af375, and were not reproduced. A fix must leave the tree's buffers in place. Run 18 moves the registers instead.
 
 Not run
 -------
