@@ -193,25 +193,42 @@ REPAIR_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/repair.mk DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) \
   WORK_HOME=$(CURDIR)/$(REPAIR_BUILD) NUM_CORES=$(ROUTE_THREADS)
 
+# The repair runs in two rounds (see flow/routed_repair.tcl). The first
+# starts from the finished block and makes every edit, in its own folder;
+# its routed block is extracted, and the second round starts from that,
+# with every wire seen, and repairs only sizing, setup and hold.
+REPAIR_ROUND1 = $(REPAIR_BUILD)/round1
+REPAIR_ROUND1_RESULTS = $(REPAIR_ROUND1)/results/ihp-sg13g2/jalousie/base
+
 $(STAMPS)/repair.sha: $(STAMPS)/finish.sha FORCE
 	$(call input_hash,$@,flow/routed_repair.tcl flow/clock_procs.tcl flow/repair.mk,$<)
+
+# One round of the repair, from a routed database and its SPEF
+# $(call repair_round,ROUND,WORK FOLDER,INPUT DB,INPUT SPEF)
+define repair_round
+	mkdir -p $(2)/results/ihp-sg13g2/jalousie/base $(2)/routed_repair
+	cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 6_1_fill.sdc clock_period.txt mem.json) \
+	  $(2)/results/ihp-sg13g2/jalousie/base/
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(SLOW_CAP_SCALE) PF/' $(4) > $(2)/routed_repair/slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(FAST_CAP_SCALE) PF/' $(4) > $(2)/routed_repair/fast.spef
+	grep -q '^\*C_UNIT $(SLOW_CAP_SCALE) PF' $(2)/routed_repair/slow.spef
+	grep -q '^\*C_UNIT $(FAST_CAP_SCALE) PF' $(2)/routed_repair/fast.spef
+	cp flow/routed_repair.tcl flow/clock_procs.tcl $(2)/routed_repair/
+	$(REPAIR_FLOW) WORK_HOME=$(CURDIR)/$(2) run RUN_SCRIPT=$(CURDIR)/$(2)/routed_repair/routed_repair.tcl RUN_LOG_NAME_STEM=routed_repair \
+	  REPAIR_ROUND=$(1) REPAIR_INPUT_DB=$(CURDIR)/$(3) \
+	  REPAIR_SPEF_SLOW=$(CURDIR)/$(2)/routed_repair/slow.spef \
+	  REPAIR_SPEF_FAST=$(CURDIR)/$(2)/routed_repair/fast.spef \
+	  REPAIR_OUTPUT_DB=$(CURDIR)/$(2)/results/ihp-sg13g2/jalousie/base/6_1_fill.odb REPAIR_DIR=$(CURDIR)/$(2)/routed_repair
+	$(REPAIR_FLOW) WORK_HOME=$(CURDIR)/$(2) do-6_report
+endef
 
 repair: $(REPAIR_RESULTS)/6_final.gds
 
 $(REPAIR_RESULTS)/6_final.gds: $(STAMPS)/repair.sha $(RESULTS)/6_final.gds
-	mkdir -p $(REPAIR_RESULTS) $(REPAIR_BUILD)/routed_repair
-	cp $(addprefix $(RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc 6_1_fill.sdc clock_period.txt mem.json) $(REPAIR_RESULTS)/
-	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(SLOW_CAP_SCALE) PF/' $(RESULTS)/6_final.spef > $(REPAIR_BUILD)/routed_repair/slow.spef
-	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(FAST_CAP_SCALE) PF/' $(RESULTS)/6_final.spef > $(REPAIR_BUILD)/routed_repair/fast.spef
-	grep -q '^\*C_UNIT $(SLOW_CAP_SCALE) PF' $(REPAIR_BUILD)/routed_repair/slow.spef
-	grep -q '^\*C_UNIT $(FAST_CAP_SCALE) PF' $(REPAIR_BUILD)/routed_repair/fast.spef
-	cp flow/routed_repair.tcl flow/clock_procs.tcl $(REPAIR_BUILD)/routed_repair/
-	$(REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/$(REPAIR_BUILD)/routed_repair/routed_repair.tcl RUN_LOG_NAME_STEM=routed_repair \
-	  REPAIR_INPUT_DB=$(CURDIR)/$(RESULTS)/6_1_fill.odb \
-	  REPAIR_SPEF_SLOW=$(CURDIR)/$(REPAIR_BUILD)/routed_repair/slow.spef \
-	  REPAIR_SPEF_FAST=$(CURDIR)/$(REPAIR_BUILD)/routed_repair/fast.spef \
-	  REPAIR_OUTPUT_DB=$(CURDIR)/$(REPAIR_RESULTS)/6_1_fill.odb REPAIR_DIR=$(CURDIR)/$(REPAIR_BUILD)/routed_repair
-	$(REPAIR_FLOW) do-6_report do-gds
+	rm -rf $(REPAIR_ROUND1)
+	$(call repair_round,1,$(REPAIR_ROUND1),$(RESULTS)/6_1_fill.odb,$(RESULTS)/6_final.spef)
+	$(call repair_round,2,$(REPAIR_BUILD),$(REPAIR_ROUND1_RESULTS)/6_1_fill.odb,$(REPAIR_ROUND1_RESULTS)/6_final.spef)
+	$(REPAIR_FLOW) do-gds
 	openroad -python -exit scripts/layout_picture.py $(REPAIR_RESULTS)/6_final.odb $(REPAIR_BUILD)/6_final.png 4
 
 # Full sign-off
@@ -220,20 +237,37 @@ $(REPAIR_RESULTS)/6_final.gds: $(STAMPS)/repair.sha $(RESULTS)/6_final.gds
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
 # The B stepping follows on the base's final database, with its own checks
-# and sign-off configuration.
+# and sign-off configuration. It reads only the repaired base, so it runs
+# beside the base's checks and sign-off, with its output in its own log that
+# is printed when both are done. SIGNOFF_FLAGS is passed to both sign-off
+# runs (--release for a release), and each run takes SIGNOFF_JOBS of the
+# cores.
 SIGNOFF_CHECKS = check-clock check-clock-bad check-floorplan check-reset check-reset-final check-reset-bad check-scan check-scan-bad
 ECO_SIGNOFF_CHECKS = check-eco
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS = 7
+SIGNOFF_ECO_LOG = $(FLOW_BUILD)/signoff-eco.log
 signoff: repair report-route
-	@failed=""; \
+	@rm -f $(SIGNOFF_ECO_LOG) $(SIGNOFF_ECO_LOG).failed; \
+	{ failed=""; \
+	  for check in $(ECO_SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	  done; \
+	  signoff run signoff/jalousie-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D base=$(REPAIR_RESULTS) -D eco_build=$(ECO_WORK) || failed="$$failed signoff-eco"; \
+	  echo "$$failed" > $(SIGNOFF_ECO_LOG).failed; \
+	} > $(SIGNOFF_ECO_LOG) 2>&1 & eco=$$!; \
+	failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
-	signoff run signoff/jalousie.toml -D flow_build=$(REPAIR_BUILD) || failed="$$failed signoff"; \
-	for check in $(ECO_SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	signoff run signoff/jalousie-eco.toml -D base=$(REPAIR_RESULTS) -D eco_build=$(ECO_WORK) || failed="$$failed signoff-eco"; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi
+	signoff run signoff/jalousie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D flow_build=$(REPAIR_BUILD) || failed="$$failed signoff"; \
+	wait $$eco; \
+	echo "=== B stepping (log $(SIGNOFF_ECO_LOG))"; cat $(SIGNOFF_ECO_LOG); \
+	if [ -f $(SIGNOFF_ECO_LOG).failed ]; then failed="$$failed $$(cat $(SIGNOFF_ECO_LOG).failed)"; \
+	else failed="$$failed eco-stream"; fi; \
+	failed=$$(echo $$failed); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
 
 # B stepping as a functional ECO
 # The patched RTL is synthesised with the base's settings, and the registers

@@ -54,16 +54,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# SRAM clock lead after routing
-# The routed register tree came out slower than its placement estimate, so
-# the macros led the registers' mean by up to 1.4 ns against the 0.8 ns
-# that the tree was built for. Each macro's clock buffer gets delay stages
-# behind it until its lead is back within tolerance. The stages go between
-# the buffer and the macro, where every net is short. In front of the buffer
-# (run 13) the first stage cut the tree's long routed net, whose extracted
-# wire delay then no longer counted, so each lead was computed too large and
-# the east column came out 0.27 to 0.49 ns ahead once routed. This runs
-# before any other edit, while every tree net has its extracted wires.
+# Rounds
+# The first round makes every edit below. Its session cannot see the wires
+# of what it moves or adds: a pin added to a routed net keeps that net's
+# extracted wires, with none to the new pin, and a new net has no wire at
+# all. In run 18 a register behind a new copy of its leaf buffer missed hold
+# by 23 ps at the fast corner at sign-off: the copy's input wire goes round
+# a macro and delays the register's clock. On run 17's block, adding that
+# copy in this session moved the register's clock at the fast corner from
+# 1.152 to 1.133 ns, earlier instead of later. The second round starts from
+# the first round's routed block and its own extraction, so it sees every
+# wire, and repairs only drive strength, setup and hold. It edits no clock
+# net, and its hold cells go on short new nets at their endpoints.
+set full_round [expr {$::env(REPAIR_ROUND) == 1}]
+set rewired [dict create]
+
 set dbu [$block getDbUnitsPerMicron]
 proc pin_location {iterm} {
   global dbu
@@ -75,218 +80,303 @@ proc latest_arrival {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
 }
 
-lassign [register_clock_mean] register_mean
-set sram_stages 0
-foreach buffer [$block getInsts] {
-  if {![string match sram_clock_buffer_* [$buffer getName]]} {
-    continue
-  }
-  set output [get_pins [$buffer getName]/X]
-  set macro_pins [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
-  for {set step 0} {$step < $::env(REPAIR_SRAM_STAGES)} {incr step} {
-    set lead [expr {$register_mean - [latest_arrival $macro_pins]}]
-    if {$lead - $::env(SRAM_CLOCK_LEAD) < $::env(SRAM_CLOCK_TOLERANCE)} {
-      break
+if {$full_round} {
+  # SRAM clock lead after routing
+  # The routed register tree came out slower than its placement estimate, so
+  # the macros led the registers' mean by up to 1.4 ns against the 0.8 ns
+  # that the tree was built for. Each macro's clock buffer gets delay stages
+  # behind it until its lead is back within tolerance. The stages go between
+  # the buffer and the macro, where every net is short. In front of the buffer
+  # (run 13) the first stage cut the tree's long routed net, whose extracted
+  # wire delay then no longer counted, so each lead was computed too large and
+  # the east column came out 0.27 to 0.49 ns ahead once routed. This runs
+  # before any other edit, while every tree net has its extracted wires.
+  lassign [register_clock_mean] register_mean
+  set sram_stages 0
+  foreach buffer [$block getInsts] {
+    if {![string match sram_clock_buffer_* [$buffer getName]]} {
+      continue
     }
-    insert_buffer -buffer_cell $::env(SRAM_CLOCK_STAGE) -net [get_nets -of_objects $output] \
-      -location [pin_location [sta::sta_to_db_pin $output]] \
-      -buffer_name sram_clock_trim_$sram_stages -net_name sram_clock_trim_net_$sram_stages
-    incr sram_stages
+    set output [get_pins [$buffer getName]/X]
+    set macro_pins [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+    for {set step 0} {$step < $::env(REPAIR_SRAM_STAGES)} {incr step} {
+      set lead [expr {$register_mean - [latest_arrival $macro_pins]}]
+      if {$lead - $::env(SRAM_CLOCK_LEAD) < $::env(SRAM_CLOCK_TOLERANCE)} {
+        break
+      }
+      insert_buffer -buffer_cell $::env(SRAM_CLOCK_STAGE) -net [get_nets -of_objects $output] \
+        -location [pin_location [sta::sta_to_db_pin $output]] \
+        -buffer_name sram_clock_trim_$sram_stages -net_name sram_clock_trim_net_$sram_stages
+      incr sram_stages
+    }
+    utl::info FLW 877 [format "%s: %.3f ns ahead of the register mean after %d trimming stages." \
+      [$buffer getName] [expr {$register_mean - [latest_arrival $macro_pins]}] $step]
   }
-  utl::info FLW 877 [format "%s: %.3f ns ahead of the register mean after %d trimming stages." \
-    [$buffer getName] [expr {$register_mean - [latest_arrival $macro_pins]}] $step]
-}
-utl::info FLW 878 "$sram_stages delay stages added behind the SRAM clock buffers."
+  utl::info FLW 878 "$sram_stages delay stages added behind the SRAM clock buffers."
 
-# Clock leaves across a macro
-# The tree builder can leave a leaf's buffer, or one of its registers, on
-# the far side of a macro from the rest of the leaf. Routed, such a leaf
-# crosses or goes round the macro: lane 0's pairing leaf read 492 ps of
-# clock slew at typ with one register north of the 1P macro and three in
-# the slice channel, and a stage leaf 237 ps with its buffer and dummy load
-# in the channel and its four registers north of the macro. A stray register
-# moves to the leaf of the same gated clock whose registers are nearest to
-# it, where that leaf has room (8 sinks, or GATE_LEAF_SINKS on a u_gate
-# leaf). Then a leaf buffer that stands more than CLOCK_LEAF_REACH from the
-# centre of its registers moves there with its dummy loads. Doing this when
-# the tree is built changed global routing enough to leave it congested
-# (runs/08-clock-leaves.rst), so it is done here, and only the nets of the
-# moved pins and cells are routed again.
-proc is_register {pin} {
-  return [string match sg13g2_sdf* [[[$pin getInst] getMaster] getName]]
-}
+  # Clock leaves across a macro
+  # The tree builder can leave a leaf's buffer, or one of its registers, on
+  # the far side of a macro from the rest of the leaf. Routed, such a leaf
+  # crosses or goes round the macro: lane 0's pairing leaf read 492 ps of
+  # clock slew at typ with one register north of the 1P macro and three in
+  # the slice channel, and a stage leaf 237 ps with its buffer and dummy load
+  # in the channel and its four registers north of the macro. A stray register
+  # moves to the leaf of the same gated clock whose registers are nearest to
+  # it, where that leaf has room (8 sinks, or GATE_LEAF_SINKS on a u_gate
+  # leaf). Then a leaf buffer that stands more than CLOCK_LEAF_REACH from the
+  # centre of its registers moves there with its dummy loads. Doing this when
+  # the tree is built changed global routing enough to leave it congested
+  # (runs/08-clock-leaves.rst), so it is done here, and only the nets of the
+  # moved pins and cells are routed again.
+  proc is_register {pin} {
+    return [string match sg13g2_sdf* [[[$pin getInst] getMaster] getName]]
+  }
 
-proc is_dummy_load {pin} {
-  return [string match clkload* [[$pin getInst] getName]]
-}
+  proc is_dummy_load {pin} {
+    return [string match clkload* [[$pin getInst] getName]]
+  }
 
-proc leaf_registers {net} {
-  return [lmap pin [clock_sinks $net] {if {[is_register $pin]} {set pin} else continue}]
-}
+  proc leaf_registers {net} {
+    return [lmap pin [clock_sinks $net] {if {[is_register $pin]} {set pin} else continue}]
+  }
 
-proc clock_buffer_driving {net} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set inst [$pin getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        return $inst
+  proc clock_buffer_driving {net} {
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set inst [$pin getInst]
+        if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+          return $inst
+        }
       }
     }
+    return ""
   }
-  return ""
-}
 
-proc leaf_source {net} {
-  while {[set buffer [clock_buffer_driving $net]] ne ""} {
-    set net [[$buffer findITerm A] getNet]
-  }
-  return $net
-}
-
-proc leaf_room {net} {
-  set limit 8
-  foreach pin [leaf_registers $net] {
-    if {[string match u_gate.* [[$pin getInst] getName]]} {
-      set limit $::env(GATE_LEAF_SINKS)
+  proc leaf_source {net} {
+    while {[set buffer [clock_buffer_driving $net]] ne ""} {
+      set net [[$buffer findITerm A] getNet]
     }
+    return $net
   }
-  return [expr {$limit - [llength [clock_sinks $net]]}]
-}
 
-set leaves [dict create]
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [clock_buffer_driving $net] eq ""} {
-    continue
-  }
-  set registers [leaf_registers $net]
-  set dummies [lmap pin [clock_sinks $net] {if {[is_dummy_load $pin]} {set pin} else continue}]
-  if {[llength $registers] && [llength $registers] + [llength $dummies] == [llength [clock_sinks $net]]} {
-    dict lappend leaves [[leaf_source $net] getName] $net
-  }
-}
-
-set reach [expr {$::env(CLOCK_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
-set rewired [dict create]
-set strays 0
-dict for {source nets} $leaves {
-  foreach net $nets {
+  proc leaf_room {net} {
+    set limit 8
     foreach pin [leaf_registers $net] {
-      set others [lsearch -all -inline -not -exact [leaf_registers $net] $pin]
-      if {![llength $others]} {
-        continue
+      if {[string match u_gate.* [[$pin getInst] getName]]} {
+        set limit $::env(GATE_LEAF_SINKS)
       }
-      lassign [$pin getAvgXY] found x y
-      lassign [pin_centre $others] centre_x centre_y
-      set own [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
-      if {$own <= $reach} {
-        continue
-      }
-      set best ""
-      foreach other $nets {
-        if {$other eq $net || [leaf_room $other] < 1
-            || ([string match u_gate.* [[$pin getInst] getName]] && [llength [clock_sinks $other]] >= $::env(GATE_LEAF_SINKS))} {
+    }
+    return [expr {$limit - [llength [clock_sinks $net]]}]
+  }
+
+  set leaves [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [clock_buffer_driving $net] eq ""} {
+      continue
+    }
+    set registers [leaf_registers $net]
+    set dummies [lmap pin [clock_sinks $net] {if {[is_dummy_load $pin]} {set pin} else continue}]
+    if {[llength $registers] && [llength $registers] + [llength $dummies] == [llength [clock_sinks $net]]} {
+      dict lappend leaves [[leaf_source $net] getName] $net
+    }
+  }
+
+  set reach [expr {$::env(CLOCK_LEAF_REACH) * [$block getDbUnitsPerMicron]}]
+  set strays 0
+  dict for {source nets} $leaves {
+    foreach net $nets {
+      foreach pin [leaf_registers $net] {
+        set others [lsearch -all -inline -not -exact [leaf_registers $net] $pin]
+        if {![llength $others]} {
           continue
         }
-        lassign [pin_centre [leaf_registers $other]] other_x other_y
-        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-        if {$distance < $own / 2 && ($best eq "" || $distance < [lindex $best 0])} {
-          set best [list $distance $other]
+        lassign [$pin getAvgXY] found x y
+        lassign [pin_centre $others] centre_x centre_y
+        set own [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+        if {$own <= $reach} {
+          continue
+        }
+        set best ""
+        foreach other $nets {
+          if {$other eq $net || [leaf_room $other] < 1
+              || ([string match u_gate.* [[$pin getInst] getName]] && [llength [clock_sinks $other]] >= $::env(GATE_LEAF_SINKS))} {
+            continue
+          }
+          lassign [pin_centre [leaf_registers $other]] other_x other_y
+          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$distance < $own / 2 && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $other]
+          }
+        }
+        if {$best ne ""} {
+          set target [lindex $best 1]
+          $pin disconnect
+          $pin connect $target
+          dict set rewired [$net getName] $net
+          dict set rewired [$target getName] $target
+          incr strays
         }
       }
-      if {$best ne ""} {
+    }
+  }
+
+  # Registers across a macro from their leaf buffer
+  # Both L-shaped routes from the buffer to such a register meet a macro, so
+  # its wire goes round it. The distance rule above passes over a register
+  # that is near the centre of its leaf with the macro between (run 13: 13
+  # scaler and ramp buffer stage registers at 393 ps of clock slew). Each one
+  # moves to a leaf of the same gated clock on its own side that has room.
+  # The rest of a leaf's far registers get a copy of the leaf buffer at their
+  # centre, fed from the leaf's parent net, or from the leaf net itself where
+  # the parent has no room, so that one wire goes round the macro.
+  set macro_boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  proc segment_hits_macro {x0 y0 x1 y1} {
+    global macro_boxes
+    foreach box $macro_boxes {
+      lassign $box left bottom right top
+      if {$x0 == $x1} {
+        if {$x0 > $left && $x0 < $right && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
+          return 1
+        }
+      } elseif {$y0 > $bottom && $y0 < $top && min($x0, $x1) < $right && max($x0, $x1) > $left} {
+        return 1
+      }
+    }
+    return 0
+  }
+
+  proc across_macro {from to} {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set first [expr {[segment_hits_macro $x0 $y0 $x0 $y1] || [segment_hits_macro $x0 $y1 $x1 $y1]}]
+    set second [expr {[segment_hits_macro $x0 $y0 $x1 $y0] || [segment_hits_macro $x1 $y0 $x1 $y1]}]
+    return [expr {$first && $second}]
+  }
+
+  proc buffer_point {net} {
+    lassign [[[clock_buffer_driving $net] findITerm X] getAvgXY] found x y
+    return [list $x $y]
+  }
+
+  set far_moved 0
+  set leaf_copies 0
+  set copies_on_leaf 0
+  set far_leaves 0
+  dict for {source nets} $leaves {
+    foreach net $nets {
+      set buffer [clock_buffer_driving $net]
+      set near {}
+      set far {}
+      foreach pin [leaf_registers $net] {
+        lassign [$pin getAvgXY] found x y
+        if {[across_macro [buffer_point $net] [list $x $y]]} {
+          lappend far $pin
+        } else {
+          lappend near $pin
+        }
+      }
+      if {![llength $far]} {
+        continue
+      }
+      incr far_leaves
+      if {![llength $near]} {
+        lassign [pin_centre $far] centre_x centre_y
+        $buffer setLocation $centre_x $centre_y
+        foreach pin [clock_sinks $net] {
+          if {[is_dummy_load $pin]} {
+            [$pin getInst] setLocation $centre_x $centre_y
+          }
+        }
+        continue
+      }
+      set left {}
+      foreach pin $far {
+        lassign [$pin getAvgXY] found x y
+        set best ""
+        foreach other $nets {
+          if {$other eq $net || [leaf_room $other] < 1 || [across_macro [buffer_point $other] [list $x $y]]
+              || ([string match u_gate.* [[$pin getInst] getName]] && [llength [clock_sinks $other]] >= $::env(GATE_LEAF_SINKS))} {
+            continue
+          }
+          lassign [buffer_point $other] other_x other_y
+          set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+          if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
+            set best [list $distance $other]
+          }
+        }
+        if {$best eq ""} {
+          lappend left $pin
+          continue
+        }
         set target [lindex $best 1]
         $pin disconnect
         $pin connect $target
         dict set rewired [$net getName] $net
         dict set rewired [$target getName] $target
-        incr strays
+        incr far_moved
       }
+      if {![llength $left]} {
+        continue
+      }
+      set parent [[$buffer findITerm A] getNet]
+      if {[llength [clock_sinks $parent]] >= 8} {
+        set parent $net
+        incr copies_on_leaf
+      }
+      set copy [odb::dbInst_create $block [$buffer getMaster] "repair_leaf_buffer_$leaf_copies"]
+      set copy_net [odb::dbNet_create $block "repair_leaf_net_$leaf_copies"]
+      $copy_net setSigType CLOCK
+      incr leaf_copies
+      lassign [pin_centre $left] centre_x centre_y
+      $copy setLocation $centre_x $centre_y
+      $copy setPlacementStatus PLACED
+      foreach pin $left {
+        $pin disconnect
+        $pin connect $copy_net
+      }
+      [$copy findITerm A] connect $parent
+      [$copy findITerm X] connect $copy_net
+      dict set rewired [$net getName] $net
+      dict set rewired [$parent getName] $parent
+      dict set rewired [$copy_net getName] $copy_net
     }
   }
-}
+  utl::info FLW 883 "$far_leaves leaves with registers across a macro: $far_moved registers moved to another leaf, $leaf_copies leaf buffer copies ($copies_on_leaf fed from the leaf itself)."
 
-# Registers across a macro from their leaf buffer
-# Both L-shaped routes from the buffer to such a register meet a macro, so
-# its wire goes round it. The distance rule above passes over a register
-# that is near the centre of its leaf with the macro between (run 13: 13
-# scaler and ramp buffer stage registers at 393 ps of clock slew). Each one
-# moves to a leaf of the same gated clock on its own side that has room.
-# The rest of a leaf's far registers get a copy of the leaf buffer at their
-# centre, fed from the leaf's parent net, or from the leaf net itself where
-# the parent has no room, so that one wire goes round the macro.
-set macro_boxes {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-}
-
-proc segment_hits_macro {x0 y0 x1 y1} {
-  global macro_boxes
-  foreach box $macro_boxes {
-    lassign $box left bottom right top
-    if {$x0 == $x1} {
-      if {$x0 > $left && $x0 < $right && min($y0, $y1) < $top && max($y0, $y1) > $bottom} {
-        return 1
-      }
-    } elseif {$y0 > $bottom && $y0 < $top && min($x0, $x1) < $right && max($x0, $x1) > $left} {
-      return 1
+  # A tree net above the leaves can also feed a register directly. Run 17
+  # read 394 ps of clock slew at a scaler register hung on such a net, whose
+  # buffer stands north of slice 2's reference and ramp macros while the
+  # register lies south of both. A register across a macro from the buffer of
+  # a net that is no leaf moves to the nearest leaf of its gated clock on its
+  # own side that has room. Where no leaf has room, the register gets a copy
+  # of the net's buffer beside it, fed from the same net, so the net's fanout
+  # stays as it was and only the copy's input wire goes round. The tree's
+  # buffers stay where they are.
+  set upper_moved 0
+  set upper_copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [set buffer [clock_buffer_driving $net]] eq ""} {
+      continue
     }
-  }
-  return 0
-}
-
-proc across_macro {from to} {
-  lassign $from x0 y0
-  lassign $to x1 y1
-  set first [expr {[segment_hits_macro $x0 $y0 $x0 $y1] || [segment_hits_macro $x0 $y1 $x1 $y1]}]
-  set second [expr {[segment_hits_macro $x0 $y0 $x1 $y0] || [segment_hits_macro $x1 $y0 $x1 $y1]}]
-  return [expr {$first && $second}]
-}
-
-proc buffer_point {net} {
-  lassign [[[clock_buffer_driving $net] findITerm X] getAvgXY] found x y
-  return [list $x $y]
-}
-
-set far_moved 0
-set leaf_copies 0
-set copies_on_leaf 0
-set far_leaves 0
-dict for {source nets} $leaves {
-  foreach net $nets {
-    set buffer [clock_buffer_driving $net]
-    set near {}
-    set far {}
+    set source [[leaf_source $net] getName]
+    if {![dict exists $leaves $source] || [lsearch -exact [dict get $leaves $source] $net] >= 0} {
+      continue
+    }
     foreach pin [leaf_registers $net] {
       lassign [$pin getAvgXY] found x y
-      if {[across_macro [buffer_point $net] [list $x $y]]} {
-        lappend far $pin
-      } else {
-        lappend near $pin
+      if {![across_macro [buffer_point $net] [list $x $y]]} {
+        continue
       }
-    }
-    if {![llength $far]} {
-      continue
-    }
-    incr far_leaves
-    if {![llength $near]} {
-      lassign [pin_centre $far] centre_x centre_y
-      $buffer setLocation $centre_x $centre_y
-      foreach pin [clock_sinks $net] {
-        if {[is_dummy_load $pin]} {
-          [$pin getInst] setLocation $centre_x $centre_y
-        }
-      }
-      continue
-    }
-    set left {}
-    foreach pin $far {
-      lassign [$pin getAvgXY] found x y
       set best ""
-      foreach other $nets {
-        if {$other eq $net || [leaf_room $other] < 1 || [across_macro [buffer_point $other] [list $x $y]]
+      foreach other [dict get $leaves $source] {
+        if {[leaf_room $other] < 1 || [across_macro [buffer_point $other] [list $x $y]]
             || ([string match u_gate.* [[$pin getInst] getName]] && [llength [clock_sinks $other]] >= $::env(GATE_LEAF_SINKS))} {
           continue
         }
@@ -297,7 +387,19 @@ dict for {source nets} $leaves {
         }
       }
       if {$best eq ""} {
-        lappend left $pin
+        set copy [odb::dbInst_create $block [$buffer getMaster] "repair_leaf_buffer_$leaf_copies"]
+        set copy_net [odb::dbNet_create $block "repair_leaf_net_$leaf_copies"]
+        $copy_net setSigType CLOCK
+        incr leaf_copies
+        incr upper_copies
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        $pin disconnect
+        $pin connect $copy_net
+        [$copy findITerm A] connect $net
+        [$copy findITerm X] connect $copy_net
+        dict set rewired [$net getName] $net
+        dict set rewired [$copy_net getName] $copy_net
         continue
       }
       set target [lindex $best 1]
@@ -305,117 +407,31 @@ dict for {source nets} $leaves {
       $pin connect $target
       dict set rewired [$net getName] $net
       dict set rewired [$target getName] $target
-      incr far_moved
+      incr upper_moved
     }
-    if {![llength $left]} {
-      continue
-    }
-    set parent [[$buffer findITerm A] getNet]
-    if {[llength [clock_sinks $parent]] >= 8} {
-      set parent $net
-      incr copies_on_leaf
-    }
-    set copy [odb::dbInst_create $block [$buffer getMaster] "repair_leaf_buffer_$leaf_copies"]
-    set copy_net [odb::dbNet_create $block "repair_leaf_net_$leaf_copies"]
-    $copy_net setSigType CLOCK
-    incr leaf_copies
-    lassign [pin_centre $left] centre_x centre_y
-    $copy setLocation $centre_x $centre_y
-    $copy setPlacementStatus PLACED
-    foreach pin $left {
-      $pin disconnect
-      $pin connect $copy_net
-    }
-    [$copy findITerm A] connect $parent
-    [$copy findITerm X] connect $copy_net
-    dict set rewired [$net getName] $net
-    dict set rewired [$parent getName] $parent
-    dict set rewired [$copy_net getName] $copy_net
   }
-}
-utl::info FLW 883 "$far_leaves leaves with registers across a macro: $far_moved registers moved to another leaf, $leaf_copies leaf buffer copies ($copies_on_leaf fed from the leaf itself)."
+  utl::info FLW 885 "$upper_moved registers moved from a tree net above the leaves to a leaf on their side of a macro, $upper_copies behind a copy of the net's buffer beside them."
 
-# A tree net above the leaves can also feed a register directly. Run 17
-# read 394 ps of clock slew at a scaler register hung on such a net, whose
-# buffer stands north of slice 2's reference and ramp macros while the
-# register lies south of both. A register across a macro from the buffer of
-# a net that is no leaf moves to the nearest leaf of its gated clock on its
-# own side that has room. Where no leaf has room, the register gets a copy
-# of the net's buffer beside it, fed from the same net, so the net's fanout
-# stays as it was and only the copy's input wire goes round. The tree's
-# buffers stay where they are.
-set upper_moved 0
-set upper_copies 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [set buffer [clock_buffer_driving $net]] eq ""} {
-    continue
-  }
-  set source [[leaf_source $net] getName]
-  if {![dict exists $leaves $source] || [lsearch -exact [dict get $leaves $source] $net] >= 0} {
-    continue
-  }
-  foreach pin [leaf_registers $net] {
-    lassign [$pin getAvgXY] found x y
-    if {![across_macro [buffer_point $net] [list $x $y]]} {
-      continue
-    }
-    set best ""
-    foreach other [dict get $leaves $source] {
-      if {[leaf_room $other] < 1 || [across_macro [buffer_point $other] [list $x $y]]
-          || ([string match u_gate.* [[$pin getInst] getName]] && [llength [clock_sinks $other]] >= $::env(GATE_LEAF_SINKS))} {
+  set moved_leaves 0
+  dict for {source nets} $leaves {
+    foreach net $nets {
+      set buffer [clock_buffer_driving $net]
+      lassign [pin_centre [leaf_registers $net]] centre_x centre_y
+      lassign [[$buffer findITerm X] getAvgXY] found x y
+      if {abs($centre_x - $x) + abs($centre_y - $y) <= $reach} {
         continue
       }
-      lassign [buffer_point $other] other_x other_y
-      set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-      if {$distance <= $reach && ($best eq "" || $distance < [lindex $best 0])} {
-        set best [list $distance $other]
+      $buffer setLocation $centre_x $centre_y
+      foreach pin [clock_sinks $net] {
+        if {[is_dummy_load $pin]} {
+          [$pin getInst] setLocation $centre_x $centre_y
+        }
       }
+      incr moved_leaves
     }
-    if {$best eq ""} {
-      set copy [odb::dbInst_create $block [$buffer getMaster] "repair_leaf_buffer_$leaf_copies"]
-      set copy_net [odb::dbNet_create $block "repair_leaf_net_$leaf_copies"]
-      $copy_net setSigType CLOCK
-      incr leaf_copies
-      incr upper_copies
-      $copy setLocation $x $y
-      $copy setPlacementStatus PLACED
-      $pin disconnect
-      $pin connect $copy_net
-      [$copy findITerm A] connect $net
-      [$copy findITerm X] connect $copy_net
-      dict set rewired [$net getName] $net
-      dict set rewired [$copy_net getName] $copy_net
-      continue
-    }
-    set target [lindex $best 1]
-    $pin disconnect
-    $pin connect $target
-    dict set rewired [$net getName] $net
-    dict set rewired [$target getName] $target
-    incr upper_moved
   }
+  utl::info FLW 879 "$strays registers moved to a clock leaf nearer to them, $moved_leaves leaf buffers moved to their registers."
 }
-utl::info FLW 885 "$upper_moved registers moved from a tree net above the leaves to a leaf on their side of a macro, $upper_copies behind a copy of the net's buffer beside them."
-
-set moved_leaves 0
-dict for {source nets} $leaves {
-  foreach net $nets {
-    set buffer [clock_buffer_driving $net]
-    lassign [pin_centre [leaf_registers $net]] centre_x centre_y
-    lassign [[$buffer findITerm X] getAvgXY] found x y
-    if {abs($centre_x - $x) + abs($centre_y - $y) <= $reach} {
-      continue
-    }
-    $buffer setLocation $centre_x $centre_y
-    foreach pin [clock_sinks $net] {
-      if {[is_dummy_load $pin]} {
-        [$pin getInst] setLocation $centre_x $centre_y
-      }
-    }
-    incr moved_leaves
-  }
-}
-utl::info FLW 879 "$strays registers moved to a clock leaf nearer to them, $moved_leaves leaf buffers moved to their registers."
 
 # Stronger drivers
 # Every net with a slew or capacitance violation gets the next drive
@@ -564,58 +580,60 @@ foreach pin [violating_pins buffers] {
 }
 utl::info FLW 875 "$upsized drivers made stronger, $driver_buffers buffers beside drivers, $repeaters repeaters at load pins."
 
-# Port registers early on the tree
-# Port budgets count from the registers' mean arrival, and the plan keeps
-# every register on a port path within PORT_OFFSET_LIMIT of it. On the
-# routed tree the output stage's two entry banks arrived up to 0.305 ns
-# early at the slow corner, the whole of each gated tree. Each gated tree
-# with a port register earlier than the limit less PORT_OFFSET_MARGIN gets
-# delay stages between its clock gate and the tree, up to three.
-proc tree_root {pin} {
-  set net [get_nets -of_objects $pin]
-  while 1 {
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    if {![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
-      return $net
+if {$full_round} {
+  # Port registers early on the tree
+  # Port budgets count from the registers' mean arrival, and the plan keeps
+  # every register on a port path within PORT_OFFSET_LIMIT of it. On the
+  # routed tree the output stage's two entry banks arrived up to 0.305 ns
+  # early at the slow corner, the whole of each gated tree. Each gated tree
+  # with a port register earlier than the limit less PORT_OFFSET_MARGIN gets
+  # delay stages between its clock gate and the tree, up to three.
+  proc tree_root {pin} {
+    set net [get_nets -of_objects $pin]
+    while 1 {
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      if {![string match sg13g2_buf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+        return $net
+      }
+      set net [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
     }
-    set net [get_nets -of_objects [get_pins [get_full_name [get_cells -of_objects $driver]]/A]]
   }
-}
 
-set inputs [lmap port [get_ports -filter "direction == input"] {get_name $port}]
-set inputs [lsearch -all -inline -not -regexp $inputs "^($::env(CLOCK_PORT)|scan_en)\$"]
-set port_cells [dict create]
-foreach cell [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] {
-  dict set port_cells [get_full_name $cell] 1
-}
-foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
-  dict set port_cells [get_full_name $cell] 1
-}
-set earliest [expr {$register_mean - $::env(PORT_OFFSET_LIMIT) + $::env(PORT_OFFSET_MARGIN)}]
-set early_trees [dict create]
-foreach pin [all_registers -edge_triggered -clock_pins] {
-  if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]
-      && [get_property $pin arrival_max_rise] < $earliest} {
-    dict lappend early_trees [get_full_name [tree_root $pin]] $pin
+  set inputs [lmap port [get_ports -filter "direction == input"] {get_name $port}]
+  set inputs [lsearch -all -inline -not -regexp $inputs "^($::env(CLOCK_PORT)|scan_en)\$"]
+  set port_cells [dict create]
+  foreach cell [get_fanout -from [get_ports $inputs] -endpoints_only -only_cells -flat] {
+    dict set port_cells [get_full_name $cell] 1
   }
-}
-set port_stages 0
-dict for {root pins} $early_trees {
-  for {set step 0} {$step < 3} {incr step} {
-    if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] >= $earliest} {
-      break
+  foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat] {
+    dict set port_cells [get_full_name $cell] 1
+  }
+  set earliest [expr {$register_mean - $::env(PORT_OFFSET_LIMIT) + $::env(PORT_OFFSET_MARGIN)}]
+  set early_trees [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]
+        && [get_property $pin arrival_max_rise] < $earliest} {
+      dict lappend early_trees [get_full_name [tree_root $pin]] $pin
     }
-    set net [tree_root [lindex $pins 0]]
-    set driver [get_pins -of_objects $net -filter "direction == output"]
-    insert_buffer -buffer_cell $::env(SRAM_CLOCK_STAGE) -net $net \
-      -location [pin_location [sta::sta_to_db_pin $driver]] \
-      -buffer_name port_clock_trim_$port_stages -net_name port_clock_trim_net_$port_stages
-    incr port_stages
   }
-  utl::info FLW 881 [format "%s: earliest port register %.3f ns from the register mean." \
-    $root [expr {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] - $register_mean}]]
+  set port_stages 0
+  dict for {root pins} $early_trees {
+    for {set step 0} {$step < 3} {incr step} {
+      if {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] >= $earliest} {
+        break
+      }
+      set net [tree_root [lindex $pins 0]]
+      set driver [get_pins -of_objects $net -filter "direction == output"]
+      insert_buffer -buffer_cell $::env(SRAM_CLOCK_STAGE) -net $net \
+        -location [pin_location [sta::sta_to_db_pin $driver]] \
+        -buffer_name port_clock_trim_$port_stages -net_name port_clock_trim_net_$port_stages
+      incr port_stages
+    }
+    utl::info FLW 881 [format "%s: earliest port register %.3f ns from the register mean." \
+      $root [expr {[tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] - $register_mean}]]
+  }
+  utl::info FLW 880 "[dict size $early_trees] gated trees with early port registers, $port_stages delay stages added."
 }
-utl::info FLW 880 "[dict size $early_trees] gated trees with early port registers, $port_stages delay stages added."
 
 # Hold and setup
 # Hold delay cells go at the endpoints, on short new nets. Setup is repaired
