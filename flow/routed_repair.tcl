@@ -635,10 +635,44 @@ if {$full_round} {
   utl::info FLW 880 "[dict size $early_trees] gated trees with early port registers, $port_stages delay stages added."
 }
 
+# Cells that are where they were, locked against legalization
+proc lock_unchanged {} {
+  global block before
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc unlock {instances} {
+  foreach inst $instances {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Hold and setup
 # Hold delay cells go at the endpoints, on short new nets. Setup is repaired
 # by sizing and pin swaps only, without new buffers on routed wires.
+# The hold repair legalizes as it inserts, and pushes placed cells aside to
+# make room. Their nets are then routed again, and this session still reads
+# their old wires. In the first trial of the second round it moved 81 cells
+# by up to 22 um, and one register's output net, rerouted to a moved hold
+# cell, fell from 111 to 73 fF: that path, +0.059 ns at sign-off before,
+# came out -0.017 ns at the fast corner. In the second round every placed
+# cell is therefore locked while hold cells go in, so that they take free
+# sites and nothing else moves.
+set held {}
+if {!$full_round} {
+  set held [lock_unchanged]
+}
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
+unlock $held
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -max_iterations 200 -verbose
 report_state repaired
@@ -688,19 +722,9 @@ for {set round 0} {$round < 4} {incr round} {
 utl::info FLW 884 "$seated hold cells moved to the centre of their loads."
 
 # Legalization of new and resized cells only
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
+set locked [lock_unchanged]
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+unlock $locked
 
 # A cell sized up in place can be left over a locked neighbour, which the
 # locked pass does not move (a read register over the tie cell beside it in
