@@ -266,3 +266,33 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 1,078,155
      - 18-upper-tree-registers
+   * - Second round of the routed repair on run 18's block, cells free to move: SIGNOFF FAIL on one hold endpoint (-0.017 ns, fast)
+     - a397eae
+     - sign-off
+     - +0.264 (sign-off)
+     - 0
+     - fast -0.017 (one endpoint)
+     - 0
+     - 0 (router), DRC with the kit's extra rules: no marker
+     - 
+     - 19-second-repair-round
+   * - The same with placed cells locked while hold cells go in: SIGNOFF PASS
+     - 23755b4
+     - sign-off
+     - +0.264 (sign-off)
+     - 0
+     - +0.163 / +0.043 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 1,077,783
+     - 19-second-repair-round
+   * - B stepping by ECO on that base: SIGNOFF PASS
+     - 23755b4
+     - ECO, sign-off
+     - +0.267 (sign-off)
+     - 0
+     - +0.163 / +0.043 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 1,079,113
+     - 19-second-repair-round
