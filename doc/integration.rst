@@ -41,7 +41,7 @@ Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in ``shift``)
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add. The block's share is 12 mV (1%) per rail, from its TopMetal1 pins down to the cells, and the other 24 mV belong to the SoC's grid from its supply down to the feed points on the block's pins. The block's sign-off configuration holds its measured drop to the 12 mV share as a goal. Measured with feed points 100 um apart, the drop is 2.30 mV (0.19%) at 164 mW in run 17, 2.31 mV in run 18, and 2.31 mV at 159 mW in the B stepping on run 18's base.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add. The block's share is 12 mV (1%) per rail, from its TopMetal1 pins down to the cells, and the other 24 mV belong to the SoC's grid from its supply down to the feed points on the block's pins. The block's sign-off configuration holds its measured drop to the 12 mV share as a goal. Measured with feed points 100 um apart, the drop is 2.30 mV (0.19%) at 164 mW in run 17, 2.31 mV in runs 18 and 19, and 2.31 mV at 159 mW in the B stepping on run 18's and run 19's bases.
 
 Revisions
 ---------
