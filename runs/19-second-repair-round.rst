@@ -128,4 +128,4 @@ With the base's worst hold now +0.043 ns, the ECO's hold margin is 0.038 ns (the
 The kit's extra DRC rules
 -------------------------
 
-The extra rules (a copy of signoff/jalousie.toml with ``extra_rules = true``, ``--only drc``, own ``--out``) ran on the first trial's GDS: every report, front end, back end, wells and the six extra-rule parts, holds no marker (81 minutes beside other runs). The run on the second trial's GDS is in runs/runs.rst when it has finished.
+The extra rules (a copy of signoff/jalousie.toml with ``extra_rules = true``, ``--only drc``, own ``--out``) ran on the GDS of each trial. On both, every report, front end, back end, wells and the six extra-rule parts, holds no marker (81 and 87 minutes beside other runs). The SRAM macros inside (the kit's cells) and density were not checked, as in runs/16-extra-rules-drc.rst.

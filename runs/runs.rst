@@ -283,7 +283,7 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0
      - +0.163 / +0.043 (sign-off)
      - 0
-     - 0 (router), DRC, LVS and antenna pass
+     - 0 (router), DRC, LVS and antenna pass, DRC with the kit's extra rules: no marker
      - 1,077,783
      - 19-second-repair-round
    * - B stepping by ECO on that base: SIGNOFF PASS
