@@ -296,3 +296,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 1,079,113
      - 19-second-repair-round
+   * - make signoff --release from a fresh clone of 98de0ba (two rounds, cells free): base SIGNOFF FAIL on one hold endpoint (-0.017 ns, fast), as run 19's first trial; B stepping SIGNOFF PASS
+     - 98de0ba
+     - sign-off, both revisions
+     - +0.264 (sign-off)
+     - 0
+     - fast -0.017 (one endpoint)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 
+     - 20-fresh-clone-two-rounds

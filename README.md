@@ -48,6 +48,8 @@ Both revisions pass sign-off on run 19's block, and nothing is on the pending li
 
 How the figures were made. The machine had been replaced before run 17, so run 17 started from nothing: `make signoff` from a fresh clone of c0af375 built synthesis to GDS, the routed repair, the checks and the sign-off run (runs/17-run-of-record.rst). Run 18 reran only the routed repair, at 05414ab, in a copy of that build, and missed hold by 23 ps at the fast corner behind a buffer copy whose input wire the repair's session could not see (runs/18-upper-tree-registers.rst). The repair now runs in two rounds (a397eae): the second starts from the first round's routed and extracted block, sees every wire, and repairs only sizing, setup and hold, with every placed cell locked while its hold cells go in (23755b4). Run 19 ran that second round by hand on run 18's repaired block, in a folder of its own, and then the sign-off command from the main checkout for both revisions, the B stepping's ECO with `make check-eco`, and the clock report, scan shift and reset checks on the final netlist. Its flow to GDS is therefore run 17's and its first round run 18's (runs/19-second-repair-round.rst).
 
+Run 20 is one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 98de0ba, the two-round repair before the lock of 23755b4, with `build/` linked to an empty folder (runs/20-fresh-clone-two-rounds.rst). It reproduced run 17's flow, run 18's first round and run 19's first trial exactly, passed every project check with its bad case, and gave SIGNOFF FAIL for the base on the first trial's one hold miss (-0.017 ns at the fast corner), which 23755b4 removes, and SIGNOFF PASS with the release bars for the B stepping on that base. No fresh clone of 23755b4 has been run; it takes about 5 hours 15 minutes.
+
 The routed repair fixes the SRAM clock lead, the capacitance miss and the clock-pin slew of run 13 at their causes, and its second round the hold misses that its own edits leave. The tree-stage split of run 12 was judged at global route and made setup, hold, slew and capacitance worse (runs/12-clock-leaves-tree.rst), so the moves stay in the routed repair. The standard-cell area growth from synthesis to sign-off is broken down by stage and class in runs/14-area-growth.rst.
 
 The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test.
