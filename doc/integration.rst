@@ -41,7 +41,7 @@ Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in ``shift``)
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add. The block's share is 12 mV (1%) per rail, from its TopMetal1 pins down to the cells, and the other 24 mV belong to the SoC's grid from its supply down to the feed points on the block's pins. The block's sign-off configuration holds its measured drop to the 12 mV share as a goal. Measured with feed points 100 um apart, the drop is 2.30 mV (0.19%) at 164 mW in run 17, 2.31 mV in runs 18 and 19, and 2.31 mV at 159 mW in the B stepping on run 18's and run 19's bases.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add. The block's share is 12 mV (1%) per rail, from its TopMetal1 pins down to the cells, and the other 24 mV belong to the SoC's grid from its supply down to the feed points on the block's pins. The block's sign-off configuration holds its measured drop to the 12 mV share as a goal. Measured with feed points 100 um apart in release 1.0 (run 21), the drop is 2.31 mV (0.19%) at 164 mW in the base and 2.31 mV at 159 mW in the B stepping.
 
 Revisions
 ---------
@@ -98,7 +98,7 @@ We deliver each revision of the block as one folder, ``build/handoff/<revision>/
      - ``make eco``, ``build/eco/layout/results/ihp-sg13g2/jalousie/base/``
      - ``make signoff``, ``build/signoff/jalousie-eco/``
 
-Every file below is also a make target of its own, which writes that view again alone. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+Every file below is also a make target of its own, which writes that view again alone. ``<revision>`` is ``jalousie`` or ``jalousie-eco``, and every view keeps the top's name, ``jalousie``, for the cell. The Liberty libraries are named ``jalousie_<corner>`` and ``jalousie_eco_<corner>``. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 .. list-table::
    :header-rows: 1
@@ -107,22 +107,22 @@ Every file below is also a make target of its own, which writes that view again 
      - File in the revision's folder
      - Source
    * - Layout
-     - ``gds/jalousie.gds``
+     - ``gds/<revision>.gds``
      - final GDS with the SRAM macros merged
    * - LEF abstract
-     - ``lef/jalousie.lef``
+     - ``lef/<revision>.lef``
      - ``write_abstract_lef -bloat_occupied_layers`` on the final database
    * - Timing models
-     - ``lib/jalousie_<corner>.lib``
+     - ``lib/<revision>_<corner>.lib``
      - ``write_timing_model`` on the final database and the corner's SPEF, one session a corner
    * - Netlist
-     - ``verilog/jalousie.v``
+     - ``verilog/<revision>.v``
      - final netlist, without supply ports
    * - Parasitics
-     - ``spef/jalousie_<corner>.spef``
+     - ``spef/<revision>_<corner>.spef``
      - final extraction with its capacitance unit scaled to 1.12 (slow), 1 (typical) and 0.88 (fast), as sign-off reads it
    * - Constraints
-     - ``sdc/jalousie_func.sdc``, ``sdc/jalousie_shift.sdc``
+     - ``sdc/<revision>_func.sdc``, ``sdc/<revision>_shift.sdc``
      - the block's constraints in each mode, written out by the timer
    * - Timing reports
      - ``reports/timing/<mode>/<corner>/*.rpt``

@@ -306,3 +306,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 
      - 20-fresh-clone-two-rounds
+   * - Release 1.0: make signoff --release from a fresh clone of 31ce55f, then make handoff: SIGNOFF PASS for the base and the B stepping
+     - 31ce55f
+     - sign-off and hand-off, both revisions
+     - +0.264 base, +0.267 B stepping (sign-off)
+     - 0
+     - +0.163 / +0.043 (sign-off, both)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 1,077,783 base, 1,079,113 B stepping
+     - 21-release

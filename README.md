@@ -4,17 +4,17 @@ Jalousie is the range-domain interference suppressor of a four-receiver automoti
 
 ![Routed layout](runs/routed.png)
 
-The routed and repaired block of run 19 (runs/19-second-repair-round.rst: run 17's flow at c0af375, the routed repair's first round at 05414ab, its second round at 23755b4), drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), and unnamed combinational cells in light grey. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
+The routed and repaired block of run 21 (runs/21-release.rst), drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), and unnamed combinational cells in light grey. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
 
 Two revisions ship. The base, `jalousie`, freezes the reference for a ramp that fails the gate. The B stepping, `jalousie-eco`, also freezes it for the next `hold_ramps` ramps, and is made by a scripted ECO on the base's routed block (doc/interface.rst, doc/integration.rst).
 
-Both revisions give SIGNOFF PASS on run 19's block, whose routed repair runs in two rounds (23755b4). That block was not built by one `make signoff` from a fresh clone, so release 1.0 has not been made (see Status).
+Release 1.0 is commit 31ce55f. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it (run 21) gave SIGNOFF PASS for both revisions with the release bars and an empty pending list, and every project check passed with its bad case. `make handoff` then wrote the hand-off views of both revisions from that build.
 
 ## Targets and measured results
 
-Base figures come from run 19: the flow to GDS of run 17 (`make signoff` from a fresh clone of c0af375, with `build/` linked to an empty folder, runs/17-run-of-record.rst), the routed repair's first round as run 18 ran it (05414ab, runs/18-upper-tree-registers.rst), then its second round at 23755b4 in a folder of its own, and `signoff run signoff/jalousie.toml` from the main checkout on the result, which gave SIGNOFF PASS (runs/19-second-repair-round.rst). B-stepping figures come from `make check-eco` on run 19's base and `signoff run signoff/jalousie-eco.toml` on the result, which gave SIGNOFF PASS (same record).
+Every figure comes from run 21 (runs/21-release.rst): `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 31ce55f with `build/` linked to an empty folder, which built the base from synthesis to GDS, ran the B stepping's ECO on it, ran the project's checks on both and gave SIGNOFF PASS for `jalousie` and `jalousie-eco`.
 
-| Target | Required | Base, run 19 | Status | B stepping, run 19 |
+| Target | Required | Base, run 21 | Status | B stepping, run 21 |
 |---|---|---|---|---|
 | `clk_core` setup, slow corner with 5% OCV | 7.27 ns, 0.22 ns uncertainty | +0.264 ns (`u_gate.clean_floor_q[5]` to `u_gate.base_room_q[24]`) | met | +0.267 ns |
 | Hold, every corner | 0.05 ns uncertainty | +0.163 ns slow, +0.093 ns typ, +0.043 ns fast (`u_gain.first_divisor_q[19]` to the scan input of `g_channel[1].u_reference.reference_magnitude[2]`) | met | +0.163 / +0.093 / +0.043 ns |
@@ -34,7 +34,7 @@ Base figures come from run 19: the flow to GDS of run 17 (`make signoff` from a 
 | Pin edges and order | streams north in pin-order file order, clock, reset and scan west | checked by `scripts/check_floorplan.py` | met | frozen |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | sign-off `routing` passes | met | met |
 | Static IR drop | 3% (36 mV) per rail, 12 mV of it the block's share | 2.31 mV (0.19%) with feed points at the SoC's TopMetal2 crossings 100 um apart, at 164 mW | met | 2.31 mV at 159 mW |
-| DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass; the kit's extra rules gave no marker on run 10's GDS (runs/16) and on run 19's (runs/19) | met | pass |
+| DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass; the kit's extra rules gave no marker on run 19's GDS (runs/19), which is run 21's layout, and a stricter antenna deck none (runs/21) | met | pass |
 | RTL against the final netlist | proved or matched over random runs | `rtl`, `equiv` and `gatesim` pass | met | met against the patched RTL |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants | met | 12 of 12 runs, 100%, 30 of 30 and 19 of 20 |
 | ECO size | at most 150 cells added or moved | | | 71 added, 0 moved, 0 resized, 323 nets with changed wires (sign-off `frozen` and goals pass) |
@@ -44,17 +44,17 @@ The design is flat, so there is no hierarchy to time flat.
 
 ## Status
 
-Both revisions pass sign-off on run 19's block, and nothing is on the pending list. Release 1.0 has not been made: that needs one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of the closing commit, with `build/` linked to an empty folder, and `make handoff`, and neither has been run at 23755b4.
+Both revisions are signed off, and nothing is on the pending list. Release 1.0 is commit 31ce55f.
 
-How the figures were made. The machine had been replaced before run 17, so run 17 started from nothing: `make signoff` from a fresh clone of c0af375 built synthesis to GDS, the routed repair, the checks and the sign-off run (runs/17-run-of-record.rst). Run 18 reran only the routed repair, at 05414ab, in a copy of that build, and missed hold by 23 ps at the fast corner behind a buffer copy whose input wire the repair's session could not see (runs/18-upper-tree-registers.rst). The repair now runs in two rounds (a397eae): the second starts from the first round's routed and extracted block, sees every wire, and repairs only sizing, setup and hold, with every placed cell locked while its hold cells go in (23755b4). Run 19 ran that second round by hand on run 18's repaired block, in a folder of its own, and then the sign-off command from the main checkout for both revisions, the B stepping's ECO with `make check-eco`, and the clock report, scan shift and reset checks on the final netlist. Its flow to GDS is therefore run 17's and its first round run 18's (runs/19-second-repair-round.rst).
+How the release was made. Run 21 cloned 31ce55f into a fresh folder, linked `build/` to an empty folder, and ran one `make signoff SIGNOFF_FLAGS=--release` from start to finish, with no file or time set by hand and no stage taken from another build (runs/21-release.rst). It took 4 hours 34 minutes on 15 cores. The locked limits stood beside the clone, so both sign-off runs judged `lock` too. `make handoff` and `make handoff-check-bad` then ran in the same clone. The flow reproduced exactly: the finished base's database and netlist equal those of run 19, which had been assembled by hand from runs 17 and 18 (runs/19-second-repair-round.rst), and its GDS differs from run 19's only in time stamps.
 
-Run 20 is one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 98de0ba, the two-round repair before the lock of 23755b4, with `build/` linked to an empty folder (runs/20-fresh-clone-two-rounds.rst). It reproduced run 17's flow, run 18's first round and run 19's first trial exactly, passed every project check with its bad case, and gave SIGNOFF FAIL for the base on the first trial's one hold miss (-0.017 ns at the fast corner), which 23755b4 removes, and SIGNOFF PASS with the release bars for the B stepping on that base. No fresh clone of 23755b4 has been run; it takes about 5 hours 15 minutes.
+How the closure got there. Run 17, the first `make signoff` from a fresh clone (c0af375), missed only the clock-pin slew limit, on 11 register clock pins behind tree nets above the leaves (runs/17-run-of-record.rst). Run 18 moved the registers and leaf buffers of the upper tree nets in the routed repair and missed hold by 23 ps at the fast corner behind a buffer copy whose input wire the repair's session could not see (runs/18-upper-tree-registers.rst). The repair therefore runs in two rounds (a397eae): the second starts from the first round's routed and extracted block, sees every wire, and repairs only sizing, setup and hold. Run 20, a fresh clone of 98de0ba, showed that the second round's hold repair pushed placed cells aside and left one path 17 ps short (runs/20-fresh-clone-two-rounds.rst), so every placed cell is now locked while its hold cells go in (23755b4).
 
 The routed repair fixes the SRAM clock lead, the capacitance miss and the clock-pin slew of run 13 at their causes, and its second round the hold misses that its own edits leave. The tree-stage split of run 12 was judged at global route and made setup, hold, slew and capacitance worse (runs/12-clock-leaves-tree.rst), so the moves stay in the routed repair. The standard-cell area growth from synthesis to sign-off is broken down by stage and class in runs/14-area-growth.rst.
 
 The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test.
 
-The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. On run 19's base it added 71 cells, removed 5 and moved none, with a hold margin of 0.038 ns (the base's worst hold less 5 ps), and `make check-eco` passed (chains of 1,055 to 1,056 flops, reset clean). `make signoff` builds and signs off the B stepping beside the base's own checks and sign-off, since it reads only the repaired base.
+The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. In run 21 it added 71 cells, removed 5 and resized or moved none, and `make check-eco` passed (chains of 1,055 to 1,056 flops, reset clean). `make signoff` builds and signs off the B stepping beside the base's own checks and sign-off, since it reads only the repaired base.
 
 The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 58,000 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
 
