@@ -7,7 +7,7 @@ What it shows
 -------------
 
 - Both revisions give SIGNOFF PASS with the release bars and nothing on the pending list, and every project check passes with its bad case. 31ce55f is release 1.0.
-- The flow reproduces exactly. The finishing stage's database equals run 20's (and so run 17's), and the repaired block's database and netlist equal run 19's byte for byte. Its GDS differs from run 19's only in the time stamps (``strmcmp`` found no difference), so run 19's extra-rules DRC and the stricter antenna check below stand for this GDS too. The routed repair logged what run 19's two rounds did: round 1 as run 18 (1,072 nets routed again), round 2 with 2 capacitance-margin sizings, 21 hold insertions, 2 resized cells, 2 hold cells moved and 121 nets routed again.
+- The flow reproduces exactly. The finishing stage's database equals run 20's (and so run 17's), and the repaired block's database and netlist equal run 19's byte for byte. Its GDS differs from run 19's only in the time stamps (``strmcmp`` found no difference), so run 19's extra-rules DRC stands for this GDS too. The routed repair logged what run 19's two rounds did: round 1 as run 18 (1,072 nets routed again), round 2 with 2 capacitance-margin sizings, 21 hold insertions, 2 resized cells, 2 hold cells moved and 121 nets routed again.
 
 Base
 ----
@@ -111,12 +111,12 @@ Hand-off
 
 ``make handoff`` (both revisions, 4 threads, 4.4 and 6.4 minutes of tool time) wrote GDS, LEF abstract, Liberty models at the three corners, netlist, SPEF at the three corners, SDC of both modes, and the sign-off timing and IR reports into ``build/handoff/jalousie/`` and ``build/handoff/jalousie-eco/``, each with its ``SHA256SUMS``. Its checks of the abstract, the models and the constraints passed for both, and ``make handoff-check-bad`` ended "The hand-off checks reject every fault of build/handoff/logs/bad."
 
-Probe with a stricter antenna deck
-----------------------------------
+One-off antenna run outside sign-off
+------------------------------------
 
-The kit's antenna deck passes a net as protected where only a higher metal joins its diode. A copy of that deck in which no diode protects a gate, as the sign-off notes for this kit give it, was run once with KLayout on run 19's GDS (the same layout as this run's), in 21 minutes. It gave no marker on any rule (Ant.a to Ant.i, every metal and via layer). It was not shown to flag a planted fault on this design, so it is a probe and not a check.
+The antenna check of record is sign-off's ``antenna``, which passed. Separately, and once, KLayout ran a modified copy of the kit's antenna deck, in which no diode protects a gate, on run 19's GDS (the same layout as this run's). It gave no marker in 21 minutes. That modified deck is not kept in the project, the run was never shown to flag a planted fault, and it is no part of the project's checks or of any figure in the README.
 
 Not run
 -------
 
-The kit's extra DRC rules were not run again on this GDS, which equals run 19's apart from time stamps, and the stricter antenna deck ran on run 19's GDS only.
+The kit's extra DRC rules were not run again on this GDS, which equals run 19's apart from time stamps.

@@ -34,7 +34,7 @@ Every figure comes from run 21 (runs/21-release.rst): `make signoff SIGNOFF_FLAG
 | Pin edges and order | streams north in pin-order file order, clock, reset and scan west | checked by `scripts/check_floorplan.py` | met | frozen |
 | Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | sign-off `routing` passes | met | met |
 | Static IR drop | 3% (36 mV) per rail, 12 mV of it the block's share | 2.31 mV (0.19%) with feed points at the SoC's TopMetal2 crossings 100 um apart, at 164 mW | met | 2.31 mV at 159 mW |
-| DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass; the kit's extra rules gave no marker on run 19's GDS (runs/19), which is run 21's layout, and a stricter antenna deck none (runs/21) | met | pass |
+| DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass; the kit's extra rules gave no marker on run 19's GDS (runs/19), which is run 21's layout | met | pass |
 | RTL against the final netlist | proved or matched over random runs | `rtl`, `equiv` and `gatesim` pass | met | met against the patched RTL |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | 11 of 11 runs, 100% lines and branches, 30 of 30 and 19 of 20 mutants | met | 12 of 12 runs, 100%, 30 of 30 and 19 of 20 |
 | ECO size | at most 150 cells added or moved | | | 71 added, 0 moved, 0 resized, 323 nets with changed wires (sign-off `frozen` and goals pass) |
