@@ -531,6 +531,77 @@ def case_edges(sort_depth):
     new_scale = [index for index in followers if scales[index] not in scales[:index]]
     require({index % 3 for index in new_scale} == {0, 1, 2},
             "a queue position has no queued ramp with a new floor_scale")
+
+    # Flat ramps that put exact values on the floor and gate products and on the clamp of C, each set so that one
+    # low-order term decides the floor field, a status bit or a scaled sample
+    def flat_rows(level):
+        return [[(level, 0)] + [(0, 0)] * (CHANNELS - 1) for _ in range(BINS)]
+
+    def flat_ramp(rows, **fields):
+        case.config(**fields)
+        inputs.append(case.ramp(rows=rows))
+        return len(inputs) - 1
+
+    # Floor product whose two lowest partial products carry into bit 2
+    floor_ramp = flat_ramp(flat_rows(43), floor_scale=67, relearn=True)
+
+    # Gate product with C bit 18 and gate_ratio bit 3 set, against a floor just below the threshold
+    acquired_level, gate_level, gate_bin = 20000, 29000, 20
+    flat_ramp(flat_rows(acquired_level), floor_scale=64, gate_ratio=24, relearn=True)
+
+    # One bin of the gated ramp holds a sample whose scaled value lies within two of a rounding step
+    gate_gain = jm.gain(acquired_level, gate_level - acquired_level, 0)
+    edge_sample = min((x for x in range(-32768, 32768) if (x * gate_gain + 16384) % 32768 >= 32766),
+                      key=abs, default=0)
+    gate_rows = flat_rows(gate_level)
+    gate_rows[gate_bin] = [(gate_level, 0)] + [(edge_sample, edge_sample)] * (CHANNELS - 1)
+    gate_ramp = flat_ramp(gate_rows, floor_scale=64, gate_ratio=24, gain_min=0)
+
+    # A clean step to one unit below 16 clean_floor_min, then a floor that meets the gate threshold exactly
+    flat_ramp(flat_rows(102), floor_scale=64, relearn=True)
+    clamp_ramp = flat_ramp(flat_rows(69), floor_scale=64, clean_floor_min=100, clean_shift=4)
+    threshold_ramp = flat_ramp(flat_rows(100), floor_scale=64, clean_floor_min=100, clean_shift=4, gate_ratio=16)
+    result = run_model(case)
+    ramps = result.ramps
+    outputs = result.outputs[0]
+
+    require(result.kinds()[floor_ramp:] == [ACQUIRING, ACQUIRING, CLEAN, ACQUIRING, CLEAN, CLEAN],
+            "arithmetic edge kinds")
+
+    sums = [jm.bin_sum(jm.unpack_samples(beat.data)) for beat in inputs[floor_ramp]]
+    largest = jm.largest_kept(sums, sort_depth)
+    scale = ramps[floor_ramp].record.floor_scale
+    require((largest & scale & 3) == 3 and ramps[floor_ramp].floor != (largest * scale - 4) >> 6,
+            "F does not depend on the carry of the two lowest floor partial products")
+
+    gated = ramps[gate_ramp]
+    clean_floor = gated.state_before.clean_floor
+    ratio = gated.record.gate_ratio
+    require(gated.kind == CLEAN and (clean_floor >> 18) & 1 and (ratio >> 3) & 1
+            and 256 * gated.floor > clean_floor * ratio - (1 << 21),
+            "no clean ramp within 2^21 of a gate product with C bit 18 and gate_ratio bit 3 set")
+
+    edge_gain = gated.gains[gate_bin]
+    edge_samples = jm.unpack_samples(inputs[gate_ramp][gate_bin].data)[1:]
+    require(edge_gain < GAIN_ONE
+            and all((x * edge_gain + 16384) % 32768 >= 32766 for pair in edge_samples for x in pair)
+            and outputs[gate_ramp * BINS + gate_bin].data != inputs[gate_ramp][gate_bin].data,
+            "no scaled sample lies within two of a rounding step")
+
+    clamped = ramps[clamp_ramp]
+    before = clamped.state_before.clean_floor
+    shift = clamped.record.clean_shift
+    minimum = 16 * clamped.record.clean_floor_min
+    step = 16 * clamped.floor - before
+
+    # An exact step leaves the unclamped C at 16 clean_floor_min - 1 however the step is split
+    require(clamped.kind == CLEAN and step % (1 << shift) == 0 and before + (step >> shift) == minimum - 1
+            and not ((16 * clamped.floor) >> shift) & 32 and clamped.state_after.clean_floor == minimum,
+            "no clean step ends one unit below 16 clean_floor_min")
+    threshold = ramps[threshold_ramp]
+    require(threshold.kind == CLEAN
+            and 256 * threshold.floor == threshold.state_before.clean_floor * threshold.record.gate_ratio,
+            "the ramp after the clamp does not meet the gate threshold")
     return result
 
 
