@@ -20,6 +20,7 @@ RESET_MARKER = 1 << 131
 STIMULUS_END = 1 << 130
 SEGMENT_MARKER = 1 << 163
 EXPECTED_END = 1 << 162
+SORT_GROUP = 8
 
 FIELD_BITS = jm.Config(0x3FF, 0xFF, 7, 7, 0xFFFF, 0xFFFF, 15, True).to_word()
 IGNORED_BITS = ((1 << 128) - 1) & ~FIELD_BITS
@@ -304,6 +305,10 @@ def case_config(sort_depth):
         extra_bits = case.rng.getrandbits(128) & IGNORED_BITS if index % 3 == 1 else 0
         configs.append(case.config(last=int(index % 4 != 2), extra_bits=extra_bits, **fields))
         case.ramp(sigma=220, interference=1500 if index in (3, 8) else 0)
+
+    # gate_ratio of 8.0 and above
+    configs.append(case.config(gate_ratio=136, reacquire_count=4))
+    case.ramp(sigma=220)
     result = run_model(case)
 
     require([ramp.record for ramp in result.ramps] == configs, "a ramp does not carry its own configuration")
@@ -318,6 +323,10 @@ def case_config(sort_depth):
         if ramp.kind == INTERFERED and min(ramp.gains) == min(ramp.record.gain_min, GAIN_ONE)
     ]
     require(clamped, "no interfered ramp reaches its gain_min")
+    wide = result.ramps[10]
+    require(wide.kind == CLEAN and wide.record.gate_ratio >= 128
+            and 256 * wide.floor > wide.state_before.clean_floor * (wide.record.gate_ratio - 128),
+            "no clean ramp depends on bit 7 of gate_ratio")
     return result
 
 
@@ -339,6 +348,13 @@ def case_startup(sort_depth):
     for _ in range(4):
         case.ramp(sigma=quiet, interference=5 * quiet)
     case.ramp(sigma=quiet)
+
+    # A short ramp of n bins carries sorter entry K - n of its first insert up to the floor entry, so an entry that
+    # keeps the previous ramp's sum there instead of restarting shows in the floor. The previous ramp must have left
+    # a sum below that entry. Each pair of lengths here adds up to K, and covers entries 24 to 31 and K - 31 to K - 24.
+    for step in range(SORT_GROUP):
+        case.ramp(sigma=quiet, length=sort_depth - 31 + step)
+        case.ramp(sigma=quiet, length=31 - step)
     result = run_model(case)
 
     ramps = result.ramps
@@ -350,8 +366,19 @@ def case_startup(sort_depth):
     require(all(ramp.kind == CLEAN and ramp.floor == 0 for ramp in muted), "a muted ramp is not clean with F = 0")
     require(muted[-1].state_after.clean_floor == 16 * 128, "C is not held at clean_floor_min")
     require(kinds[64] == CLEAN and ramps[64].floor > 0, "the first normal ramp after muting is not clean")
-    require(kinds[65:] == [INTERFERED] * 3 + [ACQUIRING, CLEAN], "held interference does not reacquire")
+    require(kinds[65:70] == [INTERFERED] * 3 + [ACQUIRING, CLEAN], "held interference does not reacquire")
     require(not ramps[68].state_before.acquired, "reacquisition is not by reacquire_count")
+
+    # Sorter restart
+    restarted = set()
+    for index in range(70, len(ramps)):
+        short = ramps[index]
+        require(short.kind == LENGTH_ERROR and short.beats < sort_depth
+                and short.floor == (jm.SORT_EMPTY * short.record.floor_scale) >> 6,
+                "a restart ramp is not short with an empty floor")
+        if ramps[index - 1].beats >= sort_depth - short.beats:
+            restarted.add(sort_depth - short.beats)
+    require(restarted >= set(range(24, 32)), "an entry of 24 to 31 is not carried to the floor entry")
     return result
 
 
@@ -552,16 +579,27 @@ def case_relearn(sort_depth):
     case.ramp(interference=1100)
     case.ramp(interference=1100)
     case.ramp()
+
+    # The count passes 8 and reaches a reacquire_count with bits 1 and 2 clear
+    case.config(reacquire_count=9, relearn=True)
+    case.ramp()
+    for _ in range(9):
+        case.ramp(interference=1100)
+    case.ramp()
     result = run_model(case)
     ramps = result.ramps
 
-    require(result.kinds() == [ACQUIRING, CLEAN, ACQUIRING, LENGTH_ERROR, ACQUIRING, INTERFERED, INTERFERED,
-                               LENGTH_ERROR, INTERFERED, ACQUIRING, CLEAN], "relearn kinds")
+    require(result.kinds()[:11] == [ACQUIRING, CLEAN, ACQUIRING, LENGTH_ERROR, ACQUIRING, INTERFERED, INTERFERED,
+                                    LENGTH_ERROR, INTERFERED, ACQUIRING, CLEAN], "relearn kinds")
     require(ramps[2].record.relearn and ramps[2].record.gain_min == 3000, "a later config cancels relearn")
     require(ramps[3].record.relearn and ramps[3].state_after.carried_relearn, "length error does not carry relearn")
     require(not ramps[4].record.relearn and ramps[4].state_before.acquired, "carried relearn not taken")
     require(ramps[7].state_before.count == ramps[7].state_after.count == 2, "length error changes the count")
     require(not ramps[8].state_after.acquired and not ramps[9].record.relearn, "reacquire_count not reached")
+    require(result.kinds()[11:] == [ACQUIRING] + [INTERFERED] * 9 + [ACQUIRING], "long interference kinds")
+    require(ramps[20].state_before.count == 8 and ramps[20].record.reacquire_count == 9
+            and not ramps[20].state_after.acquired and not ramps[21].record.relearn,
+            "reacquire_count 9 is not reached by the count")
     return result
 
 
