@@ -46,7 +46,7 @@ The bench, coverage and mutant figures come from bench runs at commit b8367b1, w
 
 ## Status
 
-Both revisions are signed off, and nothing is on the pending list. Release 1.0 is commit 31ce55f. Open in the bench: six mutants that remove or change a register's reset survive in the draws of seeds 3 and 5 to 8, because no reset run lands at the cycle where they would show (tb/README.rst, Mutants).
+Both revisions are signed off, and nothing is on the pending list. Release 1.0 is commit 31ce55f. Open in the bench: six mutants that remove or change a register's reset survive in the draws of seeds 3 and 5 to 8, because the bench's five-edge reset flushes them. Four cannot reach the ports at all, and two would show only with a shorter reset, which the bench does not drive (tb/README.rst, Mutants).
 
 How the release was made. Run 21 cloned 31ce55f into a fresh folder, linked `build/` to an empty folder, and ran one `make signoff SIGNOFF_FLAGS=--release` from start to finish, with no file or time set by hand and no stage taken from another build (runs/21-release.rst). It took 4 hours 34 minutes on 15 cores. The locked limits stood beside the clone, so both sign-off runs judged `lock` too. `make handoff` and `make handoff-check-bad` then ran in the same clone. The flow reproduced exactly: the finished base's database and netlist equal those of run 19, which had been assembled by hand from runs 17 and 18 (runs/19-second-repair-round.rst), and its GDS differs from run 19's only in time stamps.
 
