@@ -16,7 +16,8 @@ module jalousie_tb;
   localparam int MISMATCHES_SHOWN = 12;
   localparam int RAMP_REPORTS_SHOWN = 40;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
+    PHASE_PAUSE,
     PHASE_RESET,
     PHASE_RELEASE,
     PHASE_RUN,
@@ -100,7 +101,7 @@ module jalousie_tb;
   longint edge_limit = 0;
   int low_run = 0;
   int high_run = 0;
-  int previous_low_run = 0;
+  longint reset_edge = 0;
   bit reset_seen = 1'b0;
   bit judged = 1'b0;
   bit released_once = 1'b0;
@@ -109,6 +110,8 @@ module jalousie_tb;
   // Source
   phase_t phase = PHASE_RESET;
   bit reset_by_marker = 1'b0;
+  int reset_edges = RESET_EDGES;
+  int pause_left = 0;
   int stimulus_index = 0;
   bit holding = 1'b0;
   bit first_beat_pending = 1'b0;
@@ -273,12 +276,17 @@ module jalousie_tb;
     for (int index = 0; index < LINES_MAX && stimulus_end < 0; index++) begin
       if (stimulus_lines[index][131] && stimulus_lines[index][130])
         report_error($sformatf("%s line %0d is both a reset and an end marker", stimulus_file, index));
-      if (stimulus_lines[index][130])
+      if (stimulus_lines[index][130]) begin
         stimulus_end = index;
-      else if (stimulus_lines[index][131])
+      end else if (stimulus_lines[index][131]) begin
         markers++;
-      else
+        if (stimulus_lines[index][15:0] == '0)
+          report_error($sformatf("%s line %0d is a reset marker of zero edges", stimulus_file, index));
+        if (stimulus_lines[index][129:32] != '0)
+          report_error($sformatf("%s line %0d is a reset marker with bits above 31 set", stimulus_file, index));
+      end else begin
         stimulus_beats++;
+      end
     end
     if (stimulus_end < 0) begin
       report_error($sformatf("%s has no end marker in its first %0d lines", stimulus_file, LINES_MAX));
@@ -356,7 +364,11 @@ module jalousie_tb;
   endtask
 
   task automatic step_reset();
-    if (phase == PHASE_RESET && low_run >= RESET_EDGES) begin
+    if (phase == PHASE_PAUSE) begin
+      pause_left--;
+      if (pause_left == 0)
+        start_reset(1'b1);
+    end else if (phase == PHASE_RESET && low_run >= reset_edges) begin
       rst_n <= 1'b1;
       phase = PHASE_RELEASE;
     end else if (phase == PHASE_RELEASE && high_run == 1) begin
@@ -369,10 +381,14 @@ module jalousie_tb;
   endtask
 
   // Port values while the block is in reset
+  // The block's logic is reset from E0+1 to E1, so its outputs are 0 at the edges from E0+2 to E1+1. With a
+  // one-edge reset E1 is E0+1, and the window is E1+1 alone.
+  function automatic bit in_reset_window();
+    return reset_seen && edge_count >= reset_edge + 2 && (low_run > 0 || high_run <= 2);
+  endfunction
+
   task automatic check_reset_outputs();
-    bit in_window;
-    in_window = (low_run >= 3) || (reset_seen && high_run >= 1 && high_run <= 2);
-    if (!in_window)
+    if (!in_reset_window())
       return;
     if (s_axis_tready)
       report_error($sformatf("s_axis_tready is high %s", reset_position()));
@@ -386,8 +402,8 @@ module jalousie_tb;
 
   function automatic string reset_position();
     if (low_run > 0)
-      return $sformatf("at E0+%0d of reset %0d", low_run - 1, resets_applied);
-    return $sformatf("at E1+%0d of reset %0d", high_run - 1, resets_applied);
+      return $sformatf("at E0+%0d of reset %0d", edge_count - reset_edge, resets_applied);
+    return $sformatf("at E1+%0d of reset %0d (%0d edges)", high_run - 1, resets_applied, reset_edges);
   endfunction
 
   // Segment change for the sink and the input framing
@@ -460,7 +476,14 @@ module jalousie_tb;
     line = stimulus_lines[stimulus_index];
     if (line[131]) begin
       stimulus_index++;
-      start_reset(1'b1);
+      reset_edges = int'(line[15:0]);
+      pause_left = int'(line[31:16]);
+      if (pause_left == 0) begin
+        start_reset(1'b1);
+      end else begin
+        phase = PHASE_PAUSE;
+        gap_left = 0;
+      end
     end else if (line[130]) begin
       phase = PHASE_DONE;
       first_beat_pending = 1'b0;
@@ -509,7 +532,7 @@ module jalousie_tb;
 
   // Output stream
   task automatic check_output_hold();
-    if (hold_pending && previous_low_run < 2 && !hold_reported) begin
+    if (hold_pending && !in_reset_window() && !hold_reported) begin
       if (!m_axis_tvalid) begin
         report_error($sformatf("m_axis_tvalid fell while output beat %0d of segment %0d waited for m_axis_tready", out_beats, sink_segment));
         hold_reported = 1'b1;
@@ -709,16 +732,17 @@ module jalousie_tb;
   always @(posedge clk) begin
     if (!finished && loaded) begin
       edge_count++;
-      previous_low_run = low_run;
       if (!rst_n) begin
         low_run++;
         high_run = 0;
+        if (low_run == 1)
+          reset_edge = edge_count;
         reset_seen = 1'b1;
       end else begin
         high_run++;
         low_run = 0;
       end
-      if (low_run == 2)
+      if (reset_seen && edge_count == reset_edge + 1)
         judged = 1'b1;
       if (!m_axis_tready)
         ready_low_edge = edge_count;
@@ -732,7 +756,7 @@ module jalousie_tb;
       track_input();
 
       // Output beats taken up to E0+1 belong to the segment before the reset
-      if (low_run == 2 && reset_by_marker)
+      if (reset_by_marker && reset_seen && edge_count == reset_edge + 1)
         next_segment();
 
       step_reset();
