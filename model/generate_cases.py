@@ -220,6 +220,89 @@ def ramp_beats_in(case):
     return [beat for segment in case.segments for beat in segment if not beat.user]
 
 
+# Short resets
+# Each segment of the sweep starts with an acquiring and a clean ramp, and ends with two records in flight and a
+# configuration that the reset must clear. The overlong ramp keeps the input busy until the first two ramps have
+# left, so that their outputs are compared in full, and its record closes two beats ahead of that of the one-beat
+# ramp, which the configuration beat closes. A third ramp would not close in time, because it writes the ramp buffer
+# half that the overlong ramp has not been read from yet, and s_axis_tready holds it until that output pass starts.
+SHORT_RESET_EDGES = (1, 2)
+SHORT_RESET_IDLE = range(21)
+OVERLONG_BEATS = 300
+DRAIN_IDLE = 400
+
+# Edges, idle cycles and beats of the ramp left open, behind an overlong ramp whose output is due or under way
+MID_RAMP_RESETS = [(1, 0, 100), (2, 0, 40), (1, 7, 200), (2, 15, 1), (1, 40, 0), (2, 40, 0)]
+
+
+def append_short_resets(case, second_interference=0):
+    """Append a reset after the output has drained, the sweep, the resets in mid-ramp and a closing segment."""
+    stale = dict(floor_scale=case.floor_scale + 37, gate_ratio=24, clean_shift=1, ref_shift=5, gain_min=9000,
+                 clean_floor_min=300, reacquire_count=3)
+    if case.stepping == "B":
+        stale["hold_ramps"] = 6
+    case.reset(1, DRAIN_IDLE)
+
+    for edges in SHORT_RESET_EDGES:
+        for idle in SHORT_RESET_IDLE:
+            case.ramp()
+            case.ramp()
+            case.ramp(length=OVERLONG_BEATS)
+            case.ramp(length=1, last_at=0)
+            stale_config = case.config(**stale)
+            case.reset(edges, idle)
+
+    for edges, idle, open_beats in MID_RAMP_RESETS:
+        case.ramp()
+        case.ramp(interference=second_interference)
+        case.ramp(length=OVERLONG_BEATS)
+        if open_beats:
+            case.ramp(length=open_beats, last_at=0)
+        case.reset(edges, idle)
+
+    case.ramp()
+    case.ramp()
+    return stale_config
+
+
+def require_short_resets(result, first, stale_config, second_kind=CLEAN):
+    """Check what append_short_resets wrote, from its first reset marker on."""
+    case = result.case
+    sweep = [(edges, idle) for edges in SHORT_RESET_EDGES for idle in SHORT_RESET_IDLE]
+    mid_ramp = [(edges, idle) for edges, idle, _ in MID_RAMP_RESETS]
+    require(case.resets[first:] == [(1, DRAIN_IDLE)] + sweep + mid_ramp, "short reset lengths and starts")
+    require(result.open_at_reset[first] is None, "the drain reset falls inside a ramp")
+
+    # Sweep
+    for segment in range(first + 1, first + 1 + len(sweep)):
+        ramps = result.ramps_in(segment)
+        ends = [end for end, index in zip(result.ends, result.segment_of) if index == segment]
+        beats = case.segments[segment]
+        require(result.kinds(segment) == [ACQUIRING, CLEAN, LENGTH_ERROR, LENGTH_ERROR], f"segment {segment} kinds")
+        require([ramp.beats for ramp in ramps] == [BINS, BINS, BINS, 1], f"segment {segment} ramp lengths")
+        require(len(beats) == 2 * BINS + OVERLONG_BEATS + 2 and beats[-1].user == 1,
+                f"segment {segment} does not end with its configuration beat")
+        require(ends[-1] - ends[-2] == 2 and ends[-1] == len(beats) - 1,
+                f"segment {segment} does not close two records within two beats of its end")
+        require(result.open_at_reset[segment] is None, f"the reset after segment {segment} falls inside a ramp")
+
+        # The configuration ahead of the reset must change the next segment if it were kept
+        kept = Case(case.name, 0, case.sort_depth, case.stepping)
+        kept.segments = [[Beat(stale_config.to_word(), 1, 1)] + case.segments[segment + 1]]
+        require(run_model(kept).outputs[0] != result.outputs[segment + 1],
+                f"a configuration kept through the reset after segment {segment} changes no output")
+
+    # Resets in mid-ramp and while the output is busy
+    for offset, (_, _, open_beats) in enumerate(MID_RAMP_RESETS):
+        segment = first + 1 + len(sweep) + offset
+        open_ramp = result.open_at_reset[segment]
+        require(result.kinds(segment) == [ACQUIRING, second_kind, LENGTH_ERROR], f"segment {segment} kinds")
+        require(open_ramp is None if open_beats == 0 else len(open_ramp.samples) == open_beats,
+                f"the reset after segment {segment} does not cut a ramp at beat {open_beats}")
+
+    require(result.kinds(len(case.segments) - 1) == [ACQUIRING, CLEAN], "closing segment kinds")
+
+
 # Cases
 
 def case_workload(sort_depth):
@@ -259,9 +342,10 @@ def case_reset(sort_depth):
     case.reset()
     case.ramp()
     case.ramp()
+    stale_config = append_short_resets(case)
     result = run_model(case)
 
-    require(case.resets == [(5, 0), (5, 0)], "two reset markers of five edges expected")
+    require(case.resets[:2] == [(5, 0), (5, 0)], "the first two resets are not of five edges")
     require(len(result.open_at_reset[0].samples) == 4, "the first reset does not cut a ramp at beat 4")
     require(result.open_at_reset[1] is None, "the second reset falls inside a ramp")
     require(result.kinds(0) == [ACQUIRING, CLEAN], "first segment kinds")
@@ -271,11 +355,12 @@ def case_reset(sort_depth):
     require(set(g for g in short.gains if g is not None) == {GAIN_ONE}, "the short ramp is scaled")
     require(result.kinds(1)[1:] == [ACQUIRING, CLEAN, CLEAN, INTERFERED], "second segment kinds")
     require(result.kinds(2) == [ACQUIRING, CLEAN], "third segment kinds")
+    require_short_resets(result, 2, stale_config)
 
     # The configuration reset must show in the outputs
     stale = Case("reset", 2, sort_depth)
-    stale.segments = [[Beat(jm.Config(**first_config).to_word(), 1, 1)] + segment for segment in case.segments[1:]]
-    require(run_model(stale).outputs != result.outputs[1:], "the configuration reset changes no output")
+    stale.segments = [[Beat(jm.Config(**first_config).to_word(), 1, 1)] + segment for segment in case.segments[1:3]]
+    require(run_model(stale).outputs != result.outputs[1:3], "the configuration reset changes no output")
     return result
 
 
@@ -919,9 +1004,10 @@ def case_hold_reset(sort_depth):
     case.reset()
     case.ramp()
     case.ramp()
+    stale_config = append_short_resets(case, second_interference=900)
     result = run_model(case)
 
-    require(case.resets == [(5, 0), (5, 0)], "two reset markers of five edges expected")
+    require(case.resets[:2] == [(5, 0), (5, 0)], "the first two resets are not of five edges")
     require(len(result.open_at_reset[0].samples) == 100, "the first reset does not cut a ramp at beat 100")
     require(result.open_at_reset[1] is None, "the second reset falls inside a ramp")
     require(result.kinds(0) == [ACQUIRING, INTERFERED, CLEAN, CLEAN], "first segment kinds")
@@ -933,13 +1019,17 @@ def case_hold_reset(sort_depth):
     require(all(ramp.record.hold_ramps == 2 for ramp in result.ramps_in(1)), "the reset value of hold_ramps")
     require(result.ramps_in(1)[-1].state_after.hold == 2, "the second reset is not in a hold")
     require(result.kinds(2) == [ACQUIRING, CLEAN] and frozen_flags(result, 2) == [0, 0], "third segment")
+    require_short_resets(result, 2, stale_config, second_kind=INTERFERED)
+    mid_ramp = range(len(case.segments) - 1 - len(MID_RAMP_RESETS), len(case.segments) - 1)
+    require(all(result.ramps_in(segment)[-1].state_after.hold == 2 for segment in mid_ramp),
+            "the resets in mid-ramp do not fall in a hold")
     require_holds_visible(result)
 
     # The reset of the other fields must show in the outputs too
     stale = Case("hold_reset", 14, sort_depth, "B")
     kept = jm.Config(**{**first_config, "hold_ramps": 2})
-    stale.segments = [[Beat(kept.to_word(), 1, 1)] + segment for segment in case.segments[1:]]
-    require(run_model(stale).outputs != result.outputs[1:], "the configuration reset changes no output")
+    stale.segments = [[Beat(kept.to_word(), 1, 1)] + segment for segment in case.segments[1:3]]
+    require(run_model(stale).outputs != result.outputs[1:3], "the configuration reset changes no output")
     return result
 
 

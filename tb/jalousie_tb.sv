@@ -4,8 +4,8 @@
 module jalousie_tb;
 
   localparam int BINS = 256;
-  localparam int LINES_MAX = 32768;
-  localparam int SEGMENTS_MAX = 64;
+  localparam int LINES_MAX = 131072;
+  localparam int SEGMENTS_MAX = 128;
   localparam int RAMPS_MAX = 2048;
   localparam int RESET_EDGES = 5;
   localparam int LATENCY_LIMIT = 32;
