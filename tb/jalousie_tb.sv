@@ -403,7 +403,7 @@ module jalousie_tb;
   function automatic string reset_position();
     if (low_run > 0)
       return $sformatf("at E0+%0d of reset %0d", edge_count - reset_edge, resets_applied);
-    return $sformatf("at E1+%0d of reset %0d (%0d edges)", high_run - 1, resets_applied, reset_edges);
+    return $sformatf("at E1+%0d of reset %0d, of length %0d", high_run - 1, resets_applied, reset_edges);
   endfunction
 
   // Segment change for the sink and the input framing
