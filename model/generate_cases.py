@@ -720,6 +720,32 @@ def case_edges(sort_depth):
     require(threshold.kind == CLEAN
             and 256 * threshold.floor == threshold.state_before.clean_floor * threshold.record.gate_ratio,
             "the ramp after the clamp does not meet the gate threshold")
+
+    # A floor one unit over the same threshold, below the gate product plus its row of gate_ratio bit 1. Every gain
+    # is clamped to a gain_min with all fifteen bits set, and one bin holds full-scale samples on which each bit of
+    # the clamped gain moves the output.
+    full_scale_bin = 30
+    ratio_rows = flat_rows(101)
+    ratio_rows[full_scale_bin] = [(101, 0)] + [(32767, -32768)] * (CHANNELS - 1)
+    ratio_ramp = flat_ramp(ratio_rows, floor_scale=64, clean_floor_min=100, clean_shift=4, gate_ratio=16,
+                           gain_min=32767)
+    result = run_model(case)
+    outputs = result.outputs[0]
+
+    over = result.ramps[ratio_ramp]
+    clean_floor = over.state_before.clean_floor
+    ratio = over.record.gate_ratio
+    require(over.kind == INTERFERED and not ratio & 2
+            and clean_floor * ratio < 256 * over.floor <= clean_floor * (ratio + 2),
+            "no interfered ramp within 2 C of the gate product with gate_ratio bit 1 clear")
+
+    clamp = min(over.record.gain_min, GAIN_ONE)
+    full_scale = [x for pair in jm.unpack_samples(inputs[ratio_ramp][full_scale_bin].data)[1:] for x in pair]
+    require(over.noise > 0 and set(over.gains) == {clamp} and clamp == GAIN_ONE - 1
+            and all(any(jm.scale_sample(x, clamp & ~(1 << bit)) != jm.scale_sample(x, clamp) for x in full_scale)
+                    for bit in range(15))
+            and outputs[ratio_ramp * BINS + full_scale_bin].data != inputs[ratio_ramp][full_scale_bin].data,
+            "no output sample shows each bit of a gain clamped to gain_min")
     return result
 
 
