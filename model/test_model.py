@@ -509,9 +509,10 @@ class CaseFilesTest(unittest.TestCase):
         for value in values[:-1]:
             self.assertEqual(value >> 130 & 1, 0)
             if value >> 131:
-                # Reset length in bits 15:0, idle cycles before it in bits 31:16
-                self.assertEqual(value >> 32, 1 << 99)
+                # Reset length in bits 15:0, idle cycles before it in bits 31:16, output stall in bits 63:32
+                self.assertEqual(value >> 64, 1 << 67)
                 self.assertGreater(value & 0xFFFF, 0)
+                self.assertLessEqual(value >> 32 & 0xFFFF, value >> 16 & 0xFFFF)
                 segments.append([])
             else:
                 segments[-1].append(Beat(value & ((1 << 128) - 1), value >> 128 & 1, value >> 129 & 1))

@@ -121,6 +121,10 @@ module jalousie_tb;
   int beats_lost = 0;
   int resets_applied = 0;
 
+  // Output stall of a marker reset, as the first and last edges that sample m_axis_tready low
+  longint stall_first_edge = 0;
+  longint stall_last_edge = -1;
+
   // Input ramp framing
   bit ramp_open = 1'b0;
   int ramp_beats = 0;
@@ -282,8 +286,10 @@ module jalousie_tb;
         markers++;
         if (stimulus_lines[index][15:0] == '0)
           report_error($sformatf("%s line %0d is a reset marker of zero edges", stimulus_file, index));
-        if (stimulus_lines[index][129:32] != '0)
-          report_error($sformatf("%s line %0d is a reset marker with bits above 31 set", stimulus_file, index));
+        if (stimulus_lines[index][47:32] > stimulus_lines[index][31:16])
+          report_error($sformatf("%s line %0d is a reset marker whose stall is longer than its idle cycles", stimulus_file, index));
+        if (stimulus_lines[index][129:64] != '0)
+          report_error($sformatf("%s line %0d is a reset marker with bits above 63 set", stimulus_file, index));
       end else begin
         stimulus_beats++;
       end
@@ -409,8 +415,10 @@ module jalousie_tb;
   // Segment change for the sink and the input framing
   task automatic next_segment();
     int left;
+    string waiting;
     left = expected_stop[sink_segment] - expected_index;
-    $display("%s: reset %0d cut segment %0d after %0d output beats, %0d expected beats skipped", run_label, resets_applied, sink_segment, out_beats, left);
+    waiting = (m_axis_tvalid && !m_axis_tready) ? $sformatf(", beat %0d waiting", out_beats) : "";
+    $display("%s: reset %0d cut segment %0d after %0d output beats%s, %0d expected beats skipped", run_label, resets_applied, sink_segment, out_beats, waiting, left);
     beats_skipped += left;
     if (ramp_mismatches > 0)
       report_ramp(out_beats / BINS);
@@ -478,6 +486,10 @@ module jalousie_tb;
       stimulus_index++;
       reset_edges = int'(line[15:0]);
       pause_left = int'(line[31:16]);
+
+      // E0 falls pause_left + 1 edges after this one
+      stall_first_edge = edge_count + 1 + pause_left - longint'(line[47:32]);
+      stall_last_edge = edge_count + pause_left + longint'(line[63:48]);
       if (pause_left == 0) begin
         start_reset(1'b1);
       end else begin
@@ -657,6 +669,7 @@ module jalousie_tb;
   endtask
 
   task automatic drive_output_ready();
+    bit ready;
     if (draining) begin
       m_axis_tready <= 1'b1;
       return;
@@ -676,13 +689,18 @@ module jalousie_tb;
     end
     if (stall_left > 0) begin
       stall_left--;
-      m_axis_tready <= 1'b0;
+      ready = 1'b0;
     end else if (chance(out_stall_percent)) begin
       stall_left = next_random() % out_stall_longest;
-      m_axis_tready <= 1'b0;
+      ready = 1'b0;
     end else begin
-      m_axis_tready <= 1'b1;
+      ready = 1'b1;
     end
+
+    // A marker's stall overrides the profile, which keeps drawing so that the random traffic stays the same
+    if (edge_count + 1 >= stall_first_edge && edge_count + 1 <= stall_last_edge)
+      ready = 1'b0;
+    m_axis_tready <= ready;
   endtask
 
   // Verdict
