@@ -319,6 +319,100 @@ def require_short_resets(result, first, stale_config, second_kind=CLEAN):
     require(result.kinds(closing) == [ACQUIRING, CLEAN], "closing segment kinds")
 
 
+# Resets with the output stalled
+# At full rate the second ramp of a segment sends bin j OUTPUT_LATENCY + j cycles after that ramp's last beat, so a
+# stall that starts then holds bin j at the head. The three skid entries fill and the output pipeline stops within
+# SKID_FILL cycles, and a slot issues ISSUE_LEAD advancing cycles before its beat reaches the skid buffer. A segment
+# of three ramps is stalled from its last beat on, which stops the second ramp's pass before its last slot issues,
+# so the third ramp is decided within DECISION_CYCLES and waits for its own pass.
+OUTPUT_LATENCY = 31
+SKID_FILL = 4
+ISSUE_LEAD = 20
+DECISION_CYCLES = 10
+
+# Edges, bin of the second ramp held at the head (None for three ramps stalled from the last beat), stall cycles before
+# rst_n falls, stall edges from E0 on
+STALLED_RESETS = [
+    # Output pass under way
+    (1, 150, 24, 2),
+    (2, 60, 40, 3),
+    (5, 200, 200, 6),
+
+    # Last beat of the ramp waiting
+    (1, 255, 12, 2),
+    (5, 255, 12, 6),
+
+    # Decided ramp waiting for its pass
+    (1, None, 30, 2),
+    (2, None, 30, 3),
+    (5, None, 30, 6),
+
+    # Stall ending at E0
+    (1, 100, 16, 0),
+    (2, 110, 16, 0),
+    (5, 120, 16, 0),
+
+    # Stall ending at E0+1
+    (1, 130, 16, 1),
+    (2, 140, 16, 1),
+    (5, 170, 16, 1),
+]
+
+
+def stalled_idle(held, stall_before):
+    return stall_before if held is None else OUTPUT_LATENCY + held + stall_before - 1
+
+
+def append_stalled_resets(case):
+    """Cut the open segment and the segments below with resets while the output is stalled, and close the case."""
+    for index, (edges, held, stall_before, stall_after) in enumerate(STALLED_RESETS):
+        # The open segment holds the acquiring and clean ramp that close the short resets
+        if index > 0:
+            case.ramp()
+            case.ramp()
+            if held is None:
+                case.ramp()
+        case.reset(edges, stalled_idle(held, stall_before), stall_before, stall_after)
+
+    case.ramp()
+    case.ramp()
+
+
+def require_stalled_resets(result, first):
+    """Check what append_stalled_resets wrote, from the segment that its first reset cuts on."""
+    case = result.case
+    closing = first + len(STALLED_RESETS)
+    require(closing == len(case.segments) - 1, "the stalled resets do not end the case")
+    require(BINS + 1 - OUTPUT_LATENCY + SKID_FILL + ISSUE_LEAD < BINS,
+            "a stall from the last beat of three ramps does not stop the second ramp's pass before its last slot")
+
+    for offset, (edges, held, stall_before, stall_after) in enumerate(STALLED_RESETS):
+        segment = first + offset
+        ramps = result.ramps_in(segment)
+        require(case.resets[segment] == (edges, stalled_idle(held, stall_before))
+                and case.stalls[segment] == (stall_before, stall_after), f"segment {segment} reset and stall")
+        require(result.kinds(segment) == [ACQUIRING, CLEAN] + ([CLEAN] if held is None else []),
+                f"segment {segment} kinds")
+        require(len(case.segments[segment]) == len(ramps) * BINS and all(ramp.beats == BINS for ramp in ramps),
+                f"segment {segment} is not back to back")
+        require(result.open_at_reset[segment] is None, f"the reset after segment {segment} falls inside a ramp")
+        require(stall_before >= SKID_FILL, f"the stall after segment {segment} does not fill the skid buffer")
+
+        # The ramp in the output pipeline at the reset has reference writes in flight
+        require(not ramps[1].frozen, f"the second ramp of segment {segment} writes no reference")
+        if held is None:
+            require(stall_before >= DECISION_CYCLES, f"the third ramp of segment {segment} is not decided at the reset")
+        else:
+            require(0 <= held < BINS, f"segment {segment} holds no bin of its second ramp")
+
+        # A waiting last beat drives m_axis_tlast and the status, which the reset must clear
+        if held == BINS - 1:
+            waiting = result.outputs[segment][2 * BINS - 1]
+            require(waiting.last == 1 and waiting.user != 0, f"the last beat of segment {segment} carries no status")
+
+    require(result.kinds(closing) == [ACQUIRING, CLEAN], "closing segment kinds")
+
+
 # Cases
 
 def case_workload(sort_depth):
@@ -359,6 +453,7 @@ def case_reset(sort_depth):
     case.ramp()
     case.ramp()
     stale_config = append_short_resets(case)
+    append_stalled_resets(case)
     result = run_model(case)
 
     require(case.resets[:2] == [(5, 0), (5, 0)], "the first two resets are not of five edges")
@@ -372,6 +467,7 @@ def case_reset(sort_depth):
     require(result.kinds(1)[1:] == [ACQUIRING, CLEAN, CLEAN, INTERFERED], "second segment kinds")
     require(result.kinds(2) == [ACQUIRING, CLEAN], "third segment kinds")
     require_short_resets(result, 2, stale_config)
+    require_stalled_resets(result, short_resets_end(2))
 
     # The configuration reset must show in the outputs
     stale = Case("reset", 2, sort_depth)
@@ -1047,6 +1143,7 @@ def case_hold_reset(sort_depth):
     case.ramp()
     case.ramp()
     stale_config = append_short_resets(case, second_interference=900)
+    append_stalled_resets(case)
     result = run_model(case)
 
     require(case.resets[:2] == [(5, 0), (5, 0)], "the first two resets are not of five edges")
@@ -1062,6 +1159,7 @@ def case_hold_reset(sort_depth):
     require(result.ramps_in(1)[-1].state_after.hold == 2, "the second reset is not in a hold")
     require(result.kinds(2) == [ACQUIRING, CLEAN] and frozen_flags(result, 2) == [0, 0], "third segment")
     require_short_resets(result, 2, stale_config, second_kind=INTERFERED)
+    require_stalled_resets(result, short_resets_end(2))
     mid_ramp = range(short_resets_end(2) - len(MID_RAMP_RESETS), short_resets_end(2))
     require(all(result.ramps_in(segment)[-1].state_after.hold == 2 for segment in mid_ramp),
             "the resets in mid-ramp do not fall in a hold")
