@@ -36,17 +36,17 @@ Every figure but the bench row comes from run 21 (runs/21-release.rst), the run 
 | Static IR drop | 3% (36 mV) per rail, 12 mV of it the block's share | 2.31 mV (0.19%) with feed points at the SoC's TopMetal2 crossings 100 um apart, at 164 mW | met | 2.31 mV at 159 mW |
 | DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass; the kit's extra rules gave no marker on run 19's GDS (runs/19), which is run 21's layout | met | pass |
 | RTL against the final netlist | proved or matched over random runs | `rtl`, `equiv` and `gatesim` pass | met | met against the patched RTL |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | bench runs at 3e66a6e: 11 of 11 runs, 100% lines and branches, sign-off draw 30 of 30 and 19 of 20, draws 1 to 9 at least 29 of 30 and 19 of 20 (tb/README.rst, Mutants) | met | 12 of 12 runs, 100%, 30 of 30 and 19 of 20, draws 1 to 9 at least 29 and 18 |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | bench runs at e27b7ea: 11 of 11 runs, 100% lines and branches, sign-off draw 30 of 30 and 19 of 20, draws 1 to 9 at least 29 of 30 and 19 of 20 (tb/README.rst, Mutants) | met | 12 of 12 runs, 100%, 30 of 30 and 19 of 20, draws 1 to 9 at least 29 and 18 |
 | ECO size | at most 150 cells added or moved | | | 71 added, 0 moved, 0 resized, 323 nets with changed wires (sign-off `frozen` and goals pass) |
 | Cells | about 31,000 planned | 85,642 synthesized with ABC's buffers, 58,444 placed and routed (1,077,783 um2) | above plan, see runs/01-trial-synthesis.rst | 58,514 (71 added, 5 removed) |
 
 The design is flat, so there is no hierarchy to time flat.
 
-The bench, coverage and mutant figures come from bench runs at commit 3e66a6e (tb/README.rst, Mutants). Since the release, ramps were added to `edges`, `relearn`, `config` and `startup`, and resets of one and two edges to `reset` and `hold_reset`, so that every mutant surviving a draw has a test or an argument. The RTL, constraints and flow are those of run 21, so run 21's bench, coverage and sign-off-draw results stand for the release, and the later runs pass the same bars on the same RTL.
+The bench, coverage and mutant figures come from bench runs at commit e27b7ea (tb/README.rst, Mutants). Since the release, ramps were added to `edges`, `relearn`, `config` and `startup`, and resets of one and two edges and resets with the output stalled to `reset` and `hold_reset`, so that every mutant surviving a draw has a test or an argument. The RTL, constraints and flow are those of run 21, so run 21's bench, coverage and sign-off-draw results stand for the release, and the later runs pass the same bars on the same RTL.
 
 ## Status
 
-Both revisions are signed off, and nothing is on the pending list. Release 1.0 is commit 31ce55f. In the bench, every mutant that survives the sign-off draw or the draws of seeds 1 to 9 has an argument that no input reaches it, and a hand copy of it passes every run. Still weak: the short resets catch two of the reset mutants at only three points of their sweep each, and no run resets the block while the output is stalled (tb/README.rst, Mutants).
+Both revisions are signed off, and nothing is on the pending list. Release 1.0 is commit 31ce55f. In the bench, every mutant that survives the sign-off draw or the draws of seeds 1 to 9 has an argument that no input reaches it, and a hand copy of it passes every run. Still weak: the short resets catch two of the reset mutants at only three points of their sweep each, and the stalled resets are placed from the output latency of 31 cycles (tb/README.rst, Mutants).
 
 How the release was made. Run 21 cloned 31ce55f into a fresh folder, linked `build/` to an empty folder, and ran one `make signoff SIGNOFF_FLAGS=--release` from start to finish, with no file or time set by hand and no stage taken from another build (runs/21-release.rst). It took 4 hours 34 minutes on 15 cores. The locked limits stood beside the clone, so both sign-off runs judged `lock` too. `make handoff` and `make handoff-check-bad` then ran in the same clone. The flow reproduced exactly: the finished base's database and netlist equal those of run 19, which had been assembled by hand from runs 17 and 18 (runs/19-second-repair-round.rst), and its GDS differs from run 19's only in time stamps.
 
