@@ -13,8 +13,9 @@ export GATE_ROOM_DENSITY = 60
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gate_room.tcl
 
 export PRE_RESIZE_TCL = $(FLOW_DIR)/read_registers.tcl
-# Placed ties of one kind within a bin of this size (um) share one cell.
-export TIE_BIN = 20
+# Inputs tied to one constant share a tie cell in groups of up to this many
+# neighbours, the kit's fanout limit.
+export TIE_FANOUT = 8
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/ties.tcl
 
 # Setup repair after detailed placement: buffering moves for at most this

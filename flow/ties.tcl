@@ -1,77 +1,82 @@
 # Shared tie cells (PRE_DETAIL_PLACE_TCL)
 
 # The flow gives every constant input a tie cell of its own, and each flop
-# without a reset ties its RESET_B high, so about one cell in seven is a tie.
-# Once placed, the ties of one kind within a bin of TIE_BIN um share one cell
-# for up to eight inputs, the fanout limit.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set bin [expr {$::env(TIE_BIN) * $dbu}]
-set removed 0
+# without a reset ties its RESET_B high, so about one cell in five is a tie.
+# Once placed, the inputs tied to each constant are clustered by location,
+# never across a macro, in groups of up to TIE_FANOUT, and each group gets
+# one tie cell at its centre, which detailed placement then legalizes.
+source $::env(FLOW_DIR)/clock_procs.tcl
+source $::env(FLOW_DIR)/cluster_procs.tcl
 
-# Tie cells by their master: one output and no input
-set is_tie [dict create]
+set block [ord::get_db_block]
+set boxes [macro_boxes]
+
+# Tie cells by their master: one signal output and no signal input
 set masters [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set name [$master getName]
-  if {![dict exists $is_tie $name]} {
-    set inputs 0
-    set outputs 0
-    foreach mterm [$master getMTerms] {
-      if {[$mterm getSigType] ne "SIGNAL"} {
-        continue
-      }
-      if {[$mterm getIoType] eq "OUTPUT"} {
-        incr outputs
-      } else {
-        incr inputs
-      }
-    }
-    dict set is_tie $name [expr {![$master isBlock] && $inputs == 0 && $outputs == 1}]
+  if {[$master isBlock] || [dict exists $masters [$master getName]]} {
+    continue
   }
-  if {[dict get $is_tie $name]} {
-    dict lappend masters $name $inst
+  set inputs 0
+  set outputs 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      incr outputs
+    } else {
+      incr inputs
+    }
+  }
+  if {$inputs == 0 && $outputs == 1} {
+    dict set masters [$master getName] $master
   }
 }
 
-dict for {kind insts} $masters {
-  set bins [dict create]
-  foreach inst $insts {
-    set box [$inst getBBox]
-    dict lappend bins "[expr {[$box xMin] / $bin}] [expr {[$box yMin] / $bin}]" $inst
-  }
-  dict for {key ties} $bins {
-    set keeper ""
-    foreach tie $ties {
-      foreach pin [$tie getITerms] {
-        if {[$pin isOutputSignal]} {
-          set net [$pin getNet]
-        }
-      }
-      set loads {}
-      foreach pin [$net getITerms] {
-        if {[$pin isInputSignal]} {
-          lappend loads $pin
-        }
-      }
-      if {[llength [$net getBTerms]] > 0} {
-        continue
-      }
-      if {$keeper ne "" && $shared + [llength $loads] <= 8} {
-        foreach pin $loads {
-          $pin disconnect
-          $pin connect $keeper
-        }
-        incr shared [llength $loads]
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $net
-        incr removed
-      } else {
-        set keeper $net
-        set shared [llength $loads]
+# Inputs on each kind of tie
+# A tie that drives a block pin keeps its own cell.
+set before 0
+set after 0
+dict for {name master} $masters {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $master} {
+      continue
+    }
+    incr before
+    set output [lindex [lmap pin [$inst getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      incr after
+      continue
+    }
+    foreach pin [$net getITerms] {
+      if {[$pin isInputSignal]} {
+        lassign [$pin getAvgXY] found x y
+        lappend pins [list $x $y $pin]
       }
     }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
   }
+
+  set index 0
+  foreach group [cluster_by_region $boxes $pins $::env(TIE_FANOUT)] {
+    set tie [odb::dbInst_create $block $master "tie_${name}_$index"]
+    set net [odb::dbNet_create $block "tie_${name}_net_$index"]
+    incr index
+    set output [lindex [lmap pin [$tie getITerms] {if {[$pin isOutputSignal]} {set pin} else continue}] 0]
+    $output connect $net
+    foreach pin $group {
+      $pin connect $net
+    }
+    lassign [pin_centre $group] x y
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+  }
+  incr after $index
 }
-utl::info FLW 881 "$removed tie cells merged into their neighbours."
+utl::info FLW 881 "$before tie cells replaced by $after shared ones."
+global_connect
