@@ -11,8 +11,8 @@ ROUTE_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/route.mk NUM_CORES=$(ROUTE_THR
 FINISH_FLOW = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/finish.mk
 
 # Stage inputs
-CTS_INPUTS = flow/cts.mk flow/cts_prepare.tcl flow/scan_stitch.tcl flow/clock_procs.tcl flow/clock_fanout.tcl flow/sram_clock.tcl \
-  flow/cts.tcl
+CTS_INPUTS = flow/cts.mk flow/cts.tcl flow/scan_stitch.tcl flow/clock_procs.tcl flow/cluster_procs.tcl flow/clock_tree.tcl \
+  flow/clock_sizes.tcl flow/clock_pads.tcl flow/sram_clock.tcl flow/clock_summary.tcl
 ROUTE_INPUTS = flow/route.mk flow/route_global.tcl
 FINISH_INPUTS = flow/finish.mk
 
@@ -31,8 +31,11 @@ route: $(RESULTS)/5_route.odb
 finish: $(RESULTS)/6_final.gds
 gds: finish
 
+# The stage is the project's own script, since the flow's tree builder takes
+# no plan (flow/clock_tree.tcl).
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha $(RESULTS)/3_place.odb
-	$(CTS_FLOW) do-cts
+	$(CTS_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/cts.tcl RUN_LOG_NAME_STEM=4_1_cts
+	$(CTS_FLOW) do-4_cts
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha $(RESULTS)/4_cts.odb
 	$(ROUTE_FLOW) do-route

@@ -11,6 +11,16 @@ proc clock_sinks {net} {
   return $sinks
 }
 
+# Instance that drives a net, or "" for a port
+proc clock_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
 # Centre of a group of pins, in database units
 proc pin_centre {pins} {
   set sum_x 0

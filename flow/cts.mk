@@ -6,35 +6,38 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export CLOCK_PORT = clk
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/jalousie.sdc
 
-# Scan chains and SRAM clock pins, before the tree
-export PRE_CTS_TCL = $(FLOW_DIR)/cts_prepare.tcl
-
 # Tree
-# The kit's fanout limit of 8 holds on clock nets too. Buffers every 200 um
-# gave 0.5 ns less insertion delay than every 100 um, and no more spread.
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 200
+# Leaves of up to eight registers within 150 um of half perimeter, and three
+# sinks kept free on the leaves that the B stepping's flops join. Each buffer drives up to eight buffers,
+# the kit's fanout limit, and takes the smallest size that keeps its loads'
+# slew within CLOCK_SLEW at a leaf and CLOCK_UPPER_SLEW above (ns, slow
+# corner, placement estimate). A leaf's limit is about 100 ps at typical,
+# against the 150 ps limit on a clock pin, with room for routing detours
+# (doc/plan.rst).
+export CLOCK_LEAF_SINKS = 8
+export CLOCK_LEAF_SPAN = 150
+export CLOCK_SPARE_SINKS = 3
+export CLOCK_BRANCHES = 8
+export CLOCK_LEAF_BUFFER = sg13g2_buf_2
+export CLOCK_SLEW = 0.15
+export CLOCK_UPPER_SLEW = 0.10
 
-# A clock gate whose tree starts further away than this (um) gets a buffer
-export CLOCK_GATE_REACH = 50
-export CLOCK_GATE_BUFFER = sg13g2_buf_16
+# Repeaters on clock wires longer than this (um), and the delay (ns, slow
+# corner) of one pad of the leaf size on an early branch
+export CLOCK_WIRE_REACH = 350
+export CLOCK_PAD_DELAY = 0.14
 
-# A leaf buffer further than this (um) from the centre of its registers moves there
-export CLOCK_LEAF_REACH = 100
-
-# SRAM clocks, in ns ahead of the registers' mean at the slow corner, with
-# a buffer at each macro and trimming stages of 0.1 to 0.15 ns ahead of it.
-# The tolerance is over half a stage, or the trimming can swing past it.
+# SRAM clocks, in ns ahead of the registers' mean at the slow corner. Each
+# macro's buffer joins the ungated tree CLOCK_SRAM_HEIGHT levels above the
+# registers, a little more than the lead, and stages of 0.1 to 0.15 ns in
+# front of it trim the rest. The tolerance is over half a stage, or the
+# trimming can swing past it.
 export SRAM_CLOCK_LEAD = 0.8
 export SRAM_CLOCK_TOLERANCE = 0.08
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_STAGE = sg13g2_buf_2
+export CLOCK_SRAM_HEIGHT = 5
 
-# Room for the B stepping's flops on the u_gate leaves
-export GATE_LEAF_SINKS = 7
-
-# Repair after the tree, in POST_CTS_TCL, once the port budgets follow it
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/cts.tcl
+# Repair after the tree, once the port budgets follow it
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05

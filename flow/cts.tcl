@@ -1,16 +1,48 @@
-# After the clock tree (POST_CTS_TCL)
+# Clock-tree stage, in place of the flow's own
 
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 3_place.odb 3_place.sdc
 source $::env(FLOW_DIR)/clock_procs.tcl
-source $::env(FLOW_DIR)/clock_fanout.tcl
+source $::env(FLOW_DIR)/cluster_procs.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+source $::env(FLOW_DIR)/scan_stitch.tcl
+
+# SRAM clock pins off the tree
+# They are hung on an earlier point of the finished tree, ahead of the
+# registers (flow/sram_clock.tcl).
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set ::sram_clock_pins {}
+foreach pin [$clock_net getITerms] {
+  if {[[[$pin getInst] getMaster] isBlock]} {
+    lappend ::sram_clock_pins $pin
+    $pin disconnect
+  }
+}
+
+# Tree
+# Sizes and pads are chosen on the propagated clock.
+source $::env(FLOW_DIR)/clock_tree.tcl
+set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/clock_sizes.tcl
+source $::env(FLOW_DIR)/clock_pads.tcl
+orfs_write_db $::env(RESULTS_DIR)/4_0_clock_tree.odb
+
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
 source $::env(FLOW_DIR)/sram_clock.tcl
+detailed_placement
 
 # Port budgets from the built tree
 # The constraints count port delays from the registers' mean arrival, which
-# exists only now. ORFS has unset SDC_FILE by this stage.
+# exists only now.
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source $::env(CONSTRAINTS_SDC)
 set_propagated_clock [all_clocks]
+source $::env(FLOW_DIR)/clock_summary.tcl
 
 # Setup and hold at both corners
 estimate_parasitics -placement
@@ -23,3 +55,5 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns -max
+orfs_write_db $::env(RESULTS_DIR)/4_1_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc

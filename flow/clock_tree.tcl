@@ -1,0 +1,341 @@
+# Clock tree from its sinks (sourced by the clock-tree stage)
+
+# The tree is built one clock-gate branch at a time, from the registers up.
+# Leaves hold up to CLOCK_LEAF_SINKS registers of one gated clock, clustered
+# by location and never across a macro, and every level above drives up to
+# CLOCK_BRANCHES buffers. A gate drives one buffer beside it, so that its
+# weak output sees a short wire. A gated branch is as many stages deep as
+# its bank needs, and its gate hangs that many levels higher in the ungated
+# tree, so that every register is the same number of stages from the port.
+# Buffers are sized afterwards from the kit's list for the slew at their
+# loads.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set boxes [macro_boxes]
+set core [$block getCoreArea]
+
+# Buffers of the kit
+# Every sg13g2 buffer with at least the leaf buffer's input capacitance, in
+# order of drive. Smaller ones are too slow for a leaf (doc/plan.rst).
+proc input_capacitance {cell} {
+  return [get_property [lindex [get_lib_pins -of_objects [lindex [get_lib_cells */$cell] 0] -filter "direction == input"] 0] capacitance]
+}
+set leaf_capacitance [input_capacitance $::env(CLOCK_LEAF_BUFFER)]
+set clock_buffers {}
+foreach name [lsort -unique [lmap cell [get_lib_cells */sg13g2_buf_*] {get_name $cell}]] {
+  set capacitance [input_capacitance $name]
+  if {$capacitance >= $leaf_capacitance} {
+    lappend clock_buffers [list $capacitance $name]
+  }
+}
+set clock_buffers [lmap entry [lsort -real -index 0 $clock_buffers] {lindex $entry 1}]
+utl::info FLW 940 "Clock buffers by drive: [join $clock_buffers {, }]."
+
+# Placement away from the macros
+# A buffer whose cluster centre falls on a macro or its halo goes to the
+# nearest edge of that box inside the core.
+proc free_location {x y} {
+  global boxes core
+  for {set step 0} {$step < 4} {incr step} {
+    set inside ""
+    foreach box $boxes {
+      lassign $box left bottom right top
+      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+        set inside $box
+        break
+      }
+    }
+    if {$inside eq ""} {
+      break
+    }
+    lassign $inside left bottom right top
+    set best ""
+    foreach {edge_x edge_y} [list $left $y $right $y $x $bottom $x $top] {
+      if {$edge_x < [$core xMin] || $edge_x > [$core xMax] || $edge_y < [$core yMin] || $edge_y > [$core yMax]} {
+        continue
+      }
+      set distance [expr {abs($edge_x - $x) + abs($edge_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $edge_x $edge_y]
+      }
+    }
+    lassign $best distance x y
+  }
+  return [list $x $y]
+}
+
+# Middle of the pins' bounding box, which keeps the longest wire to them
+# shortest
+proc pin_middle {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# A buffer that drives the given input pins from the middle of them
+set ::clock_buffer_count 0
+proc add_clock_buffer {pins level {location ""}} {
+  global block
+  set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+  set name "clock_${level}_$::clock_buffer_count"
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block "${name}_net"]
+  incr ::clock_buffer_count
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    if {[$pin getNet] ne "NULL"} {
+      $pin disconnect
+    }
+    $pin connect $net
+  }
+  if {$location eq ""} {
+    set location [free_location {*}[pin_middle $pins]]
+  }
+  lassign $location x y
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $buffer setPlacementStatus PLACED
+  return [$buffer findITerm A]
+}
+
+# One level of clusters
+# Nodes in a channel between macros are clustered there while the channel
+# still has a full cluster of them. Fewer join the open area, where their
+# buffer goes to the channel's mouth or beyond.
+proc cluster_level {nodes capacity {span 0}} {
+  global boxes
+  set regions [dict create]
+  foreach pin $nodes {
+    lassign [$pin getAvgXY] found x y
+    dict lappend regions [region_of $boxes $x $y] [list $x $y $pin]
+  }
+  set open {}
+  if {[dict exists $regions open]} {
+    set open [dict get $regions open]
+    dict unset regions open
+  }
+  set groups {}
+  dict for {region points} $regions {
+    if {[llength $points] < $capacity} {
+      lappend open {*}$points
+    } else {
+      lappend groups {*}[cluster_points $points $capacity $span]
+    }
+  }
+  if {[llength $open]} {
+    lappend groups {*}[cluster_points $open $capacity $span]
+  }
+  return $groups
+}
+
+# Long wires
+# The flow's clock wire is about 2.5 ohm and 0.16 fF per um at the slow
+# corner, so a wire's own slew grows with the square of its length and
+# passes 0.1 ns near 450 um whatever drives it. Each sink further than
+# CLOCK_WIRE_REACH from its driver gets repeaters along an L-shaped path,
+# the longer leg first, one every CLOCK_WIRE_REACH.
+set ::clock_repeaters 0
+proc repeat_long_wires {net} {
+  global dbu
+  set reach [expr {$::env(CLOCK_WIRE_REACH) * $dbu}]
+  set driver [clock_driver $net]
+  regexp {^clock_(\d+|trunk)_\d+$} [$driver getName] -> level
+  lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+  foreach pin [clock_sinks $net] {
+    lassign [$pin getAvgXY] found sink_x sink_y
+    set dx [expr {$sink_x - $driver_x}]
+    set dy [expr {$sink_y - $driver_y}]
+    set length [expr {abs($dx) + abs($dy)}]
+    set count [expr {int(ceil(double($length) / $reach)) - 1}]
+    if {$count < 1} {
+      continue
+    }
+    set load $pin
+    for {set index $count} {$index >= 1} {incr index -1} {
+      set along [expr {double($length) * $index / ($count + 1)}]
+      if {abs($dx) >= abs($dy)} {
+        set first [expr {min($along, abs($dx))}]
+        set x [expr {$driver_x + round($first * ($dx < 0 ? -1 : 1))}]
+        set y [expr {$driver_y + round(($along - $first) * ($dy < 0 ? -1 : 1))}]
+      } else {
+        set first [expr {min($along, abs($dy))}]
+        set y [expr {$driver_y + round($first * ($dy < 0 ? -1 : 1))}]
+        set x [expr {$driver_x + round(($along - $first) * ($dx < 0 ? -1 : 1))}]
+      }
+      set load [add_clock_buffer [list $load] $level [free_location $x $y]]
+      incr ::clock_repeaters
+    }
+    $load connect $net
+  }
+}
+
+# Nets below a clock net, through buffers only
+proc nets_below {net} {
+  set nets [list $net]
+  foreach pin [clock_sinks $net] {
+    if {[string match clock_* [[$pin getInst] getName]]} {
+      lappend nets {*}[nets_below [[[$pin getInst] findITerm X] getNet]]
+    }
+  }
+  return $nets
+}
+
+# Buffer stages from a net down to its deepest register
+proc stages_below {net} {
+  set stages 0
+  foreach pin [clock_sinks $net] {
+    if {[string match clock_* [[$pin getInst] getName]]} {
+      set stages [expr {max($stages, 1 + [stages_below [[[$pin getInst] findITerm X] getNet]])}]
+    }
+  }
+  return $stages
+}
+
+# Register sinks of a clock net
+proc register_sinks {net} {
+  set sinks {}
+  foreach pin [clock_sinks $net] {
+    if {[string match sg13g2_sdf* [[[$pin getInst] getMaster] getName]]} {
+      lappend sinks $pin
+    }
+  }
+  return $sinks
+}
+
+# Leaves that keep spare sinks for the B stepping
+# The stepping's new flops join existing leaves of their own clock: the
+# u_gate banks, the output stage's status and pass registers, and ungated
+# registers near u_gate.
+proc leaf_capacity {gate} {
+  if {$gate eq "" || [string match u_gate.* $gate] || [string match u_output.u_status_gate.* $gate]
+      || [string match u_output.u_pass_gate.* $gate]} {
+    return [expr {$::env(CLOCK_LEAF_SINKS) - $::env(CLOCK_SPARE_SINKS)}]
+  }
+  return $::env(CLOCK_LEAF_SINKS)
+}
+
+# A leaf's registers lie within CLOCK_LEAF_SPAN of half perimeter, so that
+# its wire, and the spread of its registers' clocks, stay short in a sparse
+# bank such as the input capture under the pins.
+set leaf_span [expr {$::env(CLOCK_LEAF_SPAN) * $dbu}]
+
+# Gated branches
+# Each gate's registers are clustered into leaves, and the leaves into
+# levels, until one buffer beside the gate can drive what is left, and its
+# long wires get repeaters. The gate's input then stands for a node as high
+# as its branch is deep, repeaters included.
+set heights [dict create]
+foreach gate [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set output [$gate findITerm GCLK]
+  set net [$output getNet]
+  set sinks [register_sinks $net]
+  if {[llength $sinks] != [llength [clock_sinks $net]]} {
+    utl::error FLW 941 "Clock gate [$gate getName] drives more than registers."
+  }
+  set nodes [lmap group [cluster_level $sinks [leaf_capacity [$gate getName]] $leaf_span] {add_clock_buffer $group 1}]
+  set level 1
+  while {[llength $nodes] > $::env(CLOCK_BRANCHES)} {
+    incr level
+    set nodes [lmap group [cluster_level $nodes $::env(CLOCK_BRANCHES)] {add_clock_buffer $group $level}]
+  }
+  if {[llength $nodes] > 1} {
+    incr level
+    set nodes [list [add_clock_buffer $nodes $level [lrange [$output getAvgXY] 1 2]]]
+  }
+  [lindex $nodes 0] connect $net
+  foreach below [lrange [nets_below $net] 1 end] {
+    repeat_long_wires $below
+  }
+  dict set heights [$gate findITerm CLK] [expr {[stages_below $net] + 1}]
+}
+
+# Ungated tree
+# Ungated registers start at height 0 and each gate's clock input at its
+# branch's depth. Every level clusters the nodes of its height, and the
+# level's buffers join the next height, until one node is left above the
+# highest gate.
+set root [[$block findBTerm $::env(CLOCK_PORT)] getNet]
+set top_height 0
+foreach pin [register_sinks $root] {
+  dict set heights $pin 0
+}
+
+# SRAM clock buffers
+# Each macro gets a buffer beside its clock pins, just outside the halo,
+# which joins the ungated tree CLOCK_SRAM_HEIGHT levels above the registers.
+# Its clock then arrives some stages ahead of theirs, and flow/sram_clock.tcl
+# trims it to the lead.
+set groups [dict create]
+foreach pin $::sram_clock_pins {
+  dict lappend groups [[$pin getInst] getName] $pin
+}
+set sram_master [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+lassign $::env(SRAM_HALO) halo_x halo_y
+set index 0
+dict for {macro pins} $groups {
+  lassign [pin_centre $pins] x y
+  set box [[$block findInst $macro] getBBox]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set y [expr {[$box yMin] - round($halo_y * $dbu) - [$sram_master getHeight]}]
+  } else {
+    set y [expr {[$box yMax] + round($halo_y * $dbu)}]
+  }
+  set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  foreach pin $pins {
+    $pin connect $net
+  }
+  dict set heights [$buffer findITerm A] $::env(CLOCK_SRAM_HEIGHT)
+  incr index
+}
+dict for {pin height} $heights {
+  set top_height [expr {max($top_height, $height)}]
+  if {[$pin getNet] ne "NULL"} {
+    $pin disconnect
+  }
+}
+set height 0
+set nodes {}
+while {1} {
+  dict for {pin node_height} $heights {
+    if {$node_height == $height} {
+      lappend nodes $pin
+    }
+  }
+  if {$height >= $top_height && [llength $nodes] == 1} {
+    break
+  }
+  set capacity [expr {$height == 0 ? [leaf_capacity ""] : $::env(CLOCK_BRANCHES)}]
+  set span [expr {$height == 0 ? $leaf_span : 0}]
+  incr height
+  set nodes [lmap group [cluster_level $nodes $capacity $span] {add_clock_buffer $group $height}]
+}
+
+# Trunk
+# The port's own wire ends at a buffer beside the pin, which drives the
+# trunk to the top of the tree.
+set port_pins [[$block findBTerm $::env(CLOCK_PORT)] getBPins]
+set port_box [lindex [[lindex $port_pins 0] getBoxes] 0]
+set pin_x [expr {max([$core xMin], ([$port_box xMin] + [$port_box xMax]) / 2)}]
+set pin_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set trunk [add_clock_buffer $nodes trunk [list $pin_x $pin_y]]
+$trunk connect $root
+foreach net [nets_below $root] {
+  if {[clock_driver $net] ne ""} {
+    repeat_long_wires $net
+  }
+}
+utl::info FLW 942 "Clock tree of $::clock_buffer_count buffers, $::clock_repeaters of them repeaters on long wires, $height levels above the registers."
