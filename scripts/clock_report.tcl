@@ -20,11 +20,12 @@ proc result {status check detail} {
 # Targets
 # Port budgets count from the registers' mean arrival, so the port
 # registers stay near it. The SRAM clocks lead the mean by 0.8 ns at the
-# slow corner. Every u_gate leaf keeps room for the B stepping's flops.
+# slow corner. Every leaf that the B stepping's flops may join (u_gate, the
+# output stage's status and pass registers) keeps three sinks free.
 set port_offset_limit 0.3
 set sram_lead 0.8
 set sram_lead_tolerance 0.15
-set gate_leaf_sinks 7
+set gate_leaf_sinks 5
 set start_utilization 0.53
 set utilization_tolerance 0.005
 
@@ -117,12 +118,13 @@ foreach pin $sram_pins time [arrivals $sram_pins] {
     [get_full_name $pin] $lead $sram_lead $sram_lead_tolerance [expr {[lindex $means 1] - $fast}]]
 }
 
-# Spare fanout on the u_gate leaves
+# Spare fanout on the leaves of the B stepping
 set leaves [dict create]
 foreach inst [$block getInsts] {
   set clock [$inst findITerm CLK]
-  if {[string match u_gate.* [$inst getName]] && [string match sg13g2_sdf* [[$inst getMaster] getName]]
-      && [$clock getNet] ne "NULL"} {
+  set name [$inst getName]
+  if {([string match u_gate.* $name] || [string match u_output.status_q* $name] || [string match u_output.pass_q* $name])
+      && [string match sg13g2_sdf* [[$inst getMaster] getName]] && [$clock getNet] ne "NULL"} {
     dict set leaves [$clock getNet] 1
   }
 }
@@ -139,7 +141,7 @@ foreach net [dict keys $leaves] {
   incr spare [expr {8 - $sinks}]
 }
 set status [expr {[dict size $leaves] && $fullest <= $gate_leaf_sinks ? "PASS" : "FAIL"}]
-result $status gate_leaves [format "%d clock leaves reach u_gate registers, at most %d sinks each (limit %d), %d free sinks in all" \
+result $status gate_leaves [format "%d clock leaves reach u_gate and output status or pass registers, at most %d sinks each (limit %d), %d free sinks in all" \
   [dict size $leaves] $fullest $gate_leaf_sinks $spare]
 
 # Starting utilization
