@@ -93,26 +93,106 @@ Second pass
      - Severity
      - Fix
      - Covered by
-   * - DR-14
+   * - DR-18
      - C is clamped only when an acquiring ramp loads it. Sixty muted ramps (F = 0) decay C from 400 to 0.13, and the next normal ramp (F = 400) is judged interfered for good when ``reacquire_count`` is 0.
      - serious
      - ``clean_floor_min`` is applied after every update of C.
      - ``+test=startup``, model test
-   * - DR-15
+   * - DR-19
      - Acquisition loaded C in the acquiring ramp's output pass. The next ramp's gate decision comes earlier, so it used the old C, and an output stall changed which C it saw.
      - serious
      - C is loaded and ``acquired`` set at the acquiring ramp's gate decision, in ramp order. Only the reference is loaded in the output pass.
      - ``+test=stalls``, ``+test=relearn``, model test
-   * - DR-16
+   * - DR-20
      - A short ramp keeps sorter entries at their maximum, so its F is huge and it would count as interfered, start a false acquisition after ``reacquire_count`` such ramps, and in the B stepping freeze the next H ramps.
      - serious
      - A ramp with a length error is its own kind: interfered 0, the count of interfered ramps unchanged, a pending ``relearn`` carried over, and (B stepping) the hold counter untouched.
      - ``+test=relearn``, ``+test=lengths``, B stepping ``+test=hold_relearn``, model test
-   * - DR-17
+   * - DR-21
      - With reads winning the ramp buffer port and a one-word write buffer, a 3-beat ramp followed by a 1-beat ramp while a full ramp leaves loses a word.
      - serious
      - Writes always win the port, so no write buffer is needed. A read that waits leaves a bubble, and the output pauses if its prefetched bins run out.
      - ``+test=lengths``
+
+Release 1.1 review
+------------------
+
+The clock-tree section of the plan for release 1.1 was reviewed as the plan was, by one reviewer who had only the requirements and the plan, and who recomputed its budgets from the kit's Liberty tables. DR-14 to DR-17 were found in the plan for release 1.1 before its section was written, and DR-22 to DR-30 in that section. Each finding's fix is in the plan and the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A leaf of eight clock pins and 60 um of wire is about 32 fF, which ``sg13g2_buf_1`` or a clock gate drives in about 140 ps at typical, 7% under the 150 ps limit. SRAM read-register leaves span 80 to 240 um of pin row (38 to 60 fF) and reach 163 to 252 ps on ``sg13g2_buf_1``. In release 1.0 the routed repair moved cells to meet this, and release 1.1 allows no move.
+     - serious
+     - ``sg13g2_buf_2`` is the smallest leaf buffer, and every buffer is sized for the slew at its loads, which gives the read-register leaves ``sg13g2_buf_4``. Each gate drives only the buffer beside it.
+     - Clock-tree stage log (buffer sizes), sign-off clock-pin slew at typical, and the routed repair's log of moves
+   * - DR-15
+     - The 128-bit input capture bank sits behind one gate that may drive eight pins, so it needs 16 leaves and two buffers below the gate. Hung from a leaf like a register, it is clocked 0.78 ns after the ungated ``s_axis_tready`` register, and no mean puts both within 0.30 ns.
+     - serious
+     - Each gate hangs as many levels higher as its branch is deep, repeaters included, and delay pads bring every branch to one target.
+     - Clock report at the clock-tree stage and at sign-off: port registers from the mean, gated and ungated
+   * - DR-16
+     - The B stepping adds 14 flops to existing leaves. Full leaves of eight leave no spare sink, and a new flop outside the planned ones would need a new leaf buffer, which changes the frozen tree.
+     - serious
+     - Every ``u_gate`` leaf, every ungated leaf and the output stage's status and pass leaves keep three spare sinks, and a trial ECO on the release 1.1 base passes the frozen check before the release run.
+     - Clock report ``gate_leaves``, the ECO on the release 1.1 base and its sign-off ``frozen``
+   * - DR-17
+     - Sign-off derates the clock 5% early and 5% late, so clocks that part at the root lose 0.10 x 2.96 = 0.30 ns, not 0.15 ns. The same derates shorten the SRAM lead by about 0.21 ns, so a lead of 0.65 ns acts as 0.44 ns against 0.9 to 1.1 ns of hold.
+     - serious
+     - The plan states the lead after derating at both corners (0.61 ns at slow, 0.31 ns at fast) and counts up to 16,600 um2 of SRAM-input delay cells in the area budget.
+     - Sign-off hold at slow and fast on every SRAM input, and the area by class at the run of record
+   * - DR-22
+     - Pads were first placed against the latest sibling at each level. A branch may then stay 0.059 ns behind at each of six levels and end 0.35 ns early, and with the pads pulling the mean to the late end an input capture bank sits 0.33 ns from it. A pad that overshoots its sibling by up to 0.09 ns widens this further.
+     - serious
+     - Every child is compared with one target for the whole tree, the latest register before padding, and gets the nearest whole number of pads. The target stays fixed.
+     - Clock report at the clock-tree stage and at sign-off: port registers from the mean
+   * - DR-23
+     - No kit buffer meets the 0.08 ns limit above the leaves on the top net, whose children lie 600 to 1,100 um away behind their first repeaters (about 280 fF, 127 ps on ``sg13g2_buf_16``), so "the smallest size that meets the limit" has no answer.
+     - serious
+     - The limit above the leaves is 0.10 ns, a buffer that no size brings within it takes the largest, and the plan gives the top net's slew.
+     - Clock-tree stage log of buffer sizes, sign-off slew check
+   * - DR-24
+     - A gate driving a ``sg13g2_buf_16`` beside it (16.5 fF) gives 122 ps of slew at slow, over the limit for nets above the leaves.
+     - serious
+     - The gate's own net is allowed up to about 0.125 ns at slow (about 80 ps at typical), which the largest buffer input keeps it within.
+     - Sign-off slew check on the 67 gate outputs
+   * - DR-25
+     - The ``u_gate`` candidate bank at five registers a leaf has 11 leaves, so it needs a level more than the plan's table gave for banks of 9 to 64.
+     - lesser
+     - The table gives the extra level where a bank has more than eight leaves.
+     - Clock-tree stage log of leaves and depth per branch
+   * - DR-26
+     - Halving a bank into equal parts gives a power of two leaves, 128 for a 592-register scaler bank instead of 74.
+     - lesser
+     - The plan states that each cut shares the registers in proportion to the leaves on each side, which gives n/8 leaves rounded up.
+     - Clock-tree stage log of leaves per branch
+   * - DR-27
+     - The tree's power was planned at 12 to 15 mW. Pins and wire alone are 63 to 80 pF (12 to 16 mW), and the buffers' own internal power adds 11 to 13 mW, about 23 to 29 mW in all, within 1 to 7 mW of the 30 mW target.
+     - lesser
+     - The plan budgets about 25 mW for the tree and 136 to 140 mW for the block, and the limit above the leaves is 0.10 ns rather than 0.08 ns, which takes fewer ``sg13g2_buf_16``.
+     - Sign-off power by class at the run of record
+   * - DR-28
+     - Cells at typical take 0.69 to 0.73 of their slow delay and at fast 0.48 to 0.53, not 0.67 and 0.45, and the fast hold need of the SRAM inputs is 0.38 to 0.41 ns.
+     - lesser
+     - Corrected in the plan. About 0.1 ns is still left for hold repair at fast.
+     - Sign-off hold at fast on the SRAM inputs
+   * - DR-29
+     - The trunk from the clock pin to the core's centre is about 1,740 um, not 1,500 um.
+     - lesser
+     - Corrected. Four repeaters still keep each segment under 350 um.
+     - Clock-tree stage log of repeaters
+   * - DR-30
+     - The bank that receives the B stepping's new configuration field was not on the list of leaves with spare sinks, so three new flops could meet a full leaf.
+     - lesser
+     - The plan names the 14 flops and their clocks. The patch keeps ``hold_ramps_q`` and ``ramp_hold_q`` ungated in ``u_gate``, whose leaves all keep spares, and no ``u_input`` bank grows.
+     - The ECO on the release 1.1 base: every new flop on an existing leaf
 
 Lesser findings
 ---------------

@@ -155,6 +155,180 @@ As built (run 10), the core is 2,130.7 x 1,330.6 um, the north band 509 um tall 
 
 The north edge holds, from west to east, channel 0, channel 1, the stream control pins, channel 2 and channel 3. Within a channel, input and output bits alternate (``s_axis_tdata[32c]``, ``m_axis_tdata[32c]``, ``s_axis_tdata[32c+1]`` and so on), as the stream fabric dictates. This order is kept in the project's pin-order file.
 
+Clock tree
+----------
+
+The tree is planned from its sinks and built by the project's own clock-tree stage (flow/clock_tree.tcl and the files it sources), not by the flow's tree builder, which takes no plan. The stage builds the topology, sizes the buffers, pads early branches, hangs the SRAM clocks, and repairs setup and hold on the result. Every figure below is for the slow corner (1.08 V, 125 C) with the flow's placement estimate of the wires, unless it says typical, and the cell figures come from the kit's Liberty tables at an input slew of 0.1 ns.
+
+Sinks
+~~~~~
+
+The clock port drives 8,428 registers (all ``sg13g2_sdfrbpq_1``, 2.9 fF at ``CLK``), 67 clock gates (``sg13g2_slgcp_1``, 4.6 fF) and twelve SRAM clock pins. Only 195 registers are ungated. The gates' banks range from 8 to 853 registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank size
+     - Gates
+     - Examples
+     - Leaves
+     - Buffer levels below the gate
+   * - 512 or more
+     - 6
+     - ``u_gain`` stage (853), ``u_sorter`` array (720), the four scaler stages (592)
+     - 74 to 107
+     - 3 and the gate's own buffer
+   * - 65 to 511
+     - 23
+     - reference stages (252), ``u_gate`` product (152), input capture (130 each), output entries (128 each)
+     - 9 to 31
+     - 2 and the gate's own buffer
+   * - 9 to 64
+     - 33
+     - SRAM read registers (64 and 32), sorter groups (19), ``u_gate`` candidate (51, at five a leaf)
+     - 2 to 11
+     - 1 and the gate's own buffer, 2 where the leaves are more than eight
+   * - 8
+     - 5
+     - ramp buffer addresses, ``u_output`` slot
+     - 1
+     - 1, the leaf beside the gate
+
+Leaves
+~~~~~~
+
+A leaf drives up to eight registers, the kit's fanout limit. Eight clock pins are 23.5 fF at typical, and eight neighbouring flops add 60 to 120 um of wire, about 9 to 17 fF, so a leaf carries 33 to 41 fF. ``sg13g2_buf_1`` would give 139 ps of slew at 32 fF at typical, too close to the 150 ps limit on a clock pin, while ``sg13g2_buf_2`` gives 77 to 92 ps (117 to 140 ps at slow). ``sg13g2_buf_2`` is therefore the smallest leaf buffer. The SRAM read registers sit along the macros' pin rows, so eight of them span 80 to 240 um of row and carry 38 to 60 fF. That is 165 ps and more at slow on ``sg13g2_buf_2``, so these leaves take ``sg13g2_buf_4`` (100 ps at slow, 66 ps at typical at 48 fF).
+
+Leaves are clustered by location within their own gate's bank. A bank of n registers gets the fewest leaves its size allows, n/8 rounded up, and is cut along its wider side with the registers shared between the two parts in proportion to the leaves each part gets, and so on down to single leaves. A 592-register bank thus has 74 leaves, not the 128 that halving into equal parts would give. A register with a macro straight above it and another straight below lies in that slice channel, and its leaf is formed only from registers of the same channel, so no leaf wire crosses a macro. Leaves under the gates whose banks the B stepping extends (every ``u_gate`` bank, the ``u_output`` status and pass registers) and the ungated leaves, which take its ungated flops near ``u_gate``, hold at most five registers. That leaves three spare sinks on each for the B stepping's 14 new flops, which join existing leaves of their own clock: three on the ``u_gate`` result banks, three on the candidate bank, six ungated (``hold_ramps_q`` and ``ramp_hold_q``, which the patch keeps in ``u_gate``), and one each on the output stage's status and pass banks. No ``u_input`` bank grows, because the new field is read from the configuration beat that ``u_gate`` already receives. These 1,122 registers need about 230 leaves, the other 7,306 about 915.
+
+Levels, buffers and wires
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Above the leaves each buffer drives up to eight buffers, clustered the same way. Inside a slice channel, buffers are clustered there while the channel still has eight of them, and fewer join the open area of the north band and the spine, so the channels' branches leave through their open ends into the spine. A buffer is placed at the middle of its loads' bounding box, which keeps its longest wire shortest, and moved off any macro to the nearest free edge.
+
+The flow's clock wire is 2.5 ohm and 0.16 fF per um at slow, so a wire's own delay grows with the square of its length. Its Elmore delay is 0.5 rcL², 25 ps at 350 um and 41 ps at 450 um, and its own 10 to 90% slew is about 2.2 times that, 0.1 ns near 450 um whatever drives it. A sink further than 350 um from its driver therefore gets repeaters along an L-shaped path, one every 350 um. The trunk from the clock pin, at the north end of the west edge, to the top of the tree near the core's centre is about 1,740 um (1,075 um across and 665 um down), or four repeaters behind the buffer at the pin, each segment just under 350 um.
+
+Each buffer then takes the smallest size of the kit's buffers that keeps the slew at its loads within a limit. The stage queries the kit's buffers from ``sg13g2_buf_2`` up, by input capacitance:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Input (fF)
+     - Delay and slew at slow, 32 fF (ps)
+     - at 100 fF
+     - at 200 fF
+   * - ``sg13g2_buf_2``
+     - 2.5
+     - 204 / 117
+     - 356 / 327
+     - 573 / 638
+   * - ``sg13g2_buf_4``
+     - 3.5
+     - 196 / 77
+     - 282 / 175
+     - 391 / 330
+   * - ``sg13g2_buf_8``
+     - 8.0
+     - 148 / 48
+     - 190 / 98
+     - 250 / 172
+   * - ``sg13g2_buf_16``
+     - 15.9
+     - 138 / 37
+     - 159 / 62
+     - 190 / 98
+
+The leaf limit is 0.15 ns at slow, which is about 0.10 ns at typical and leaves room for detours of the routed wires. Above the leaves the limit is 0.10 ns, where a sharper edge shortens every path through the buffer. Where no size meets a limit, the buffer takes the largest. The top net, whose children lie 600 to 1,100 um away behind their first repeaters, carries about 280 fF and reaches only about 0.13 ns on ``sg13g2_buf_16``. A level of eight ``sg13g2_buf_4`` inputs and 300 um of wire (about 80 fF) takes ``sg13g2_buf_8`` or ``sg13g2_buf_16``, 0.17 to 0.2 ns a stage. A gate is as weak as ``sg13g2_buf_1`` (216 ps of slew into 32 fF), so it drives only the one buffer beside it. Into a ``sg13g2_buf_16`` (16 fF) that is 217 ps with 122 ps of slew at slow, about 80 ps at typical, which the limit on a clock pin allows but the 0.10 ns limit above the leaves does not. No buffer input is larger than 16 fF, so a gate's own net stays within about 0.125 ns at slow, and its buffer is sized for its loads like any other.
+
+Gated branches
+~~~~~~~~~~~~~~
+
+A gate's branch is built first, from its registers up to the buffer beside the gate, with its repeaters. The gate then hangs as many levels higher in the ungated tree as its branch is deep, counting the gate. An ungated register is at height 0, a gate over a bank of 8 at height 2, and the ``u_gain`` gate at height 5 or more, depending on how far its bank spreads. The input capture banks (130 registers each) are at height 4, so they are driven from the same level as the leaves' grandparents of the ungated ``s_axis_tready`` register and leave the tree at the same stage count (this is the case of DR-15).
+
+Equal stage counts still leave branches apart, because wires, repeaters and stage loads differ. From the port down, the children of each tree net are compared by the latest register below them against the latest register of the whole tree before padding, and a child that ends 0.07 ns or more early gets the nearest whole number of delay pads in front of it. A pad is a ``sg13g2_buf_2`` driving one input beside it, about 0.14 ns. Leaves get no pads, because the few tens of ps between the leaves of one parent would cost a pad on most of the 1,145 leaves, and the SRAM clocks, which run ahead on purpose, are left out. Each level is measured again before the next, because pads above shift every branch below alike. Comparing with the whole tree rather than with the siblings keeps the misses of successive levels from adding up: had a branch been allowed to stay 0.059 ns behind its siblings at each of six levels, it would end 0.35 ns early. Every register then ends within about half a pad, plus the spread between the leaves of its parent, of the latest. The pads pull the mean towards the late end, so a port bank left half a pad early sits about 0.1 ns below the mean, against the 0.30 ns limit.
+
+Expected figures
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Derivation
+   * - Insertion delay
+     - 3.0 to 3.5 ns
+     - 2.1 to 2.5 ns
+     - trunk 1.0 ns, nine stages of 0.2 ns to a leaf, the leaf 0.2 to 0.25 ns, pads. Cells at typical take 0.69 to 0.73 of their slow delay, and wires no less
+   * - Spread of register arrivals
+     - about 0.3 ns
+     - about 0.2 ns
+     - one pad's delay between siblings, plus the spread within a leaf and the last level's wires
+   * - Port registers from the mean
+     - within 0.15 ns
+     - within 0.1 ns
+     - half a pad and a leaf's spread below the late end, where the mean sits, against 0.30 ns
+   * - Clock-pin slew
+     - 0.15 ns
+     - 0.10 ns
+     - the leaf limit, against 150 ps at typical
+   * - Tree buffers
+     - about 1,700, and about 400 pads
+     -
+     - 1,145 leaves, 1,420 buffers in all with the upper levels, 270 repeaters
+   * - Tree area
+     - about 35,000 um2
+     -
+     - against 103,000 um2 of ``sg13g2_buf_16`` in release 1.0
+   * - Tree power at the workload
+     - 23 to 29 mW
+     -
+     - 63 to 80 pF of pins and wire at 0.198 mW per pF (1.2 V, 137.5 MHz), 12 to 16 mW, and the buffers' own internal power, 11 to 13 mW (0.16 pJ a cycle for ``sg13g2_buf_16``, 0.02 pJ for ``sg13g2_buf_2``). Nearly every bank is enabled at the sustained workload, so gating saves little
+
+SRAM clocks
+~~~~~~~~~~~
+
+The twelve SRAM clock pins are taken off the clock net before the tree is built. Each macro then gets a ``sg13g2_buf_8`` beside its clock pins, hung on the ungated tree net with a free sink whose arrival puts the macro 0.80 ns ahead of the register mean, and trimmed with ``sg13g2_buf_2`` stages of about 0.1 ns until it is within 0.08 ns of that.
+
+Sign-off derates every cell and wire 5% early and 5% late. At an SRAM input the hold check takes the register's clock early and the macro's late, so the lead shrinks by 5% of both branches below the net where they part. The SRAM taps part from the registers' branches at about 1.0 ns below the trunk, leaving about 2.3 ns of register branch and 1.5 ns of SRAM branch, so the lead acts as 0.80 - 0.05 x 3.8 = 0.61 ns at slow. At fast the cells take 0.48 to 0.53 of their slow delay, so the lead is about 0.41 ns and acts as about 0.31 ns. The macro inputs need 0.85 to 1.06 ns of hold at slow and 0.38 to 0.41 ns at fast, so 0.25 to 0.45 ns at slow and about 0.1 ns at fast remain for the hold repair. At one or two delay cells on each of the 508 SRAM inputs that is up to about 16,600 um2, which the area budget below counts.
+
+Dummy loads and ties
+~~~~~~~~~~~~~~~~~~~~
+
+No dummy load is placed. The pads do the balancing that dummy loads would do, at a known delay each, and one would go in only where a skew figure at the clock-tree stage showed a branch that no pad can mend.
+
+Every flop without a reset ties its ``RESET_B`` high, and other constants need ties too: 10,286 tie inputs in all (8,952 high, 1,334 low). Once placed, the inputs of each constant are clustered by location, never across a macro, in groups of up to eight, and each group gets one tie cell at its middle (flow/ties.tcl). That is about 1,300 tie cells, against 4,077 in release 1.0, which shared a cell only within a 20 um bin.
+
+Area and power budget
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Release 1.0 (run 21)
+     - Release 1.1, planned
+   * - Tree buffers, dummy loads and clock delay buffers
+     - 118,100 um2
+     - about 35,000 um2
+   * - Tie cells
+     - 29,600 um2
+     - about 9,500 um2
+   * - Hold cells, SRAM inputs included
+     - 28,000 um2
+     - about 28,000 um2
+   * - Standard-cell area
+     - 1,077,783 um2
+     - about 974,000 um2, against 1,000,000 um2
+   * - Clock-tree power
+     - 53.5 mW
+     - about 25 mW, against 30 mW
+   * - Block power at the workload
+     - 164.5 mW
+     - about 136 to 140 mW, against 145 mW
+
 Power
 -----
 
