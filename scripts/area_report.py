@@ -47,6 +47,7 @@ CLASSES = [
     ("hold", "hold cells"),
     ("clock_tree", "clock tree buffers"),
     ("clock_delay", "clock delay buffers"),
+    ("clock_pads", "clock delay pads"),
     ("clock_loads", "clock dummy loads"),
     ("clock_gate_buffers", "clock-gate buffers"),
     ("sram_clock", "SRAM clock buffers, stages"),
@@ -64,8 +65,11 @@ SIZED = {"registers": "registers_sized", "clock_gates": "clock_gates_sized", "co
 # Cells that the flow inserts, by instance name
 # Resizer: port buffering, repair_design (global placement's own repair
 # names its buffers "place"), repair_timing and hold repair. Clock tree
-# synthesis: clkbuf, delaybuf and clkload. The rest are our own flow steps
-# (scan_stitch.tcl, clock_fanout.tcl, sram_clock.tcl, the routed repair).
+# synthesis: clkbuf, delaybuf and clkload in release 1.0, and from release
+# 1.1 our own tree of clock_<level>_<n> and clock_trunk_<n> buffers with
+# clock_pad_<n> delay pads. The rest are our own flow steps (scan_stitch.tcl,
+# clock_fanout.tcl, sram_clock.tcl, the routed repair). Tie cells are
+# sorted by master, so the shared ties of release 1.1 need no name.
 INSERTED = [
     (r"(input|output)\d+", "port_buffers"),
     (r"scan_(in|out)_buffer_\d+", "scan_port_buffers"),
@@ -77,6 +81,9 @@ INSERTED = [
     (r"clock_split_\d+", "clock_tree"),
     (r"delaybuf_\d+_.+", "clock_delay"),
     (r"clkload\d+", "clock_loads"),
+    (r"clock_\d+_\d+", "clock_tree"),
+    (r"clock_trunk_\d+", "clock_tree"),
+    (r"clock_pad_\d+", "clock_pads"),
     (r"clock_gate_buffer_\d+", "clock_gate_buffers"),
     (r"sram_clock_(buffer|stage|trim)_\d+", "sram_clock"),
     (r"port_clock_trim_\d+", "port_clock"),
