@@ -269,6 +269,35 @@ signoff: repair report-route
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
 
+# Power by cell class
+# Sign-off's power check writes the power of every instance of the database
+# it read. No prerequisite is rebuilt here, because the table must stay that
+# database's: run it after make signoff, or point POWER_TABLE at another
+# sign-off run's table.
+POWER_TABLE ?= $(SIGNOFF_OUT)/jalousie/power/instances.tsv
+POWER_BAD = tests/cases/power_bad
+POWER_BAD_OUT = $(CHECKS)/power_bad
+
+power-classes:
+	mkdir -p $(CHECKS)
+	openroad -python -exit scripts/power_classes.py $(POWER_TABLE) $(REPAIR_RESULTS)/6_final.odb --out $(CHECKS)/power_classes.txt
+
+# A table written from the repaired database must pass, and each damaged
+# copy, or damaged database with its own table, must fail with its message.
+check-power-bad: repair
+	rm -rf $(POWER_BAD_OUT) && mkdir -p $(POWER_BAD_OUT)
+	openroad -python -exit $(POWER_BAD)/damage.py $(REPAIR_RESULTS)/6_final.odb $(POWER_BAD_OUT) > $(POWER_BAD_OUT)/damage.log
+	openroad -python -exit scripts/power_classes.py $(POWER_BAD_OUT)/good.tsv $(REPAIR_RESULTS)/6_final.odb > $(POWER_BAD_OUT)/good.txt
+	grep -q "^Clock-tree power" $(POWER_BAD_OUT)/good.txt
+	while IFS=$$'\t' read -r fault message; do \
+	  database=$(REPAIR_RESULTS)/6_final.odb; \
+	  if [ -f $(POWER_BAD_OUT)/$$fault.odb ]; then database=$(POWER_BAD_OUT)/$$fault.odb; fi; \
+	  if openroad -python -exit scripts/power_classes.py $(POWER_BAD_OUT)/$$fault.tsv $$database > $(POWER_BAD_OUT)/$$fault.txt 2>&1; then \
+	    echo "not caught: $$fault"; exit 1; fi; \
+	  grep -qF -- "$$message" $(POWER_BAD_OUT)/$$fault.txt || { echo "$$fault failed without: $$message"; exit 1; }; \
+	done < $(POWER_BAD)/expected_failures.txt
+	@echo "The power classes reject every fault of $(POWER_BAD)."
+
 # B stepping as a functional ECO
 # The patched RTL is synthesised with the base's settings, and the registers
 # whose next state changed get their fan-in cones from that netlist, copied
@@ -294,7 +323,7 @@ ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/eco.mk DESIGN_JSON=$(CURDIR)/$(ECO_DESIGN_JSON) \
   WORK_HOME=$(CURDIR)/$(ECO_LAYOUT) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: eco-synth eco check-eco
+.PHONY: eco-synth eco check-eco power-classes check-power-bad
 
 $(ECO_STAMPS)/synth.sha: eco-rtl FORCE
 	@mkdir -p $(ECO_STAMPS)
