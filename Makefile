@@ -242,7 +242,8 @@ $(REPAIR_RESULTS)/6_final.gds: $(STAMPS)/repair.sha $(RESULTS)/6_final.gds
 # is printed when both are done. SIGNOFF_FLAGS is passed to both sign-off
 # runs (--release for a release), and each run takes SIGNOFF_JOBS of the
 # cores.
-SIGNOFF_CHECKS = check-clock check-clock-bad check-floorplan check-reset check-reset-final check-reset-bad check-scan check-scan-bad
+SIGNOFF_CHECKS = check-clock check-clock-bad check-floorplan check-reset check-reset-final check-reset-bad check-scan check-scan-bad \
+  check-power-bad
 ECO_SIGNOFF_CHECKS = check-eco
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS = 7
