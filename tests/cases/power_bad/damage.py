@@ -68,7 +68,7 @@ def main():
     # Database faults, each with a table of its own
     # A NAND gate reads a register's clock net, and so is clock logic that is
     # neither a buffer nor a load.
-    clock, buffer = clock_leaf(block)
+    clock = clock_leaf(block)[0]
     gate = next(instance for instance in block.getInsts() if instance.getMaster().getName() == "sg13g2_nand2_1")
     gate.findITerm("A").disconnect()
     gate.findITerm("A").connect(clock)
