@@ -49,6 +49,12 @@ def fail(message):
     sys.exit(1)
 
 
+# Antenna diodes draw a little negative internal power, so a sum that
+# rounds to zero is shown as 0 rather than -0.
+def rounded(value, digits):
+    return round(value, digits) + 0.0
+
+
 def some(names, count=5):
     names = sorted(names)
     return ", ".join(names[:count]) + (f" and {len(names) - count} more" if len(names) > count else "")
@@ -273,7 +279,8 @@ def main():
     lines = [f"Power by cell class, {arguments.table} on {arguments.database}",
              f"{'class':28s} {'cells':>8s} {'mW':>10s} {'share':>7s}"]
     for key, text in CLASSES:
-        lines.append(f"{text:28s} {len(watts[key]):8,d} {power[key] * 1e3:10.3f} {100 * power[key] / total:6.1f}%")
+        lines.append(f"{text:28s} {len(watts[key]):8,d} {rounded(power[key] * 1e3, 3):10.3f}"
+                     f" {rounded(100 * power[key] / total, 1):6.1f}%")
     lines.append(f"{'total':28s} {len(rows):8,d} {total * 1e3:10.3f} {100.0:6.1f}%")
     lines.append(f"\nClock-tree power (tree buffers and dummy loads): {clock_tree * 1e3:.3f} mW,"
                  f" {100 * clock_tree / total:.1f}% of {total * 1e3:.3f} mW")
