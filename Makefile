@@ -273,7 +273,7 @@ signoff: repair report-route
 # Power by cell class
 # Sign-off's power check writes the power of every instance of the database
 # it read. No prerequisite is rebuilt here, because the table must stay that
-# database's: run it after make signoff, or point POWER_TABLE at another
+# database's. Run it after make signoff, or point POWER_TABLE at another
 # sign-off run's table.
 POWER_TABLE ?= $(SIGNOFF_OUT)/jalousie/power/instances.tsv
 POWER_BAD = tests/cases/power_bad
