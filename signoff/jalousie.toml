@@ -76,5 +76,15 @@ reason = "reserved bits of the ramp status word, zero by the interface specifica
 figure = "ir_drop_mv"
 max = 12
 
+# Release 1.1: the planned clock tree and shared ties give back area and
+# power (doc/plan.rst, Clock tree).
+[[goal]]
+figure = "power_mw"
+max = 145
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1000000
+
 [decks]
 extra_rules = false
