@@ -444,6 +444,26 @@ foreach net [dict values $touched] {
 utl::info FLW 871 "[dict size $touched] nets routed again."
 global_route -end_incremental
 
+# Registers and tree cells moved
+# The tree is built for the routed block at its own stage, so none should
+# move here. Any that did is named in the log.
+set moved_registers 0
+set moved_tree 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] eq [$inst getLocation]} {
+    continue
+  }
+  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+    incr moved_registers
+    utl::info FLW 887 "Register $name moved."
+  } elseif {[regexp {^(sram_)?clock_} $name]} {
+    incr moved_tree
+    utl::info FLW 887 "Tree cell $name moved."
+  }
+}
+utl::info FLW 886 "$moved_registers registers and $moved_tree tree cells moved."
+
 # Detailed route and fill
 detailed_route -output_drc $::env(REPAIR_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 write_db $::env(REPAIR_DIR)/routed.odb
