@@ -348,13 +348,11 @@ proc unlock {instances} {
 # their old wires. In the first trial of the second round it moved 81 cells
 # by up to 22 um, and one register's output net, rerouted to a moved hold
 # cell, fell from 111 to 73 fF: that path, +0.059 ns at sign-off before,
-# came out -0.017 ns at the fast corner. In the second round every placed
-# cell is therefore locked while hold cells go in, so that they take free
-# sites and nothing else moves.
-set held {}
-if {!$full_round} {
-  set held [lock_unchanged]
-}
+# came out -0.017 ns at the fast corner. Every placed cell is therefore
+# locked while hold cells go in, so that they take free sites and nothing
+# else moves. In the first round too, where it had pushed 26 registers aside
+# on the first routed block of the planned tree.
+set held [lock_unchanged]
 repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -verbose
 unlock $held
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
