@@ -21,8 +21,18 @@ proc macro_boxes {} {
 # A point with a macro straight above it and another straight below lies in
 # the channel between them. Every other point lies in the open area of the
 # north band and the spine. Clusters never mix regions, so no cluster spans
-# a macro.
+# a macro. A macro's own pin lies inside its box, and counts on the side of
+# the nearer edge, where its pin row faces: a tie for the bit masks of a
+# ramp buffer facing down was once shared with registers above the macro,
+# and its wire round the macro broke the pins' slew limit.
 proc region_of {boxes x y} {
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$x >= $left && $x <= $right && $y > $bottom && $y < $top} {
+      set y [expr {$y - $bottom < $top - $y ? $bottom - 1 : $top + 1}]
+      break
+    }
+  }
   set above ""
   set below ""
   foreach box $boxes {
