@@ -316,3 +316,33 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 1,077,783 base, 1,079,113 B stepping
      - 21-release
+   * - Release 1.0 rebuilt from 31ce55f (make repair in a worktree), power check only, split by cell class
+     - 31ce55f
+     - routed repair, sign-off power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 22-release-1.0-power-by-class
+   * - Planned clock tree, trial A at the clock-tree stage (trials before it in the record)
+     - d410415
+     - clock tree
+     - +0.05 (flow)
+     - 0
+     - +0.05 (flow)
+     - 
+     - 
+     - 
+     - 23-planned-clock-tree
+   * - Trial A routed, repaired and signed off: SIGNOFF FAIL on two tie-driven SRAM bit-mask pins (slew 0.404 ns against 0.38 ns, fast) and the old record; 26 registers moved by the repair; plan's port skew and SRAM lead missed
+     - d410415 (repair d9ac5ad)
+     - sign-off, B stepping ECO and its checks
+     - +0.222 (sign-off)
+     - 0
+     - +0.171 / +0.046 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 973,181
+     - 24-planned-tree-routed
