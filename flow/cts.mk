@@ -22,6 +22,10 @@ export CLOCK_LEAF_BUFFER = sg13g2_buf_2
 export CLOCK_SLEW = 0.15
 export CLOCK_UPPER_SLEW = 0.10
 
+# Clock wire resistance (kohm per um) and capacitance (pF per um) for the
+# tree's estimates, from the first routed trial's extraction (flow/cts.tcl)
+export CLOCK_WIRE_RC = 0.9e-3 0.10e-3
+
 # Repeaters on clock wires longer than this (um), and the delay (ns, slow
 # corner) of one pad of the leaf size on an early branch
 export CLOCK_WIRE_REACH = 350

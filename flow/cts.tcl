@@ -21,6 +21,20 @@ foreach pin [$clock_net getITerms] {
   }
 }
 
+# Clock wire for the tree's estimates
+# The platform's clock wire, 2.5 ohm and 0.145 fF per um, is that of the
+# lower layers. Routed, the tree's long nets run higher: in the first
+# routed trial a 337 um trunk segment extracted at 305 ohm and 25 fF, and
+# the tree came out 0.25 ns faster at its mean than estimated, more on its
+# repeated wires than on its pads and SRAM stages, so the SRAM leads fell
+# to 0.38 to 0.65 ns. The tree is estimated with CLOCK_WIRE_RC instead,
+# scaled to each corner as the signal wires are.
+foreach corner $::env(CORNERS) {
+  lassign $::env(CLOCK_WIRE_RC) resistance capacitance
+  set scale [dict get {slow 1.12 fast 0.88} $corner]
+  set_wire_rc -corner $corner -clock -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+}
+
 # Tree
 # Sizes and pads are chosen on the propagated clock.
 source $::env(FLOW_DIR)/clock_tree.tcl
