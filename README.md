@@ -10,6 +10,28 @@ Two revisions ship. The base, `jalousie`, freezes the reference for a ramp that 
 
 Release 1.0 is commit 31ce55f. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it (run 21) gave SIGNOFF PASS for both revisions with the release bars and an empty pending list, and every project check passed with its bad case. `make handoff` then wrote the hand-off views of both revisions from that build.
 
+## Release 1.1, in progress
+
+Release 1.1 keeps the RTL, outline, macros, pins and grid of release 1.0 and replaces its clock tree, which the flow's builder had made of 2,279 `sg13g2_buf_16` and 710 dummy loads, with a tree planned from its sinks (doc/plan.rst, Clock tree, reviewed in doc/design_review.rst as DR-14 to DR-17 and DR-22 to DR-30), and shares tie cells by location. Release 1.1 is not made yet: no commit is release 1.1, and release 1.0 (31ce55f) is the signed-off design. A worktree or clone of 31ce55f rebuilds release 1.0 with `make signoff SIGNOFF_FLAGS=--release` (run 21), or its database alone with `make repair` (run 22).
+
+The first routed trial of the new tree (run 24, flow at d410415, built by hand stage by stage in one build, not a release run) against release 1.0:
+
+| Figure | 1.1 target | Release 1.0, run 21 (31ce55f) | 1.1 trial, run 24 (d410415) | Status of the trial |
+|---|---|---|---|---|
+| Power at the workload, `power_mw` | at most 145 mW | 164.5 mW | 132.06 mW | met |
+| Clock-tree power (tree buffers, dummy loads, gate and SRAM clock buffers; `make power-classes`) | at most 30 mW | 53.67 mW (run 22, rebuild of 31ce55f) | 22.82 mW | met |
+| Standard-cell area, `cell_area_um2` | at most 1,000,000 um2 | 1,077,783 um2 | 973,181 um2 | met |
+| Registers and tree cells moved by the routed repair | none | 266 | 26 registers, 0 tree cells | missed; the repair now locks placed cells in both rounds (0a56ea4) |
+| B stepping ECO on the 1.1 base | at most 150 cells, frozen check passes | 71 | 83 added, 1 moved, every new flop on an existing leaf | size met; its sign-off and frozen check not run |
+| Setup, slow, and hold at every corner | at least 0 | +0.264 ns, +0.163 / +0.093 / +0.043 ns | +0.222 ns, +0.171 / +0.109 / +0.046 ns | met |
+| Port-register skew from the mean, the plan's limit | 0.30 ns | 0.278 ns | 0.410 ns in sign-off (its own limit 0.5 ns passes) | missed |
+| SRAM clock lead at slow | 0.80 plus or minus 0.15 ns | 0.716 to 0.843 ns | 0.374 to 0.647 ns | missed |
+| Clock-pin slew, typical | 150 ps | 72 ps | 103.7 ps | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | two tie-driven SRAM bit-mask pins at 0.404 ns against 0.38 ns, fast | missed; ties now follow the pin row's side (04b3f1e) |
+| IR drop, DRC, LVS, antennas | 12 mV share, clean | 2.31 mV, clean | 1.91 mV, clean | met |
+
+The trial's causes and fixes are in runs/24-planned-tree-routed.rst: the routed tree's long wires came out five times lighter in RC than the clock-tree stage's estimate, so the padded branches and the SRAM clocks ended late against the rest. The clock-tree stage now estimates the tree with the extracted clock wire (1abd86c). Every change since run 24 still has to be built and signed off, and release 1.1 is then one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone.
+
 ## Targets and measured results
 
 Every figure but the bench row comes from run 21 (runs/21-release.rst), the run of record: `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of 31ce55f with `build/` linked to an empty folder, which built the base from synthesis to GDS, ran the B stepping's ECO on it, ran the project's checks on both and gave SIGNOFF PASS for `jalousie` and `jalousie-eco`.
@@ -46,7 +68,7 @@ The bench, coverage and mutant figures come from bench runs at commit e27b7ea (t
 
 ## Status
 
-Both revisions are signed off, and nothing is on the pending list. Release 1.0 is commit 31ce55f. In the bench, every mutant that survives the sign-off draw or the draws of seeds 1 to 9 has an argument that no input reaches it, and a hand copy of it passes every run. Still weak: the short resets catch two of the reset mutants at only three points of their sweep each, and the stalled resets are placed from the output latency of 31 cycles (tb/README.rst, Mutants).
+Release 1.0 (31ce55f): both revisions are signed off, and nothing is on the pending list. The table above is release 1.0's, from run 21. Release 1.1 is in progress (see its section). In the bench, every mutant that survives the sign-off draw or the draws of seeds 1 to 9 has an argument that no input reaches it, and a hand copy of it passes every run. Still weak: the short resets catch two of the reset mutants at only three points of their sweep each, and the stalled resets are placed from the output latency of 31 cycles (tb/README.rst, Mutants).
 
 How the release was made. Run 21 cloned 31ce55f into a fresh folder, linked `build/` to an empty folder, and ran one `make signoff SIGNOFF_FLAGS=--release` from start to finish, with no file or time set by hand and no stage taken from another build (runs/21-release.rst). It took 4 hours 34 minutes on 15 cores. The locked limits stood beside the clone, so both sign-off runs judged `lock` too. `make handoff` and `make handoff-check-bad` then ran in the same clone. The flow reproduced exactly: the finished base's database and netlist equal those of run 19, which had been assembled by hand from runs 17 and 18 (runs/19-second-repair-round.rst), and its GDS differs from run 19's only in time stamps.
 
