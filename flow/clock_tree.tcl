@@ -71,6 +71,9 @@ proc pin_middle {pins} {
   set ys {}
   foreach pin $pins {
     lassign [$pin getAvgXY] found x y
+    if {[dict exists $::projected $pin]} {
+      lassign [dict get $::projected $pin] x y
+    }
     lappend xs $x
     lappend ys $y
   }
@@ -105,9 +108,31 @@ proc add_clock_buffer {pins level {location ""}} {
 }
 
 # One level of clusters
-# Nodes in a channel between macros are clustered there while the channel
-# still has a full cluster of them. Fewer join the open area, where their
-# buffer goes to the channel's mouth or beyond.
+# Leaves are clustered within their region. Above them, nodes in a channel
+# between macros are clustered there while the channel still has a full
+# cluster of them. Fewer join the open area as if they
+# stood at the channel's mouth on the spine, so that they are grouped with
+# their neighbours there, never with another channel's across a macro, and
+# their parent goes to the spine. The first routed trial had a parent of
+# two channels' leaves pushed off a macro into the wrong channel, whose
+# wire went round the macro and left its bank 0.4 ns late.
+set ::projected [dict create]
+proc channel_mouth {region} {
+  global boxes core
+  set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+  set edges {}
+  foreach box $boxes {
+    lassign $box left bottom right top name
+    if {$name in $region} {
+      lappend edges [expr {($left + $right) / 2 < $middle ? $right : $left}]
+    }
+  }
+  if {[lindex $edges 0] < $middle} {
+    return [expr {[tcl::mathfunc::max {*}$edges] + 1}]
+  }
+  return [expr {[tcl::mathfunc::min {*}$edges] - 1}]
+}
+
 proc cluster_level {nodes capacity {span 0}} {
   global boxes
   set regions [dict create]
@@ -122,8 +147,13 @@ proc cluster_level {nodes capacity {span 0}} {
   }
   set groups {}
   dict for {region points} $regions {
-    if {[llength $points] < $capacity} {
-      lappend open {*}$points
+    if {[llength $points] < $capacity && $span == 0} {
+      set mouth [channel_mouth $region]
+      foreach point $points {
+        lassign $point x y pin
+        dict set ::projected $pin [list $mouth $y]
+        lappend open [list $mouth $y $pin]
+      }
     } else {
       lappend groups {*}[cluster_points $points $capacity $span]
     }

@@ -48,7 +48,7 @@ proc region_of {boxes x y} {
     }
   }
   if {$above ne "" && $below ne ""} {
-    return "[lindex $below 1] [lindex $above 1]"
+    return [list [lindex $below 1] [lindex $above 1]]
   }
   return open
 }
