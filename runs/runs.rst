@@ -346,3 +346,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 973,181
      - 24-planned-tree-routed
+   * - Trial C, the tree estimated with the extracted clock wire: global route stopped with congestion after its hold repair, lane 2 odd bank again behind a parent across a macro
+     - 1abd86c
+     - global route (failed)
+     - -0.441 (global route)
+     - -24.7
+     - -0.034 after repair
+     - 0 before the repair, congestion after
+     - 
+     - 
+     - 25-clock-wire-estimate

@@ -1,0 +1,36 @@
+The tree estimated with the extracted clock wire, trial C
+=========================================================
+
+Run 24 showed the routed tree's long wires to be about a fifth of the clock-tree stage's estimate in RC. Trial C repeated the clock-tree stage of run 23 (same placement) with the clock wire of the tree's estimates set to 0.9 ohm and 0.10 fF per um (CLOCK_WIRE_RC) and with pads placed off the halos, the flow of 1abd86c, and went on to global route (``make global-route``).
+
+Clock-tree stage
+----------------
+
+.. code-block:: text
+
+   [INFO FLW-0942] Clock tree of 1961 buffers, 275 of them repeaters on long wires, 9 levels above the registers.
+   [INFO FLW-0944] Clock buffers by size: 624 sg13g2_buf_4, 23 sg13g2_buf_16, 189 sg13g2_buf_8, 1125 sg13g2_buf_2.
+   [INFO FLW-0950] Latest register clock before the pads 3.444 ns at the slow corner.
+   [INFO FLW-0949] 1086 delay pads on early branches.
+   [INFO FLW-0945] Register clock at the slow corner: mean 3.464 ns, 3.383 to 3.775 ns over 8428 registers.
+   [INFO RSZ-0032] Inserted 273 hold buffers.
+   worst slack max 0.03
+   worst slack min 0.05
+
+With the lighter wire, sizing took 23 ``sg13g2_buf_16`` instead of 115, and the hold repair 273 cells instead of 447. The clock report (platform RC, so its mean is higher) gave port registers -0.124 to +0.126 ns and SRAM leads 0.730 to 0.847 ns.
+
+Global route
+------------
+
+The first global route had no overflow (26.35% usage, Metal2 50.3%, Metal3 51.0%). Setup on its parasitics was -0.441 ns. Hold began at -0.812 ns on the ramp buffer's lane 2 odd bank, whose level-2 buffer again gathered leaves of two slice channels and was pushed to the far side of a macro, as in runs 23 and 24. The hold repair brought it to -0.034 ns, and the incremental global route after it stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The congestion map of that last pass was not written, so where it lay was not read. The trial stopped there and was not routed further.
+
+Fix
+---
+
+c0d74d9 removes the lane 2 odd bank's cause: leaves stay in their region however few, and above the leaves a channel's last nodes are grouped as if they stood at the channel's mouth on the spine, so that no parent gathers two channels across a macro and every such parent goes to the spine. Trial D (flow of c0d74d9, with the tie cells of 04b3f1e) was started at the end of this work and had not finished its clock-tree stage when it was recorded.
