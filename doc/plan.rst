@@ -199,14 +199,16 @@ Leaves
 
 A leaf drives up to eight registers, the kit's fanout limit. Eight clock pins are 23.5 fF at typical, and eight neighbouring flops add 60 to 120 um of wire, about 9 to 17 fF, so a leaf carries 33 to 41 fF. ``sg13g2_buf_1`` would give 139 ps of slew at 32 fF at typical, too close to the 150 ps limit on a clock pin, while ``sg13g2_buf_2`` gives 77 to 92 ps (117 to 140 ps at slow). ``sg13g2_buf_2`` is therefore the smallest leaf buffer. The SRAM read registers sit along the macros' pin rows, so eight of them span 80 to 240 um of row and carry 38 to 60 fF. That is 165 ps and more at slow on ``sg13g2_buf_2``, so these leaves take ``sg13g2_buf_4`` (100 ps at slow, 66 ps at typical at 48 fF).
 
-Leaves are clustered by location within their own gate's bank. A bank of n registers gets the fewest leaves its size allows, n/8 rounded up, and is cut along its wider side with the registers shared between the two parts in proportion to the leaves each part gets, and so on down to single leaves. A 592-register bank thus has 74 leaves, not the 128 that halving into equal parts would give. A register with a macro straight above it and another straight below lies in that slice channel, and its leaf is formed only from registers of the same channel, so no leaf wire crosses a macro. Leaves under the gates whose banks the B stepping extends (every ``u_gate`` bank, the ``u_output`` status and pass registers) and the ungated leaves, which take its ungated flops near ``u_gate``, hold at most five registers. That leaves three spare sinks on each for the B stepping's 14 new flops, which join existing leaves of their own clock: three on the ``u_gate`` result banks, three on the candidate bank, six ungated (``hold_ramps_q`` and ``ramp_hold_q``, which the patch keeps in ``u_gate``), and one each on the output stage's status and pass banks. No ``u_input`` bank grows, because the new field is read from the configuration beat that ``u_gate`` already receives. These 1,122 registers need about 230 leaves, the other 7,306 about 915.
+Leaves are clustered by location within their own gate's bank, and a leaf's registers lie within 150 um of half perimeter, so that a sparse bank such as the input capture under the north pins gets more, shorter leaves. A bank of n registers gets the fewest leaves its size allows, n/8 rounded up, and is cut along its wider side with the registers shared between the two parts in proportion to the leaves each part gets, and so on down to single leaves. A 592-register bank thus has 74 leaves, not the 128 that halving into equal parts would give. A register with a macro straight above it and another straight below lies in that slice channel, and its leaf is formed only from registers of the same channel, so no leaf wire crosses a macro. Leaves under the gates whose banks the B stepping extends (every ``u_gate`` bank, the ``u_output`` status and pass registers) and the ungated leaves, which take its ungated flops near ``u_gate``, hold at most five registers. That leaves three spare sinks on each for the B stepping's 14 new flops, which join existing leaves of their own clock: three on the ``u_gate`` result banks, three on the candidate bank, six ungated (``hold_ramps_q`` and ``ramp_hold_q``, which the patch keeps in ``u_gate``), and one each on the output stage's status and pass banks. No ``u_input`` bank grows, because the new field is read from the configuration beat that ``u_gate`` already receives. These 1,122 registers need about 230 leaves, the other 7,306 about 915.
 
 Levels, buffers and wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Above the leaves each buffer drives up to eight buffers, clustered the same way. Inside a slice channel, buffers are clustered there while the channel still has eight of them, and fewer join the open area of the north band and the spine, so the channels' branches leave through their open ends into the spine. A buffer is placed at the middle of its loads' bounding box, which keeps its longest wire shortest, and moved off any macro to the nearest free edge.
+Above the leaves each buffer drives up to eight buffers, clustered the same way. Inside a slice channel, buffers are clustered there while the channel still has eight of them. Fewer join the open area of the north band and the spine as if they stood at the channel's mouth, so they are grouped with their neighbours on the spine and never with another channel's across a macro, and the channels' branches leave through their open ends into the spine. A buffer is placed at the middle of its loads' bounding box, which keeps its longest wire shortest, and moved off any macro to the nearest free edge.
 
 The flow's clock wire is 2.5 ohm and 0.16 fF per um at slow, so a wire's own delay grows with the square of its length. Its Elmore delay is 0.5 rcL², 25 ps at 350 um and 41 ps at 450 um, and its own 10 to 90% slew is about 2.2 times that, 0.1 ns near 450 um whatever drives it. A sink further than 350 um from its driver therefore gets repeaters along an L-shaped path, one every 350 um. The trunk from the clock pin, at the north end of the west edge, to the top of the tree near the core's centre is about 1,740 um (1,075 um across and 665 um down), or four repeaters behind the buffer at the pin, each segment just under 350 um.
+
+Routed, the tree's long nets run on the upper layers at about 0.9 ohm and 0.075 to 0.10 fF per um, a fifth of that RC (runs/24-planned-tree-routed.rst). Estimated with the flow's wire, the padded branches and the SRAM clocks came out late against the rest once routed, so the stage estimates the tree with 0.9 ohm and 0.10 fF per um. The 350 um reach is kept, and is conservative for that wire.
 
 Each buffer then takes the smallest size of the kit's buffers that keeps the slew at its loads within a limit. The stage queries the kit's buffers from ``sg13g2_buf_2`` up, by input capacitance:
 
@@ -290,7 +292,7 @@ Expected figures
 SRAM clocks
 ~~~~~~~~~~~
 
-The twelve SRAM clock pins are taken off the clock net before the tree is built. Each macro then gets a ``sg13g2_buf_8`` beside its clock pins, hung on the ungated tree net with a free sink whose arrival puts the macro 0.80 ns ahead of the register mean, and trimmed with ``sg13g2_buf_2`` stages of about 0.1 ns until it is within 0.08 ns of that.
+The twelve SRAM clock pins are taken off the clock net before the tree is built. Each macro then gets a ``sg13g2_buf_8`` beside its clock pins, which joins the ungated tree five levels above the registers, as a gate of a deep branch would. That puts it about one stage more than 0.80 ns ahead of the register mean, and ``sg13g2_buf_2`` stages of about 0.1 ns in front of it trim it to within 0.08 ns of the lead. An earlier form of the stage chose a tap after the tree was built, and a tap on the trunk slowed every register by 1.3 ns (runs/23-planned-clock-tree.rst).
 
 Sign-off derates every cell and wire 5% early and 5% late. At an SRAM input the hold check takes the register's clock early and the macro's late, so the lead shrinks by 5% of both branches below the net where they part. The SRAM taps part from the registers' branches at about 1.0 ns below the trunk, leaving about 2.3 ns of register branch and 1.5 ns of SRAM branch, so the lead acts as 0.80 - 0.05 x 3.8 = 0.61 ns at slow. At fast the cells take 0.48 to 0.53 of their slow delay, so the lead is about 0.41 ns and acts as about 0.31 ns. The macro inputs need 0.85 to 1.06 ns of hold at slow and 0.38 to 0.41 ns at fast, so 0.25 to 0.45 ns at slow and about 0.1 ns at fast remain for the hold repair. At one or two delay cells on each of the 508 SRAM inputs that is up to about 16,600 um2, which the area budget below counts.
 
