@@ -292,7 +292,7 @@ Expected figures
 SRAM clocks
 ~~~~~~~~~~~
 
-The twelve SRAM clock pins are taken off the clock net before the tree is built. Each macro then gets a ``sg13g2_buf_8`` beside its clock pins, which joins the ungated tree five levels above the registers, as a gate of a deep branch would. That puts it about one stage more than 0.80 ns ahead of the register mean, and ``sg13g2_buf_2`` stages of about 0.1 ns in front of it trim it to within 0.08 ns of the lead. An earlier form of the stage chose a tap after the tree was built, and a tap on the trunk slowed every register by 1.3 ns (runs/23-planned-clock-tree.rst).
+The twelve SRAM clock pins are taken off the clock net before the tree is built. Each macro then gets a ``sg13g2_buf_8`` beside its clock pins, which joins the ungated tree six levels above the registers, as a gate of a deep branch would. That puts it about one stage more than 0.80 ns ahead of the register mean, and ``sg13g2_buf_2`` stages of about 0.1 ns in front of it trim it to within 0.08 ns of the lead. An earlier form of the stage chose a tap after the tree was built, and a tap on the trunk slowed every register by 1.3 ns (runs/23-planned-clock-tree.rst).
 
 Sign-off derates every cell and wire 5% early and 5% late. At an SRAM input the hold check takes the register's clock early and the macro's late, so the lead shrinks by 5% of both branches below the net where they part. The SRAM taps part from the registers' branches at about 1.0 ns below the trunk, leaving about 2.3 ns of register branch and 1.5 ns of SRAM branch, so the lead acts as 0.80 - 0.05 x 3.8 = 0.61 ns at slow. At fast the cells take 0.48 to 0.53 of their slow delay, so the lead is about 0.41 ns and acts as about 0.31 ns. The macro inputs need 0.85 to 1.06 ns of hold at slow and 0.38 to 0.41 ns at fast, so 0.25 to 0.45 ns at slow and about 0.1 ns at fast remain for the hold repair. At one or two delay cells on each of the 508 SRAM inputs that is up to about 16,600 um2, which the area budget below counts.
 

@@ -34,13 +34,15 @@ export CLOCK_PAD_DELAY = 0.14
 # SRAM clocks, in ns ahead of the registers' mean at the slow corner. Each
 # macro's buffer joins the ungated tree CLOCK_SRAM_HEIGHT levels above the
 # registers, a little more than the lead, and stages of 0.1 to 0.15 ns in
-# front of it trim the rest. The tolerance is over half a stage, or the
+# front of it trim the rest. With the extracted clock wire five levels gave
+# only 0.58 to 0.74 ns, which no stage can mend, so the buffers hang a level
+# higher. The tolerance is over half a stage, or the
 # trimming can swing past it.
 export SRAM_CLOCK_LEAD = 0.8
 export SRAM_CLOCK_TOLERANCE = 0.08
 export SRAM_CLOCK_BUFFER = sg13g2_buf_8
 export SRAM_CLOCK_STAGE = sg13g2_buf_2
-export CLOCK_SRAM_HEIGHT = 5
+export CLOCK_SRAM_HEIGHT = 6
 
 # Repair after the tree, once the port budgets follow it
 export SETUP_SLACK_MARGIN = 0.05
