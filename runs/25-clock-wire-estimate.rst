@@ -33,4 +33,21 @@ The congestion map of that last pass was not written, so where it lay was not re
 Fix
 ---
 
-c0d74d9 removes the lane 2 odd bank's cause: leaves stay in their region however few, and above the leaves a channel's last nodes are grouped as if they stood at the channel's mouth on the spine, so that no parent gathers two channels across a macro and every such parent goes to the spine. Trial D (flow of c0d74d9, with the tie cells of 04b3f1e) was started at the end of this work and had not finished its clock-tree stage when it was recorded.
+c0d74d9 removes the lane 2 odd bank's cause: leaves stay in their region however few, and above the leaves a channel's last nodes are grouped as if they stood at the channel's mouth on the spine, so that no parent gathers two channels across a macro and every such parent goes to the spine. Trial D
+-------
+
+Trial D ran the flow of c0d74d9 from placement, with the tie cells of 04b3f1e (1,304 shared ties on the placement), through the clock-tree stage and global route.
+
+.. code-block:: text
+
+   [INFO FLW-0942] Clock tree of 1983 buffers, 288 of them repeaters on long wires, 9 levels above the registers.
+   [INFO FLW-0944] Clock buffers by size: 636 sg13g2_buf_4, 29 sg13g2_buf_16, 187 sg13g2_buf_8, 1131 sg13g2_buf_2.
+   [INFO FLW-0950] Latest register clock before the pads 3.148 ns at the slow corner.
+   [INFO FLW-0949] 1174 delay pads on early branches.
+   [WARNING FLW-0923] SRAM clocks up to 0.219 ns off their target.
+   [INFO FLW-0945] Register clock at the slow corner: mean 3.147 ns, 3.041 to 3.548 ns over 8428 registers.
+   [INFO RSZ-0032] Inserted 378 hold buffers.
+
+Grouping the channels' last branches at their mouths took 0.3 ns off the latest register before the pads, and the lane 2 odd bank came to +0.153 ns from the mean instead of +0.4 ns. The clock report gave port registers -0.085 to +0.106 ns. The SRAM clocks now came out late: five levels up, with the lighter wire, their leads were 0.58 to 0.74 ns with no stage to remove (0.52 to 0.76 ns in the clock report), a miss of the 0.80 plus or minus 0.15 ns. From 2a4700e the SRAM buffers hang six levels up, which is not yet built.
+
+Global route had no overflow (26.29% usage). Setup on its parasitics was -0.410 ns, as in the earlier trials, and 290 hold endpoints needed repair, against 646 in run 24 and 619 in trial C.
