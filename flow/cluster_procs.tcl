@@ -56,53 +56,29 @@ proc region_of {boxes x y} {
 # Groups of at most capacity points, by halving along the wider side
 # Each point is {x y item}, and each group a list of items. The group count
 # is the smallest that the capacity allows, and each half of a cut gets a
-# share of the points in proportion to its share of the groups.
-proc split_points {points groups} {
-  if {$groups <= 1} {
-    return [list [lmap point $points {lindex $point 2}]]
-  }
+# share of the points in proportion to its share of the groups. With a span
+# (database units), a group whose half perimeter is wider is halved again,
+# so a sparse bank gets more, smaller groups.
+proc split_points {points groups {span 0}} {
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set left [expr {$groups / 2}]
-  set cut [expr {round(double([llength $points]) * $left / $groups)}]
-  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $left] \
-    [split_points [lrange $sorted $cut end] [expr {$groups - $left}]]]
-}
-
-proc cluster_points {points capacity {span 0}} {
-  set groups [expr {([llength $points] + $capacity - 1) / $capacity}]
-  if {$span <= 0} {
-    return [split_points $points $groups]
-  }
-  return [split_wide $points $groups $span]
-}
-
-# The same, with every group's half perimeter within span (database units)
-# A group that is wider is halved again, so a sparse bank gets more, smaller
-# groups.
-proc split_wide {points groups span} {
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$groups <= 1} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width <= $span || [llength $points] < 2} {
+    if {$span <= 0 || $width + $height <= $span || [llength $points] < 2} {
       return [list [lmap point $points {lindex $point 2}]]
     }
     set groups 2
   }
-  set xs [lmap point $points {lindex $point 0}]
-  set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
   set left [expr {$groups / 2}]
   set cut [expr {round(double([llength $points]) * $left / $groups)}]
-  return [concat [split_wide [lrange $sorted 0 [expr {$cut - 1}]] $left $span] \
-    [split_wide [lrange $sorted $cut end] [expr {$groups - $left}] $span]]
+  return [concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $left $span] \
+    [split_points [lrange $sorted $cut end] [expr {$groups - $left}] $span]]
+}
+
+proc cluster_points {points capacity {span 0}} {
+  return [split_points $points [expr {([llength $points] + $capacity - 1) / $capacity}] $span]
 }
 
 # Clusters that keep to their region
