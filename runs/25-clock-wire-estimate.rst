@@ -50,4 +50,4 @@ Trial D ran the flow of c0d74d9 from placement, with the tie cells of 04b3f1e (1
 
 Grouping the channels' last branches at their mouths took 0.3 ns off the latest register before the pads, and the lane 2 odd bank came to +0.153 ns from the mean instead of +0.4 ns. The clock report gave port registers -0.085 to +0.106 ns. The SRAM clocks now came out late: five levels up, with the lighter wire, their leads were 0.58 to 0.74 ns with no stage to remove (0.52 to 0.76 ns in the clock report), a miss of the 0.80 plus or minus 0.15 ns. From 2a4700e the SRAM buffers hang six levels up, which is not yet built.
 
-Global route had no overflow (26.29% usage). Setup on its parasitics was -0.410 ns, as in the earlier trials, and 290 hold endpoints needed repair, against 646 in run 24 and 619 in trial C.
+Global route had no overflow (26.29% usage). Setup on its parasitics was -0.41 to -0.50 ns (TNS -24.6 ns), as in the earlier trials and in release 1.0's flow, and 290 hold endpoints needed repair, against 646 in run 24 and 619 in trial C. The repair brought hold to +0.050 ns with 297 cells, and the incremental global route after it finished without congestion. The stage took 14 minutes, against 53 in release 1.0's rebuild (run 22), almost all of it hold repair. Trial D was not routed further.

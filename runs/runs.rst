@@ -359,9 +359,9 @@ One row per run that decided something. Timing is at the slow corner (setup) and
    * - Trial D, channels' last branches grouped at their mouths, ties by pin-row side: SRAM leads 0.52 to 0.76 ns at the clock-tree stage (missed), port registers -0.085 to +0.106 ns
      - c0d74d9
      - global route
-     - -0.410 (global route)
-     - -24.2
-     - 290 endpoints to repair at global route
+     - -0.50 (global route)
+     - -24.6
+     - +0.050 after 297 hold cells (global route)
      - 0
      - 
      - 
