@@ -366,3 +366,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 
      - 
      - 25-clock-wire-estimate
+   * - Trial D routed: no violation; port registers up to +0.343 ns and SRAM leads 0.19 to 0.71 ns on the extraction, a level-2 buffer moved 306 um across a macro by legalization and an SRAM buffer's wire round a macro
+     - c0d74d9
+     - detailed route, finish
+     - 
+     - 
+     - 
+     - 0
+     - 0 (router)
+     - 
+     - 25-clock-wire-estimate

@@ -30,7 +30,7 @@ The first routed trial of the new tree (run 24, flow at d410415, built by hand s
 | Slew, capacitance, fanout | Liberty and SDC limits | none over | two tie-driven SRAM bit-mask pins at 0.404 ns against 0.38 ns, fast | missed; ties now follow the pin row's side (04b3f1e) |
 | IR drop, DRC, LVS, antennas | 12 mV share, clean | 2.31 mV, clean | 1.91 mV, clean | met |
 
-The trial's causes and fixes are in runs/24-planned-tree-routed.rst: the routed tree's long wires came out five times lighter in RC than the clock-tree stage's estimate, so the padded branches and the SRAM clocks ended late against the rest. The clock-tree stage now estimates the tree with the extracted clock wire (1abd86c), and groups a channel's last branches at its mouth on the spine (c0d74d9). A trial with the first fix alone (run 25, trial C) stopped at global route with congestion after its hold repair, on the bank that the second fix addresses. With both (run 25, trial D) global route had no overflow before and after its hold repair, which needed 297 cells for 290 endpoints against 646 endpoints in run 24, and port registers were within 0.11 ns of the mean at the clock-tree stage, but the SRAM clocks came out 0.52 to 0.76 ns ahead, so they now hang a level higher (2a4700e). That change, the first repair round's locked hold insertion (0a56ea4) and the ties of 04b3f1e have not yet been through routing and sign-off. Every change since run 24 still has to be built and signed off, and release 1.1 is then one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone.
+The trial's causes and fixes are in runs/24-planned-tree-routed.rst: the routed tree's long wires came out five times lighter in RC than the clock-tree stage's estimate, so the padded branches and the SRAM clocks ended late against the rest. The clock-tree stage now estimates the tree with the extracted clock wire (1abd86c), and groups a channel's last branches at its mouth on the spine (c0d74d9). A trial with the first fix alone (run 25, trial C) stopped at global route with congestion after its hold repair, on the bank that the second fix addresses. With both (run 25, trial D) global route had no overflow before and after its hold repair, which needed 297 cells for 290 endpoints against 646 endpoints in run 24, and port registers were within 0.11 ns of the mean at the clock-tree stage, but the SRAM clocks came out 0.52 to 0.76 ns ahead, so they now hang a level higher (2a4700e). That change, the first repair round's locked hold insertion (0a56ea4) and the ties of 04b3f1e have not yet been through routing and sign-off. Trial D, routed, still missed the port skew and the SRAM lead, because legalization moved one tree buffer across a macro and one SRAM buffer's wire goes round a macro without a repeater (runs/25-clock-wire-estimate.rst), which the tree stage does not yet prevent. Every change since run 24 still has to be built and signed off, and release 1.1 is then one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone.
 
 ## Targets and measured results
 
