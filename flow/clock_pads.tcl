@@ -75,7 +75,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         }
         set load $pin
         for {set index 0} {$index < $count} {incr index} {
-          set load [add_clock_buffer [list $load] pad [free_location {*}[lrange [$load getAvgXY] 1 2]]]
+          set load [add_clock_buffer [list $load] pad [lrange [$load getAvgXY] 1 2]]
           incr added
         }
         if {$count} {

@@ -33,18 +33,64 @@ utl::info FLW 940 "Clock buffers by drive: [join $clock_buffers {, }]."
 
 # Placement away from the macros
 # A buffer whose cluster centre falls on a macro or its halo goes to the
-# nearest edge of that box inside the core.
-proc free_location {x y} {
-  global boxes core
-  for {set step 0} {$step < 4} {incr step} {
-    set inside ""
-    foreach box $boxes {
-      lassign $box left bottom right top
-      if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
-        set inside $box
-        break
-      }
+# nearest edge of that box inside the core. From there it takes the nearest
+# bin of the same region that still has room for a tree cell. In the trial
+# that first grouped the channels at their mouths, a level-2 buffer was put
+# at a halo edge among the pin-row read registers, found no free site
+# there, and legalization moved it 306 um across a macro into the next
+# channel.
+set site [[lindex [$block getRows] 0] getSite]
+set bin_width [expr {24 * [$site getWidth]}]
+set bin_height [expr {3 * [$site getHeight]}]
+set cell_room [expr {$::env(CLOCK_CELL_ROOM) * $dbu * $dbu}]
+array set room {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set j [expr {([$box yMin] - [$core yMin]) / $bin_height}]
+  for {set x [$box xMin]} {$x < [$box xMax]} {set x $next} {
+    set i [expr {($x - [$core xMin]) / $bin_width}]
+    set next [expr {min([$box xMax], [$core xMin] + ($i + 1) * $bin_width)}]
+    set area [expr {($next - $x) * [$box dy]}]
+    if {[info exists room($i,$j)]} {
+      set room($i,$j) [expr {$room($i,$j) + $area}]
+    } else {
+      set room($i,$j) $area
     }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set key "[expr {($x - [$core xMin]) / $bin_width}],[expr {($y - [$core yMin]) / $bin_height}]"
+  if {[info exists room($key)]} {
+    set room($key) [expr {$room($key) - [[$inst getMaster] getWidth] * [[$inst getMaster] getHeight]}]
+  }
+}
+set reach $::env(CLOCK_ROOM_REACH)
+set bin_offsets {}
+for {set di -$reach} {$di <= $reach} {incr di} {
+  for {set dj -$reach} {$dj <= $reach} {incr dj} {
+    lappend bin_offsets [list [expr {abs($di) + abs($dj)}] $di $dj]
+  }
+}
+set bin_offsets [lsort -integer -index 0 $bin_offsets]
+
+proc inside_box {x y} {
+  foreach box $::boxes {
+    lassign $box left bottom right top
+    if {$x > $left && $x < $right && $y > $bottom && $y < $top} {
+      return $box
+    }
+  }
+  return ""
+}
+
+proc free_location {x y} {
+  global core bin_width bin_height room cell_room
+  for {set step 0} {$step < 4} {incr step} {
+    set inside [inside_box $x $y]
     if {$inside eq ""} {
       break
     }
@@ -61,6 +107,27 @@ proc free_location {x y} {
     }
     lassign $best distance x y
   }
+  set region [region_of $::boxes $x $y]
+  set i0 [expr {($x - [$core xMin]) / $bin_width}]
+  set j0 [expr {($y - [$core yMin]) / $bin_height}]
+  foreach offset $::bin_offsets {
+    lassign $offset distance di dj
+    set key "[expr {$i0 + $di}],[expr {$j0 + $dj}]"
+    if {![info exists room($key)] || $room($key) < $cell_room} {
+      continue
+    }
+    set left [expr {[$core xMin] + ($i0 + $di) * $bin_width}]
+    set bottom [expr {[$core yMin] + ($j0 + $dj) * $bin_height}]
+    set bin_x [expr {min(max($x, $left + $bin_width / 4), $left + 3 * $bin_width / 4)}]
+    set bin_y [expr {min(max($y, $bottom + $bin_height / 4), $bottom + 3 * $bin_height / 4)}]
+    if {[inside_box $bin_x $bin_y] ne "" || [region_of $::boxes $bin_x $bin_y] ne $region} {
+      continue
+    }
+    set room($key) [expr {$room($key) - $cell_room}]
+    return [list $bin_x $bin_y]
+  }
+  utl::warn FLW 947 [format "No room for a tree cell within %d bins of (%.1f, %.1f) um." $::env(CLOCK_ROOM_REACH) \
+    [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
   return [list $x $y]
 }
 
@@ -99,9 +166,9 @@ proc add_clock_buffer {pins level {location ""}} {
     $pin connect $net
   }
   if {$location eq ""} {
-    set location [free_location {*}[pin_middle $pins]]
+    set location [pin_middle $pins]
   }
-  lassign $location x y
+  lassign [free_location {*}$location] x y
   $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   return [$buffer findITerm A]
@@ -165,40 +232,82 @@ proc cluster_level {nodes capacity {span 0}} {
 }
 
 # Long wires
-# The flow's clock wire is about 2.5 ohm and 0.16 fF per um at the slow
-# corner, so a wire's own slew grows with the square of its length and
-# passes 0.1 ns near 450 um whatever drives it. Each sink further than
-# CLOCK_WIRE_REACH from its driver gets repeaters along an L-shaped path,
-# the longer leg first, one every CLOCK_WIRE_REACH.
+# Each sink further than CLOCK_WIRE_REACH along its wire's path gets
+# repeaters, one every CLOCK_WIRE_REACH, so that every buffer is sized for
+# the wire it really drives. Between
+# two points of the open area the path turns at the lower point's x and the
+# higher point's y, so it runs along the spine and the north band and never
+# over a macro. A point in a channel is reached through the channel's mouth
+# at its own height. In the first grouped trial an SRAM buffer 294 um from
+# its parent in a straight line was 880 um away round the macro, and got no
+# repeater.
+proc wire_path {from to} {
+  set points [list $from]
+  set from_region [region_of $::boxes {*}$from]
+  set to_region [region_of $::boxes {*}$to]
+  if {$from_region ne $to_region} {
+    if {$from_region ne "open"} {
+      lappend points [list [channel_mouth $from_region] [lindex $from 1]]
+    }
+    if {$to_region ne "open"} {
+      lappend points [list [channel_mouth $to_region] [lindex $to 1]]
+    }
+  }
+  lappend points $to
+  set path [list $from]
+  foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+    lassign $start start_x start_y
+    lassign $end end_x end_y
+    if {$start_y < $end_y} {
+      lappend path [list $start_x $end_y] $end
+    } else {
+      lappend path [list $end_x $start_y] $end
+    }
+  }
+  return $path
+}
+
+proc path_length {path} {
+  set length 0
+  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    set length [expr {$length + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+  }
+  return $length
+}
+
+proc point_along {path along} {
+  foreach start [lrange $path 0 end-1] end [lrange $path 1 end] {
+    lassign $start start_x start_y
+    lassign $end end_x end_y
+    set length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+    if {$along <= $length && $length > 0} {
+      set fraction [expr {double($along) / $length}]
+      return [list [expr {round($start_x + $fraction * ($end_x - $start_x))}] \
+        [expr {round($start_y + $fraction * ($end_y - $start_y))}]]
+    }
+    set along [expr {$along - $length}]
+  }
+  return [lindex $path end]
+}
+
 set ::clock_repeaters 0
 proc repeat_long_wires {net} {
   global dbu
   set reach [expr {$::env(CLOCK_WIRE_REACH) * $dbu}]
   set driver [clock_driver $net]
   regexp {^clock_(\d+|trunk)_\d+$} [$driver getName] -> level
-  lassign [[$driver findITerm X] getAvgXY] found driver_x driver_y
+  set source [lrange [[$driver findITerm X] getAvgXY] 1 2]
   foreach pin [clock_sinks $net] {
-    lassign [$pin getAvgXY] found sink_x sink_y
-    set dx [expr {$sink_x - $driver_x}]
-    set dy [expr {$sink_y - $driver_y}]
-    set length [expr {abs($dx) + abs($dy)}]
+    set path [wire_path $source [lrange [$pin getAvgXY] 1 2]]
+    set length [path_length $path]
     set count [expr {int(ceil(double($length) / $reach)) - 1}]
     if {$count < 1} {
       continue
     }
     set load $pin
     for {set index $count} {$index >= 1} {incr index -1} {
-      set along [expr {double($length) * $index / ($count + 1)}]
-      if {abs($dx) >= abs($dy)} {
-        set first [expr {min($along, abs($dx))}]
-        set x [expr {$driver_x + round($first * ($dx < 0 ? -1 : 1))}]
-        set y [expr {$driver_y + round(($along - $first) * ($dy < 0 ? -1 : 1))}]
-      } else {
-        set first [expr {min($along, abs($dy))}]
-        set y [expr {$driver_y + round($first * ($dy < 0 ? -1 : 1))}]
-        set x [expr {$driver_x + round(($along - $first) * ($dx < 0 ? -1 : 1))}]
-      }
-      set load [add_clock_buffer [list $load] $level [free_location $x $y]]
+      set point [point_along $path [expr {double($length) * $index / ($count + 1)}]]
+      set load [add_clock_buffer [list $load] $level $point]
       incr ::clock_repeaters
     }
     $load connect $net
@@ -300,7 +409,8 @@ foreach pin [register_sinks $root] {
 }
 
 # SRAM clock buffers
-# Each macro gets a buffer beside its clock pins, just outside the halo,
+# Each macro gets a buffer beside its clock pins, in the nearest room
+# outside the halo,
 # which joins the ungated tree CLOCK_SRAM_HEIGHT levels above the registers.
 # Its clock then arrives some stages ahead of theirs, and flow/sram_clock.tcl
 # trims it to the lead.
@@ -315,12 +425,13 @@ dict for {macro pins} $groups {
   lassign [pin_centre $pins] x y
   set box [[$block findInst $macro] getBBox]
   if {$y - [$box yMin] < [$box yMax] - $y} {
-    set y [expr {[$box yMin] - round($halo_y * $dbu) - [$sram_master getHeight]}]
+    set y [expr {[$box yMin] - round($halo_y * $dbu) - [$sram_master getHeight] / 2}]
   } else {
-    set y [expr {[$box yMax] + round($halo_y * $dbu)}]
+    set y [expr {[$box yMax] + round($halo_y * $dbu) + [$sram_master getHeight] / 2}]
   }
+  lassign [free_location $x $y] x y
   set buffer [odb::dbInst_create $block $sram_master "sram_clock_buffer_$index"]
-  $buffer setLocation $x $y
+  $buffer setLocation [expr {$x - [$sram_master getWidth] / 2}] [expr {$y - [$sram_master getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "sram_clock_$index"]
   $net setSigType CLOCK

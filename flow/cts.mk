@@ -31,6 +31,14 @@ export CLOCK_WIRE_RC = 0.9e-3 0.10e-3
 export CLOCK_WIRE_REACH = 350
 export CLOCK_PAD_DELAY = 0.14
 
+# Room for tree cells
+# Each tree cell takes the nearest bin (24 sites by 3 rows, about 130 um2)
+# of its region with CLOCK_CELL_ROOM um2 free, within CLOCK_ROOM_REACH bins,
+# and legalization moves further than CLOCK_MOVE_LIMIT um are reported.
+export CLOCK_CELL_ROOM = 20
+export CLOCK_ROOM_REACH = 8
+export CLOCK_MOVE_LIMIT = 25
+
 # SRAM clocks, in ns ahead of the registers' mean at the slow corner. Each
 # macro's buffer joins the ungated tree CLOCK_SRAM_HEIGHT levels above the
 # registers, a little more than the lead, and stages of 0.1 to 0.15 ns in

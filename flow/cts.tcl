@@ -43,11 +43,50 @@ source $::env(FLOW_DIR)/clock_sizes.tcl
 source $::env(FLOW_DIR)/clock_pads.tcl
 orfs_write_db $::env(RESULTS_DIR)/4_0_clock_tree.odb
 
+# Tree cells and their locations
+proc tree_locations {} {
+  set locations [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_* [$inst getName]] || [string match sram_clock_* [$inst getName]]} {
+      dict set locations [$inst getName] [$inst getLocation]
+    }
+  }
+  return $locations
+}
+
+# Tree cells that legalization moved further than CLOCK_MOVE_LIMIT (um)
+proc report_tree_moves {before} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  set largest 0.0
+  dict for {name location} $before {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    lassign $location x y
+    lassign [$inst getLocation] new_x new_y
+    set distance [expr {double(abs($new_x - $x) + abs($new_y - $y)) / $dbu}]
+    set largest [expr {max($largest, $distance)}]
+    if {$distance > $::env(CLOCK_MOVE_LIMIT)} {
+      utl::warn FLW 948 [format "Legalization moved tree cell %s by %.1f um." $name $distance]
+      incr moved
+    }
+  }
+  utl::info FLW 952 [format "Legalization moved %d tree cells further than %s um, at most %.1f um." \
+    $moved $::env(CLOCK_MOVE_LIMIT) $largest]
+}
+
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+set locations [tree_locations]
 detailed_placement
+report_tree_moves $locations
 source $::env(FLOW_DIR)/sram_clock.tcl
+set locations [tree_locations]
 detailed_placement
+report_tree_moves $locations
 
 # Port budgets from the built tree
 # The constraints count port delays from the registers' mean arrival, which
@@ -62,7 +101,9 @@ source $::env(FLOW_DIR)/clock_summary.tcl
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
+set locations [tree_locations]
 detailed_placement
+report_tree_moves $locations
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -446,9 +446,12 @@ foreach name [lsort [dict keys $flops]] {
   if {$leaf eq ""} {
     utl::error FLW 970 "$name: no clock leaf of $clock has room."
   }
+  # The leaf's centre is taken before the flop joins it. Counted with the
+  # flop, which still stands at the origin, it drew a leaf of one register
+  # halfway there, 600 um from its buffer.
+  lassign [flop_centre $leaf] leaf_x leaf_y
   [$flop findITerm CLK] connect $leaf
   dict set leaf_of $name [$leaf getName]
-  lassign [flop_centre $leaf] leaf_x leaf_y
   lassign [dict get $places $flop] x y
   set x [expr {$leaf_x + max(-$reach, min($reach, $x - $leaf_x))}]
   set y [expr {$leaf_y + max(-$reach, min($reach, $y - $leaf_y))}]
