@@ -204,9 +204,9 @@ Leaves are clustered by location within their own gate's bank, and a leaf's regi
 Levels, buffers and wires
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Above the leaves each buffer drives up to eight buffers, clustered the same way. Inside a slice channel, buffers are clustered there while the channel still has eight of them. Fewer join the open area of the north band and the spine as if they stood at the channel's mouth, so they are grouped with their neighbours on the spine and never with another channel's across a macro, and the channels' branches leave through their open ends into the spine. A buffer is placed at the middle of its loads' bounding box, which keeps its longest wire shortest, and moved off any macro to the nearest free edge.
+Above the leaves each buffer drives up to eight buffers, clustered the same way. Inside a slice channel, buffers are clustered there while the channel still has eight of them. Fewer join the open area of the north band and the spine as if they stood at the channel's mouth, so they are grouped with their neighbours on the spine and never with another channel's across a macro, and the channels' branches leave through their open ends into the spine. A buffer is placed at the middle of its loads' bounding box, which keeps its longest wire shortest, and moved off any macro to the nearest free edge. From there it takes the nearest bin of its own region (24 sites by three rows) that has 20 um2 free. Legalization otherwise moves a buffer whose spot is already full, and in run 25 it moved a buffer placed among the read registers at a halo edge 306 um across a macro. Moves of tree cells over 25 um are reported at the tree stage.
 
-The flow's clock wire is 2.5 ohm and 0.16 fF per um at slow, so a wire's own delay grows with the square of its length. Its Elmore delay is 0.5 rcL², 25 ps at 350 um and 41 ps at 450 um, and its own 10 to 90% slew is about 2.2 times that, 0.1 ns near 450 um whatever drives it. A sink further than 350 um from its driver therefore gets repeaters along an L-shaped path, one every 350 um. The trunk from the clock pin, at the north end of the west edge, to the top of the tree near the core's centre is about 1,740 um (1,075 um across and 665 um down), or four repeaters behind the buffer at the pin, each segment just under 350 um.
+The tree is estimated with the clock wire that extraction gave in the first routed trial, 0.9 ohm and 0.10 fF per um, against the flow's 2.5 ohm and 0.16 fF of the lower layers (flow/cts.tcl). A sink further than 350 um along its wire's path gets repeaters, one every 350 um, so that each segment carries about 35 fF of wire and one buffer input, which ``sg13g2_buf_8`` drives with about 60 ps of slew at slow (the trunk at run 24's sign-off). The path runs in the open area and turns at the lower end's x and the higher end's y, so it follows the spine and the north band. A point in a slice channel is reached through the channel's mouth at its own height. In a straight line an SRAM clock buffer in channel 0 was 294 um from its parent in the north band, but its wire went about 880 um round the macro and had no repeater (run 25). The trunk from the clock pin, at the north end of the west edge, to the top of the tree near the core's centre is about 1,740 um (1,075 um across and 665 um down), or four repeaters behind the buffer at the pin, each segment just under 350 um.
 
 Routed, the tree's long nets run on the upper layers at about 0.9 ohm and 0.075 to 0.10 fF per um, a fifth of that RC (runs/24-planned-tree-routed.rst). Estimated with the flow's wire, the padded branches and the SRAM clocks came out late against the rest once routed, so the stage estimates the tree with 0.9 ohm and 0.10 fF per um. The 350 um reach is kept, and is conservative for that wire.
 
