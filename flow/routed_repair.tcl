@@ -168,14 +168,69 @@ proc next_size {master} {
   return [lindex $best 0]
 }
 
+# Registers and tree cells keep their place
+# They are locked whenever the repair legalizes, and one of them is sized
+# up only where the larger cell fits where it stands, over free sites or
+# cells that legalization may push aside. In run 26 the first round sized
+# 12 registers up unlocked, and legalization shifted each of them by one
+# site or more to fit.
+proc keeps_place {inst} {
+  global before
+  set name [$inst getName]
+  return [expr {[dict exists $before $name]
+    && ([string match sg13g2_sdf* [[$inst getMaster] getName]] || [regexp {^(sram_)?clock_} $name])}]
+}
+
+set row_spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc fits_in_place {inst master} {
+  global block row_spans
+  lassign [$inst getLocation] x y
+  set right [expr {$x + [$master getWidth]}]
+  set inside 0
+  if {[dict exists $row_spans $y]} {
+    foreach span [dict get $row_spans $y] {
+      lassign $span low high
+      if {$x >= $low && $right <= $high} {
+        set inside 1
+      }
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach other [$block getInsts] {
+    lassign [$other getLocation] other_x other_y
+    if {$other_y != $y || $other eq $inst || $other_x >= $right
+        || $other_x + [[$other getMaster] getWidth] <= $x} {
+      continue
+    }
+    if {[keeps_place $other] || [$other getPlacementStatus] eq "FIRM"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set ::kept_sizes 0
 proc size_up {instances} {
   set changed 0
   foreach inst $instances {
     set stronger [next_size [[$inst getMaster] getName]]
-    if {$stronger ne ""} {
-      replace_cell [$inst getName] $stronger
-      incr changed
+    if {$stronger eq ""} {
+      continue
     }
+    if {[keeps_place $inst] && ![fits_in_place $inst [[ord::get_db] findMaster $stronger]]} {
+      utl::info FLW 888 "[$inst getName] keeps its size: $stronger does not fit where it stands."
+      incr ::kept_sizes
+      continue
+    }
+    replace_cell [$inst getName] $stronger
+    incr changed
   }
   return $changed
 }
@@ -262,7 +317,7 @@ foreach pin [violating_pins buffers] {
     utl::warn FLW 876 "$pin keeps its violation: its driver is the strongest buffer."
   }
 }
-utl::info FLW 875 "$upsized drivers made stronger, $driver_buffers buffers beside drivers, $repeaters repeaters at load pins."
+utl::info FLW 875 "$upsized drivers made stronger, $driver_buffers buffers beside drivers, $repeaters repeaters at load pins, $::kept_sizes registers or tree cells left at their size."
 
 if {$full_round} {
   # Port registers early on the tree
@@ -319,16 +374,39 @@ if {$full_round} {
   utl::info FLW 880 "[dict size $early_trees] gated trees with early port registers, $port_stages delay stages added."
 }
 
-# Cells that are where they were, locked against legalization
+# Cells that are where they were, and every register and tree cell, locked
+# against legalization. Unchanged cells under a register or tree cell that
+# was sized up stay free, so that they make room for it.
 proc lock_unchanged {} {
   global block before
   set locked {}
+  set grown [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set unchanged [expr {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
+    if {$unchanged || [keeps_place $inst]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    }
+    if {!$unchanged && [keeps_place $inst]} {
+      set box [$inst getBBox]
+      dict lappend grown [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+  }
+  foreach inst $locked {
+    set box [$inst getBBox]
+    if {[keeps_place $inst] || ![dict exists $grown [$box yMin]]} {
+      continue
+    }
+    foreach span [dict get $grown [$box yMin]] {
+      lassign $span low high
+      if {[$box xMin] < $high && [$box xMax] > $low} {
+        $inst setPlacementStatus PLACED
+      }
     }
   }
   return $locked
