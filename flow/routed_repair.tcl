@@ -216,7 +216,7 @@ proc fits_in_place {inst master} {
   return 1
 }
 
-set ::kept_sizes 0
+set ::kept_sizes [dict create]
 proc size_up {instances} {
   set changed 0
   foreach inst $instances {
@@ -225,8 +225,10 @@ proc size_up {instances} {
       continue
     }
     if {[keeps_place $inst] && ![fits_in_place $inst [[ord::get_db] findMaster $stronger]]} {
-      utl::info FLW 888 "[$inst getName] keeps its size: $stronger does not fit where it stands."
-      incr ::kept_sizes
+      if {![dict exists $::kept_sizes [$inst getName]]} {
+        utl::info FLW 888 "[$inst getName] keeps its size: $stronger does not fit where it stands."
+      }
+      dict set ::kept_sizes [$inst getName] 1
       continue
     }
     replace_cell [$inst getName] $stronger
@@ -317,7 +319,7 @@ foreach pin [violating_pins buffers] {
     utl::warn FLW 876 "$pin keeps its violation: its driver is the strongest buffer."
   }
 }
-utl::info FLW 875 "$upsized drivers made stronger, $driver_buffers buffers beside drivers, $repeaters repeaters at load pins, $::kept_sizes registers or tree cells left at their size."
+utl::info FLW 875 "$upsized drivers made stronger, $driver_buffers buffers beside drivers, $repeaters repeaters at load pins, [dict size $::kept_sizes] registers or tree cells left at their size."
 
 if {$full_round} {
   # Port registers early on the tree
