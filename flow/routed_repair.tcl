@@ -71,6 +71,40 @@ foreach inst [$block getInsts] {
 set full_round [expr {$::env(REPAIR_ROUND) == 1}]
 set rewired [dict create]
 
+# Nets whose extraction is split
+# Extraction can leave a routed net in pieces where the router joined two
+# of its paths by a short jog that the extractor drops, although the layout
+# is connected. In trial E one register's output reached an xnor input only
+# that way, and sign-off failed the net's parasitics. Such nets are routed
+# again, and the second round checks the first round's extraction.
+set annotation $repair_dir/annotation_round$::env(REPAIR_ROUND).rpt
+report_parasitic_annotation -report_unannotated > $annotation
+set stream [open $annotation]
+set partial 0
+set reported 0
+set parsed 0
+while {[gets $stream line] >= 0} {
+  if {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> reported]} {
+    set partial 1
+  } elseif {[string match "Found *" $line]} {
+    set partial 0
+  } elseif {$partial && [regexp {^ (\S+)$} $line -> driver]} {
+    set split [string last / $driver]
+    if {$split < 0} {
+      set net [[$block findBTerm $driver] getNet]
+    } else {
+      set net [[[$block findInst [string range $driver 0 [expr {$split - 1}]]] findITerm [string range $driver [expr {$split + 1}] end]] getNet]
+    }
+    dict set rewired [$net getName] $net
+    incr parsed
+  }
+}
+close $stream
+if {$parsed != $reported} {
+  utl::error FLW 889 "$reported drivers with split parasitics reported, $parsed read ($annotation)."
+}
+utl::info FLW 885 "[dict size $rewired] nets with split parasitics to be routed again."
+
 set dbu [$block getDbUnitsPerMicron]
 proc pin_location {iterm} {
   global dbu
