@@ -376,3 +376,33 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router)
      - 
      - 25-clock-wire-estimate
+   * - Trial E, tree cells at the nearest bin with room and repeaters along the wire's path: no tree cell moved over 19.4 um, SRAM leads 0.772 to 0.846 ns at the clock-tree stage, all clock report items pass on the routed block; the first repair shifted 12 sized-up registers (stopped there)
+     - 5aff28b
+     - routed repair, round 1
+     - -0.484 (global route)
+     - -3.0 (global route)
+     - +0.05 (tree stage)
+     - 0
+     - 0 (router)
+     - 
+     - 26-tree-room
+   * - B stepping sign-off on trial A's base: setup -3.156 ns and 435 ps clock slew on the hold counter, whose flops stood 600 um from their leaves (ECO script fault); with the fix of 5aff28b, 89 cells added, slack, clocks and frozen pass
+     - d410415 (base), 5aff28b (ECO)
+     - sign-off of jalousie-eco
+     - +0.224 (with the fix)
+     - 0
+     - +0.046 (fast)
+     - 
+     - DRC, LVS pass
+     - 974,740
+     - 26-tree-room
+   * - Trial E, repair with registers and tree cells locked and split nets routed again: no register or tree cell moved; SIGNOFF FAIL on the split parasitics of one net, every other check of both levels passes
+     - b3a2448 (tree 5aff28b)
+     - sign-off, B stepping ECO and its checks
+     - +0.180 (sign-off)
+     - 0
+     - +0.069 / +0.046 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 958,664
+     - 26-tree-room

@@ -14,23 +14,24 @@ Release 1.0 is commit 31ce55f. One `make signoff SIGNOFF_FLAGS=--release` from a
 
 Release 1.1 keeps the RTL, outline, macros, pins and grid of release 1.0 and replaces its clock tree, which the flow's builder had made of 2,279 `sg13g2_buf_16` and 710 dummy loads, with a tree planned from its sinks (doc/plan.rst, Clock tree, reviewed in doc/design_review.rst as DR-14 to DR-17 and DR-22 to DR-30), and shares tie cells by location. Release 1.1 is not made yet: no commit is release 1.1, and release 1.0 (31ce55f) is the signed-off design. A worktree or clone of 31ce55f rebuilds release 1.0 with `make signoff SIGNOFF_FLAGS=--release` (run 21), or its database alone with `make repair` (run 22).
 
-The first routed trial of the new tree (run 24, flow at d410415, built by hand stage by stage in one build, not a release run) against release 1.0:
+Trial E (run 26) is the latest: one `make signoff SIGNOFF_FLAGS=--record` from an empty build folder in a worktree, with the tree stage of 5aff28b and the routed repair of b3a2448, whose two sign-off runs wrote runs/signoff.csv. Every project check passed. It is no release run, since no locked limits stood beside the worktree and sign-off does not take `--release` and `--record` together. Against release 1.0 and the first routed trial:
 
-| Figure | 1.1 target | Release 1.0, run 21 (31ce55f) | 1.1 trial, run 24 (d410415) | Status of the trial |
-|---|---|---|---|---|
-| Power at the workload, `power_mw` | at most 145 mW | 164.5 mW | 132.06 mW | met |
-| Clock-tree power (tree buffers, dummy loads, gate and SRAM clock buffers; `make power-classes`) | at most 30 mW | 53.67 mW (run 22, rebuild of 31ce55f) | 22.82 mW | met |
-| Standard-cell area, `cell_area_um2` | at most 1,000,000 um2 | 1,077,783 um2 | 973,181 um2 | met |
-| Registers and tree cells moved by the routed repair | none | 266 | 26 registers, 0 tree cells | missed; the repair now locks placed cells in both rounds (0a56ea4) |
-| B stepping ECO on the 1.1 base | at most 150 cells, frozen check passes | 71 | 83 added, 1 moved, every new flop on an existing leaf | size met; its sign-off and frozen check not run |
-| Setup, slow, and hold at every corner | at least 0 | +0.264 ns, +0.163 / +0.093 / +0.043 ns | +0.222 ns, +0.171 / +0.109 / +0.046 ns | met |
-| Port-register skew from the mean, the plan's limit | 0.30 ns | 0.278 ns | 0.410 ns in sign-off (its own limit 0.5 ns passes) | missed |
-| SRAM clock lead at slow | 0.80 plus or minus 0.15 ns | 0.716 to 0.843 ns | 0.374 to 0.647 ns | missed |
-| Clock-pin slew, typical | 150 ps | 72 ps | 103.7 ps | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | two tie-driven SRAM bit-mask pins at 0.404 ns against 0.38 ns, fast | missed; ties now follow the pin row's side (04b3f1e) |
-| IR drop, DRC, LVS, antennas | 12 mV share, clean | 2.31 mV, clean | 1.91 mV, clean | met |
+| Figure | 1.1 target | Release 1.0, run 21 (31ce55f) | Trial A, run 24 (d410415) | Trial E, run 26 (5aff28b, b3a2448) | Status of trial E |
+|---|---|---|---|---|---|
+| Power at the workload, `power_mw` | at most 145 mW | 164.5 mW | 132.06 mW | 129.18 mW | met |
+| Clock-tree power (tree buffers, dummy loads, gate and SRAM clock buffers; `make power-classes`) | at most 30 mW | 53.67 mW (run 22, rebuild of 31ce55f) | 22.82 mW | 20.51 mW | met |
+| Standard-cell area, `cell_area_um2` | at most 1,000,000 um2 | 1,077,783 um2 | 973,181 um2 | 958,664 um2 | met |
+| Registers and tree cells moved by the routed repair | none | 266 | 26 registers, 0 tree cells | none in either round | met |
+| B stepping ECO on the 1.1 base | at most 150 cells, frozen check passes | 71 | 89 added with the ECO fix of 5aff28b; `frozen` passes (run 26) | 85 cells added, 4 removed, none moved, every new flop on an existing leaf; `frozen`, `slack` (+0.179 ns, hold +0.041 ns) and `clocks` pass, and its sign-off fails only the base's split net | met, not signed off |
+| Setup, slow, and hold at every corner | at least 0 | +0.264 ns, +0.163 / +0.093 / +0.043 ns | +0.222 ns, +0.171 / +0.109 / +0.046 ns | +0.180 ns, +0.069 / +0.057 / +0.046 ns | met |
+| Port-register skew from the mean, the plan's limit | 0.30 ns | 0.278 ns | 0.410 ns in sign-off | 0.155 ns in sign-off, -0.157 to +0.139 ns in the clock report | met |
+| SRAM clock lead at slow | 0.80 plus or minus 0.15 ns | 0.716 to 0.843 ns | 0.374 to 0.647 ns | 0.662 to 0.906 ns | met |
+| Clock-pin slew, typical | 150 ps | 72 ps | 103.7 ps | 102.2 ps | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | none over | two SRAM bit-mask pins at 0.404 ns against 0.38 ns, fast | none over | met |
+| Parasitics of every routed net | complete | complete | complete | one net split by extraction | missed |
+| IR drop, DRC, LVS, antennas | 12 mV share, clean | 2.31 mV, clean | 1.91 mV, clean | 1.14 mV, clean | met |
 
-The trial's causes and fixes are in runs/24-planned-tree-routed.rst: the routed tree's long wires came out five times lighter in RC than the clock-tree stage's estimate, so the padded branches and the SRAM clocks ended late against the rest. The clock-tree stage now estimates the tree with the extracted clock wire (1abd86c), and groups a channel's last branches at its mouth on the spine (c0d74d9). A trial with the first fix alone (run 25, trial C) stopped at global route with congestion after its hold repair, on the bank that the second fix addresses. With both (run 25, trial D) global route had no overflow before and after its hold repair, which needed 297 cells for 290 endpoints against 646 endpoints in run 24, and port registers were within 0.11 ns of the mean at the clock-tree stage, but the SRAM clocks came out 0.52 to 0.76 ns ahead, so they now hang a level higher (2a4700e). That change, the first repair round's locked hold insertion (0a56ea4) and the ties of 04b3f1e have not yet been through routing and sign-off. Trial D, routed, still missed the port skew and the SRAM lead, because legalization moved one tree buffer across a macro and one SRAM buffer's wire goes round a macro without a repeater (runs/25-clock-wire-estimate.rst), which the tree stage does not yet prevent. Every change since run 24 still has to be built and signed off, and release 1.1 is then one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone.
+In trial E the tree has 2,010 buffers in 9 levels (1,125 `sg13g2_buf_2`, 677 `sg13g2_buf_4`, 179 `sg13g2_buf_8`, 29 `sg13g2_buf_16`, 316 of them repeaters), 1,035 delay pads, 8 SRAM clock buffers with 6 trimming stages, and no dummy load. At slow its registers arrive 3.48 to 3.94 ns after the clock pin (mean 3.64 ns) on the routed block. Its sign-off fails one item: the extraction of one routed net, `g_channel[2].u_reference.absolute_i_q[0]`, leaves one load on a node of its own although the layout is connected and LVS passes, and routing the net again gave the same wire (runs/26-tree-room.rst). Trial E also found and fixed a fault of the ECO script that the 8-register leaves of release 1.0 had hidden, and a cause of register moves in the routed repair. What is left for release 1.1: a change of that net's topology in the repair, then one `make signoff SIGNOFF_FLAGS=--release` from a fresh clone, `make handoff`, and the picture of that run.
 
 ## Targets and measured results
 
@@ -68,7 +69,7 @@ The bench, coverage and mutant figures come from bench runs at commit e27b7ea (t
 
 ## Status
 
-Release 1.0 (31ce55f): both revisions are signed off, and nothing is on the pending list. The table above is release 1.0's, from run 21. Release 1.1 is in progress (see its section). In the bench, every mutant that survives the sign-off draw or the draws of seeds 1 to 9 has an argument that no input reaches it, and a hand copy of it passes every run. Still weak: the short resets catch two of the reset mutants at only three points of their sweep each, and the stalled resets are placed from the output latency of 31 cycles (tb/README.rst, Mutants).
+Release 1.0 (31ce55f): both revisions are signed off, and nothing is on the pending list. The table above is release 1.0's, from run 21. Release 1.1 is in progress (see its section): trial E (run 26) meets every 1.1 target it measured, but its sign-off fails the parasitics of one net, and no release run of 1.1 has been made. In the bench, every mutant that survives the sign-off draw or the draws of seeds 1 to 9 has an argument that no input reaches it, and a hand copy of it passes every run. Still weak: the short resets catch two of the reset mutants at only three points of their sweep each, and the stalled resets are placed from the output latency of 31 cycles (tb/README.rst, Mutants).
 
 How the release was made. Run 21 cloned 31ce55f into a fresh folder, linked `build/` to an empty folder, and ran one `make signoff SIGNOFF_FLAGS=--release` from start to finish, with no file or time set by hand and no stage taken from another build (runs/21-release.rst). It took 4 hours 34 minutes on 15 cores. The locked limits stood beside the clone, so both sign-off runs judged `lock` too. `make handoff` and `make handoff-check-bad` then ran in the same clone. The flow reproduced exactly: the finished base's database and netlist equal those of run 19, which had been assembled by hand from runs 17 and 18 (runs/19-second-repair-round.rst), and its GDS differs from run 19's only in time stamps.
 
