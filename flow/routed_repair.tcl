@@ -75,14 +75,17 @@ set rewired [dict create]
 # Extraction can leave a routed net in pieces where the router joined two
 # of its paths by a short jog that the extractor drops, although the layout
 # is connected. In trial E one register's output reached an xnor input only
-# that way, and sign-off failed the net's parasitics. Such nets are routed
-# again, and the second round checks the first round's extraction.
+# that way, and sign-off failed the net's parasitics. Routed again alone,
+# the net came back with the same wire, so each load that extraction leaves
+# apart gets a buffer beside it (below), which gives the net another shape.
+# The second round checks the first round's extraction.
 set annotation $repair_dir/annotation_round$::env(REPAIR_ROUND).rpt
 report_parasitic_annotation -report_unannotated > $annotation
 set stream [open $annotation]
 set partial 0
 set reported 0
 set parsed 0
+set split_loads {}
 while {[gets $stream line] >= 0} {
   if {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> reported]} {
     set partial 1
@@ -97,13 +100,17 @@ while {[gets $stream line] >= 0} {
     }
     dict set rewired [$net getName] $net
     incr parsed
+  } elseif {$partial && [regexp {^  (\S+)$} $line -> load]} {
+    lappend split_loads $load
   }
 }
 close $stream
 if {$parsed != $reported} {
   utl::error FLW 889 "$reported drivers with split parasitics reported, $parsed read ($annotation)."
 }
-utl::info FLW 885 "[dict size $rewired] nets with split parasitics to be routed again."
+if {$parsed && ![llength $split_loads]} {
+  utl::error FLW 883 "No load of the $parsed drivers with split parasitics read ($annotation)."
+}
 
 set dbu [$block getDbUnitsPerMicron]
 proc pin_location {iterm} {
@@ -111,6 +118,20 @@ proc pin_location {iterm} {
   lassign [$iterm getAvgXY] found x y
   return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
+
+# Buffers at loads with split parasitics
+set split_buffers 0
+foreach load $split_loads {
+  set pins [get_pins -quiet $load]
+  if {[llength $pins] != 1} {
+    utl::error FLW 879 "Load $load with split parasitics not found ($annotation)."
+  }
+  insert_buffer -buffer_cell $::env(REPAIR_REPEATER) -load_pins $pins \
+    -location [pin_location [sta::sta_to_db_pin $pins]] \
+    -buffer_name repair_split_$split_buffers -net_name repair_split_net_$split_buffers
+  incr split_buffers
+}
+utl::info FLW 885 "$split_buffers loads of [dict size $rewired] nets with split parasitics buffered."
 
 proc latest_arrival {pins} {
   return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]

@@ -74,7 +74,7 @@ INSERTED = [
     (r"(input|output)\d+", "port_buffers"),
     (r"scan_(in|out)_buffer_\d+", "scan_port_buffers"),
     (r"(place|wire|load_slew|max_cap|fanout)\d+", "design_repair"),
-    (r"(eco|repair)_(driver|repeater)_\d+", "design_repair"),
+    (r"(eco|repair)_(driver|repeater|split)_\d+", "design_repair"),
     (r"(rebuffer|split|clone)\d+", "setup_repair"),
     (r"hold\d+", "hold"),
     (r"clkbuf_.+", "clock_tree"),
