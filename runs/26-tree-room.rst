@@ -113,7 +113,7 @@ So the record is written by a run with ``--record`` alone, and the release run t
 
    fail slow_1p08V_125C: 1 of 54872 loaded nets have no or partial parasitics (unrouted or open?): g_channel\[2\].u_reference.absolute_i_q\[0\]
 
-The net is routed and LVS passes. Its extraction, in the flow's SPEF as in sign-off's, leaves the xnor input ``_083328_/B`` on a node of its own: the 3.4 um of Metal2 from the junction at (1335.36, 198.66) up to the via onto the pin at (1335.36, 202.02) has no resistor. The flow's own extraction already showed this before the repair. b3a2448 has the repair route every net with split parasitics again (``report_parasitic_annotation``), in both rounds, but the router drew the same wire each time, and the second sign-off failed the same net. This is the one open item of the trial. The next attempt changes the net's topology instead of only routing it again.
+The net is routed and LVS passes. Its extraction, in the flow's SPEF as in sign-off's, leaves the xnor input ``_083328_/B`` on a node of its own: the 3.4 um of Metal2 from the junction at (1335.36, 198.66) up to the via onto the pin at (1335.36, 202.02) has no resistor. The flow's own extraction already showed this before the repair. b3a2448 has the repair route every net with split parasitics again (``report_parasitic_annotation``), in both rounds, but the router drew the same wire each time, and the second sign-off failed the same net. This was the one open item of the trial, and be88e2b changes the net's topology instead (below).
 
 The last build, ``make signoff SIGNOFF_FLAGS=--record`` at b3a2448 from the routed block (its stages up to finishing are those of 5aff28b, which the later commits do not touch):
 
@@ -183,3 +183,17 @@ By class (``make power-classes``): registers 53.64 mW, clock-tree buffers 20.51 
 The repair still adds two trimming stages behind SRAM clock buffers 1 and 6 in its first round, because it trims to within 0.08 ns of the 0.80 ns lead where the limit allows 0.15 ns. They are tree cells added, not moved.
 
 The B stepping's ECO on this base added 85 cells and removed 4, moved none, and put every new flop on an existing leaf. Its sign-off passed ``frozen``, ``slack`` (setup +0.179 ns, hold +0.041 ns), ``clocks`` and ``goals`` (``eco_cells`` 85), and failed only ``parasitics`` on the same base net. Both sign-off runs wrote their figures to runs/signoff.csv, which the release run compares with.
+
+The split net, third attempt
+----------------------------
+
+be88e2b puts a buffer (``sg13g2_buf_4``) beside each load that extraction leaves apart from its net, so that the net ends at the buffer's input and takes another shape. The repair of the same routed block with it:
+
+.. code-block:: text
+
+   [INFO FLW-0885] 1 loads of 1 nets with split parasitics buffered.
+   [INFO FLW-0886] 0 registers and 0 tree cells moved.
+   [INFO FLW-0885] 0 loads of 0 nets with split parasitics buffered.
+   [INFO FLW-0886] 0 registers and 0 tree cells moved.
+
+The second round found no split net in the first round's extraction, and sign-off (``--only parasitics,slack,electrical,clocks``) passed ``slack`` (setup +0.180 ns, hold +0.046 ns), ``electrical`` and ``clocks``, and found nothing under the pending row for ``parasitics``, so that row was removed (dd64eef). The release run then started from dd64eef.
