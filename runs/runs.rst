@@ -406,3 +406,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 958,664
      - 26-tree-room
+   * - Trial E, repair with a buffer at the load whose parasitics were split: no split net in the second round, sign-off's parasitics, slack, electrical and clocks pass
+     - be88e2b (tree 5aff28b)
+     - routed repair, sign-off of four checks
+     - +0.180 (sign-off)
+     - 0
+     - +0.069 / +0.046 (sign-off)
+     - 0
+     - 0 (router)
+     - 
+     - 26-tree-room
