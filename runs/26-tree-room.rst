@@ -178,7 +178,7 @@ Every project check passed with its bad case: the clock report on the repaired b
      - pass
      - pass
 
-By class (``make power-classes``): registers 53.64 mW, clock-tree buffers 20.51 mW (2,166 ``sg13g2_buf_2`` 8.96 mW, 677 ``sg13g2_buf_4`` 7.34 mW, 187 ``sg13g2_buf_8`` 2.88 mW, 29 ``sg13g2_buf_16`` 1.34 mW), clock gates 0.31 mW, hold cells 0.70 mW, macros 42.13 mW, combinational 11.90 mW, no dummy load. By area (``scripts/area_report.py``): tree buffers 25,570 um2, delay pads 9,390 um2, SRAM clock buffers and stages 243 um2, hold cells 10,778 um2, ties 9,391 um2 (1,296 cells), against 103,375, 10,329, 4,400, 28,034 and 29,589 um2 in release 1.0. The SRAM inputs needed no delay cells beyond the hold repair's.
+By class (``make power-classes``): registers 53.64 mW, clock-tree buffers 20.51 mW (2,166 ``sg13g2_buf_2`` 8.96 mW, 677 ``sg13g2_buf_4`` 7.34 mW, 187 ``sg13g2_buf_8`` 2.88 mW, 29 ``sg13g2_buf_16`` 1.34 mW), clock gates 0.31 mW, hold cells 0.70 mW, macros 42.13 mW, combinational 11.90 mW, no dummy load. By area (``scripts/area_report.py``): tree buffers 25,570 um2, delay pads 9,390 um2, SRAM clock buffers and stages 243 um2, no dummy load, hold cells 10,778 um2, ties 9,391 um2 (1,296 cells). Release 1.0 had 103,375 um2 of tree buffers, 4,400 um2 of delay buffers, 10,329 um2 of dummy loads, 28,034 um2 of hold cells and 29,589 um2 of ties (runs/24-planned-tree-routed.rst).
 
 The repair still adds two trimming stages behind SRAM clock buffers 1 and 6 in its first round, because it trims to within 0.08 ns of the 0.80 ns lead where the limit allows 0.15 ns. They are tree cells added, not moved.
 

@@ -416,3 +416,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router)
      - 
      - 26-tree-room
+   * - Release 1.1: make signoff --release from a fresh clone of dd64eef, SIGNOFF PASS for both revisions with lock and record judged, no register or tree cell moved by the repair, every project check passes; then make handoff and the --record runs
+     - dd64eef
+     - sign-off, B stepping ECO, hand-off
+     - +0.180 (sign-off)
+     - 0
+     - +0.069 / +0.046 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 958,640
+     - 27-release-1.1
