@@ -312,24 +312,31 @@ Area and power budget
    * - Class
      - Release 1.0 (run 21)
      - Release 1.1, planned
+     - Release 1.1, run 27
    * - Tree buffers, dummy loads and clock delay buffers
      - 118,100 um2
      - about 35,000 um2
+     - 35,203 um2
    * - Tie cells
      - 29,600 um2
      - about 9,500 um2
+     - 9,391 um2
    * - Hold cells, SRAM inputs included
      - 28,000 um2
      - about 28,000 um2
+     - 10,745 um2
    * - Standard-cell area
      - 1,077,783 um2
      - about 974,000 um2, against 1,000,000 um2
+     - 958,640 um2
    * - Clock-tree power
      - 53.5 mW
      - about 25 mW, against 30 mW
+     - 20.5 mW
    * - Block power at the workload
      - 164.5 mW
      - about 136 to 140 mW, against 145 mW
+     - 129.2 mW
 
 Power
 -----
