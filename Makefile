@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE \
-  eco-rtl ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff repair handoff
+  eco-rtl c-rtl ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff repair handoff
 
 all: place
 
@@ -175,6 +175,23 @@ $(ECO_BUILD)/rtl.sha: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else \
 	  rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL) && cp rtl/*.sv $(ECO_RTL)/ && \
 	  patch --quiet -p2 -d $(ECO_RTL) < $(ECO_PATCH) && mv $@.new $@ && echo "patched $(ECO_RTL)"; fi
+
+# C stepping sources
+# The C stepping's patch applies on top of the B stepping's, to a copy of
+# its own.
+C_BUILD = build/c
+C_RTL = $(C_BUILD)/rtl
+C_PATCH = eco/hold-remaining.patch
+
+c-rtl: $(C_BUILD)/rtl.sha
+
+$(C_BUILD)/rtl.sha: FORCE
+	@mkdir -p $(C_BUILD)
+	@sha256sum $(RTL_FILES) $(ECO_PATCH) $(C_PATCH) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else \
+	  rm -rf $(C_RTL) && mkdir -p $(C_RTL) && cp rtl/*.sv $(C_RTL)/ && \
+	  patch --quiet -p2 -d $(C_RTL) < $(ECO_PATCH) && patch --quiet -p2 -d $(C_RTL) < $(C_PATCH) && \
+	  mv $@.new $@ && echo "patched $(C_RTL)"; fi
 
 # Repair on the routed database
 # Slew, capacitance, setup and hold are repaired on the finished block's
