@@ -1,25 +1,3 @@
---- a/rtl/jal_pkg.sv
-+++ b/rtl/jal_pkg.sv
-@@ -29,7 +29,9 @@
-   } config_t;
- 
-   // Per-ramp record after the gate decision
-+  // The hold count leads, so that the other fields keep their bit positions.
-   typedef struct packed {
-+    logic [2:0] hold_remaining;
-     logic interfered;
-     logic frozen;
-     logic acquiring;
-@@ -70,7 +72,8 @@
-   endfunction
- 
-   function automatic logic [31:0] status_word(input record_t record);
--    return {2'b00, record.floor, 4'b0000, record.length_error, record.acquiring, record.frozen, record.interfered};
-+    return {2'b00, record.floor, 1'b0, record.hold_remaining, record.length_error, record.acquiring, record.frozen,
-+            record.interfered};
-   endfunction
- 
- endpackage
 --- a/rtl/jal_gate.sv
 +++ b/rtl/jal_gate.sv
 @@ -35,8 +35,9 @@
@@ -55,14 +33,14 @@
  
 +  // Hold reported in the status
 +  // A ramp reports the counter it leaves only while the block stays acquired with no relearn pending, because
-+  // otherwise the next well-formed ramp acquires and clears it. The two terms repeat the D inputs of acquired_q and
-+  // relearn_carry_q at the decision, and those registers keep their own logic, so the B stepping's cells stay as
-+  // they are.
++  // otherwise the next well-formed ramp acquires and clears it. The two terms are the D inputs of acquired_q and
++  // relearn_carry_q at the decision, reset included, so that a decision taken at a reset edge reports 0 as the
++  // cleared acquired flag asks. Those registers keep their own logic, so the B stepping's cells stay as they are.
 +  logic acquired_next;
 +  logic relearn_carry_next;
 +
-+  assign acquired_next = acquiring || (acquired_q && !reacquire);
-+  assign relearn_carry_next = short_q && relearn;
++  assign acquired_next = rst_n && (acquiring || (acquired_q && !reacquire));
++  assign relearn_carry_next = rst_n && short_q && relearn;
 +  assign hold_remaining = (acquired_next && !relearn_carry_next) ? hold_next : 3'd0;
 +
    // Clean floor candidates
@@ -76,3 +54,25 @@
      record.acquiring = head_result.acquiring;
      record.length_error = head.length_error;
      record.unity_gain = head_result.unity;
+--- a/rtl/jal_pkg.sv
++++ b/rtl/jal_pkg.sv
+@@ -29,7 +29,9 @@
+   } config_t;
+ 
+   // Per-ramp record after the gate decision
++  // The hold count leads, so that the other fields keep their bit positions.
+   typedef struct packed {
++    logic [2:0] hold_remaining;
+     logic interfered;
+     logic frozen;
+     logic acquiring;
+@@ -70,7 +72,8 @@
+   endfunction
+ 
+   function automatic logic [31:0] status_word(input record_t record);
+-    return {2'b00, record.floor, 4'b0000, record.length_error, record.acquiring, record.frozen, record.interfered};
++    return {2'b00, record.floor, 1'b0, record.hold_remaining, record.length_error, record.acquiring, record.frozen,
++            record.interfered};
+   endfunction
+ 
+ endpackage
