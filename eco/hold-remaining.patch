@@ -46,11 +46,21 @@
    // Clean floor candidates
    // They are formed with the decision and C moves one cycle later, which only delays the next ramp's load.
    logic signed [CLEAN_WIDTH+1:0] margin;
-@@ -432,6 +447,7 @@
+@@ -429,9 +444,17 @@
+   assign head = slot_arrival[read_slot_q];
+   assign head_result = slot_result[read_slot_q];
+ 
++  // The hold count is picked one read_slot_q bit at a time, so that the unused code 3 gives slot 2 rather than an
++  // unknown that synthesis would resolve on its own.
++  logic [2:0] head_hold;
++
++  assign head_hold = read_slot_q[1] ? slot_result[2].hold_remaining
++                   : read_slot_q[0] ? slot_result[1].hold_remaining : slot_result[0].hold_remaining;
++
    always_comb begin
      record.interfered = head_result.interfered;
      record.frozen = head_result.frozen;
-+    record.hold_remaining = head_result.hold_remaining;
++    record.hold_remaining = head_hold;
      record.acquiring = head_result.acquiring;
      record.length_error = head.length_error;
      record.unity_gain = head_result.unity;
