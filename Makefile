@@ -27,7 +27,7 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) constraints/jalousie.sdc flow/config.mk flow/synth.mk
 FLOORPLAN_INPUTS = flow/layer_rc.tcl flow/floorplan.mk flow/floorplan.tcl flow/scan.tcl flow/pins.tcl flow/jalousie.pins \
   flow/macros.tcl flow/blockages.tcl flow/pdn.tcl flow/tracks.tcl flow/routing_layers.tcl
-PLACE_INPUTS = flow/place.mk flow/gate_room.tcl flow/read_registers.tcl flow/ties.tcl flow/cluster_procs.tcl flow/clock_procs.tcl \
+PLACE_INPUTS = flow/place.mk flow/post_global_place.tcl flow/spares.tcl flow/gate_room.tcl flow/read_registers.tcl flow/ties.tcl flow/cluster_procs.tcl flow/clock_procs.tcl \
   flow/place_repair.tcl
 
 # $(call input_hash,STAMP,FILES,UPSTREAM STAMP)

@@ -3,7 +3,6 @@
 # Each back-end stage reads the settings of the stages before it.
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-export CLOCK_PORT = clk
 export CONSTRAINTS_SDC = $(PROJECT_DIR)/constraints/jalousie.sdc
 
 # Tree

@@ -10,7 +10,21 @@ export TNS_END_PERCENT = 100
 # to about PLACE_DENSITY times GATE_ROOM_DENSITY (percent), 36% here.
 export GATE_DENSITY = 0.45
 export GATE_ROOM_DENSITY = 60
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/gate_room.tcl
+
+# Spare cells: a lattice of clusters SPARE_PITCH (um) apart, and more near
+# each control unit until every bin of SPARE_BIN (um) that holds at least
+# SPARE_BIN_SHARE percent of its cells sees SPARE_NEAR_CLUSTERS within
+# SPARE_REACH (um). Seven clusters hold a change of the B stepping's size
+# (14 flops, 14 multiplexers, about 70 other gates).
+export SPARE_PITCH = 150
+export SPARE_REACH = 200
+export SPARE_NEAR_CLUSTERS = 7
+export SPARE_BIN = 100
+export SPARE_BIN_SHARE = 5
+export SPARE_SPACING = 40
+export SPARE_UNITS = u_gate u_output u_input u_ramp_buffer
+export CLOCK_PORT = clk
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 
 export PRE_RESIZE_TCL = $(FLOW_DIR)/read_registers.tcl
 # Inputs tied to one constant share a tie cell in groups of up to this many

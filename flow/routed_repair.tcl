@@ -275,6 +275,9 @@ set ::kept_sizes [dict create]
 proc size_up {instances} {
   set changed 0
   foreach inst $instances {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     set stronger [next_size [[$inst getMaster] getName]]
     if {$stronger eq ""} {
       continue

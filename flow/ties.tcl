@@ -4,12 +4,21 @@
 # without a reset ties its RESET_B high, so about one cell in five is a tie.
 # Once placed, the inputs tied to each constant are clustered by location,
 # never across a macro, in groups of up to TIE_FANOUT, and each group gets
-# one tie cell at its centre, which detailed placement then legalizes.
+# one tie cell at its centre, which detailed placement then legalizes. Spare
+# gates are dont_touch, which odb enforces on every connection, so the flag
+# is lifted while the ties are regrouped.
 source $::env(FLOW_DIR)/clock_procs.tcl
 source $::env(FLOW_DIR)/cluster_procs.tcl
 
 set block [ord::get_db_block]
 set boxes [macro_boxes]
+set held {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend held $inst
+  }
+}
 
 # Tie cells by their master: one signal output and no signal input
 set masters [dict create]
@@ -80,3 +89,6 @@ dict for {name master} $masters {
 }
 utl::info FLW 881 "$before tie cells replaced by $after shared ones."
 global_connect
+foreach inst $held {
+  $inst setDoNotTouch 1
+}
