@@ -335,9 +335,6 @@ ECO_THREADS = 4
 ECO_LIBS = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(foreach master,RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(master)_typ_1p20V_25C.lib)
-ECO_SYNTH_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk DESIGN_JSON=$(CURDIR)/$(ECO_DESIGN_JSON) \
-  WORK_HOME=$(CURDIR)/$(ECO_SYNTH) NUM_CORES=$(ECO_THREADS)
 ECO_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/eco.mk DESIGN_JSON=$(CURDIR)/$(ECO_DESIGN_JSON) \
   WORK_HOME=$(CURDIR)/$(ECO_LAYOUT) NUM_CORES=$(ROUTE_THREADS)
@@ -355,15 +352,24 @@ $(ECO_STAMPS)/synth.sha: eco-rtl FORCE
 # the ECO script reads for its structure.
 eco-synth: $(ECO_SYNTH_RESULTS)/1_2_yosys.json
 
-$(ECO_SYNTH_RESULTS)/1_2_yosys.json: $(ECO_STAMPS)/synth.sha
-	mkdir -p $(ECO_SYNTH)
+# $(call patched_synthesis,SYNTHESIS FOLDER,PATCHED RTL FOLDER)
+define patched_synthesis
+	mkdir -p $(1)
 	python3 -c 'import json, os, sys; d = json.load(open(sys.argv[1])); \
 	  assert all(f.startswith("rtl/") for f in d["files"]), "sources outside rtl/"; \
 	  d["files"] = [os.path.join(sys.argv[2], os.path.basename(f)) for f in d["files"]]; \
-	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(ECO_RTL) $(ECO_DESIGN_JSON)
-	rm -f $(ECO_SYNTH_RESULTS)/1_synth.odb
-	$(ECO_SYNTH_FLOW) do-yosys-canonicalize do-yosys do-1_synth
-	yosys -q -p '$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) read_verilog $(ECO_SYNTH_RESULTS)/1_2_yosys.v; hierarchy -top jalousie; write_json $@'
+	  json.dump(d, open(sys.argv[3], "w"), indent=2)' $(DESIGN_JSON) $(2) $(1)/design.json
+	rm -f $(1)/results/ihp-sg13g2/jalousie/base/1_synth.odb
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  DESIGN_JSON=$(CURDIR)/$(1)/design.json WORK_HOME=$(CURDIR)/$(1) NUM_CORES=$(ECO_THREADS) \
+	  do-yosys-canonicalize do-yosys do-1_synth
+	yosys -q -p '$(foreach lib,$(ECO_LIBS),read_liberty -lib $(lib);) \
+	  read_verilog $(1)/results/ihp-sg13g2/jalousie/base/1_2_yosys.v; hierarchy -top jalousie; \
+	  write_json $(1)/results/ihp-sg13g2/jalousie/base/1_2_yosys.json'
+endef
+
+$(ECO_SYNTH_RESULTS)/1_2_yosys.json: $(ECO_STAMPS)/synth.sha
+	$(call patched_synthesis,$(ECO_SYNTH),$(ECO_RTL))
 
 # ECO on the routed base
 # The base's SPEF is scaled exactly to sign-off's corners, without the
@@ -402,6 +408,62 @@ $(ECO_RESULTS)/6_final.gds: $(ECO_STAMPS)/eco.sha $(ECO_SYNTH_RESULTS)/1_2_yosys
 check-eco: eco
 	python3 scripts/scan_shift.py $(ECO_NETLIST) --build $(ECO_WORK)/checks/scan
 	python3 scripts/reset_xcheck.py $(ECO_NETLIST) --build $(ECO_WORK)/checks/reset
+
+# C stepping as a metal-only change
+# The C stepping's RTL is synthesised as the B stepping's is, for sign-off's
+# equivalence check. Its layout is the B stepping's final database with
+# spare cells rewired by flow/eco_metal.tcl, and C_BASE is that database's
+# folder.
+C_WORK ?= $(C_BUILD)
+C_BASE ?= $(ECO_RESULTS)
+C_SYNTH = $(C_WORK)/synth
+C_SYNTH_RESULTS = $(C_SYNTH)/results/ihp-sg13g2/jalousie/base
+C_LAYOUT = $(C_WORK)/layout
+C_RESULTS = $(C_LAYOUT)/results/ihp-sg13g2/jalousie/base
+C_DIR = $(C_LAYOUT)/eco
+C_STAMPS = $(C_WORK)/stamps
+C_NETLIST = $(C_RESULTS)/6_final.v
+C_INPUTS = flow/eco_metal.tcl flow/clock_procs.tcl flow/eco.mk flow/repair.mk flow/finish.mk flow/route.mk flow/cts.mk
+C_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/eco.mk DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) \
+  WORK_HOME=$(CURDIR)/$(C_LAYOUT) NUM_CORES=$(ROUTE_THREADS)
+
+.PHONY: c-synth c-eco check-c-eco
+
+$(C_STAMPS)/synth.sha: c-rtl FORCE
+	@mkdir -p $(C_STAMPS)
+	@{ openroad -version; yosys -V; sha256sum $(SYNTH_INPUTS); cat $(C_BUILD)/rtl.sha; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+c-synth: $(C_SYNTH_RESULTS)/1_2_yosys.json
+
+$(C_SYNTH_RESULTS)/1_2_yosys.json: $(C_STAMPS)/synth.sha
+	$(call patched_synthesis,$(C_SYNTH),$(C_RTL))
+
+$(C_STAMPS)/layout.sha: FORCE
+	@mkdir -p $(C_STAMPS)
+	@{ openroad -version; sha256sum $(C_INPUTS) $(C_BASE)/6_final.odb $(C_BASE)/6_final.spef; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+c-eco: $(C_RESULTS)/6_final.gds
+
+$(C_RESULTS)/6_final.gds: $(C_STAMPS)/layout.sha
+	mkdir -p $(C_RESULTS) $(C_DIR)
+	cp $(addprefix $(C_BASE)/,1_2_yosys.sdc 1_synth.sdc 6_1_fill.sdc clock_period.txt mem.json) $(C_RESULTS)/
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(ECO_SLOW_CAP_SCALE) PF/' $(C_BASE)/6_final.spef > $(C_DIR)/slow.spef
+	sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(ECO_FAST_CAP_SCALE) PF/' $(C_BASE)/6_final.spef > $(C_DIR)/fast.spef
+	grep -q '^\*C_UNIT $(ECO_SLOW_CAP_SCALE) PF' $(C_DIR)/slow.spef
+	grep -q '^\*C_UNIT $(ECO_FAST_CAP_SCALE) PF' $(C_DIR)/fast.spef
+	cp flow/eco_metal.tcl flow/clock_procs.tcl $(C_DIR)/
+	$(C_FLOW) run RUN_SCRIPT=$(CURDIR)/$(C_DIR)/eco_metal.tcl RUN_LOG_NAME_STEM=eco_metal \
+	  ECO_INPUT_DB=$(CURDIR)/$(C_BASE)/6_final.odb ECO_OUTPUT_DB=$(CURDIR)/$(C_RESULTS)/6_1_fill.odb \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(C_DIR)/slow.spef ECO_SPEF_FAST=$(CURDIR)/$(C_DIR)/fast.spef ECO_DIR=$(CURDIR)/$(C_DIR)
+	$(C_FLOW) do-6_report do-gds
+
+# Checks of the C stepping's final netlist, as for the B stepping
+check-c-eco: c-eco
+	python3 scripts/scan_shift.py $(C_NETLIST) --build $(C_WORK)/checks/scan
+	python3 scripts/reset_xcheck.py $(C_NETLIST) --build $(C_WORK)/checks/reset
 
 # Hand-off views of both revisions
 include flow/handoff.mk

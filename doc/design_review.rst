@@ -194,6 +194,81 @@ The clock-tree section of the plan for release 1.1 was reviewed as the plan was,
      - The plan names the 14 flops and their clocks. The patch keeps ``hold_ramps_q`` and ``ramp_hold_q`` ungated in ``u_gate``, whose leaves all keep spares, and no ``u_input`` bank grows.
      - The ECO on the release 1.1 base: every new flop on an existing leaf
 
+Release 1.2 review
+------------------
+
+The plan's sections on spare cells and on the C stepping were reviewed by one reviewer who had only the requirements, the plan, the interface specification and the two patches. DR-31 to DR-34 were found in the plan for release 1.2 before its sections were written, and DR-35 to DR-42 in those sections.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-31
+     - A new C-stepping net runs about 200 um to a spare input of 0.19 to 0.24 um2 of gate, which sits at the kit's antenna ratio, and a new diode is a new cell, which the metal-only change forbids.
+     - serious
+     - Every cluster holds two unconnected ``sg13g2_antennanp``, which the C stepping's script can wire to a net that breaks the rule, in metal.
+     - Sign-off ``antenna`` and ``frozen`` (``base_layers``) on ``jalousie-c``
+   * - DR-32
+     - With ``hold_ramps`` 2 a length-error ramp after a held ramp would report 0 while the next clean ramp still reports ``frozen``, and the eighth interfered ramp with ``reacquire_count`` 8 would report 2 although the next ramp acquires.
+     - serious
+     - ``hold_remaining`` is H after the decision when ``acquired`` stays set and no ``relearn`` is carried, else 0, length-error ramps included, taken from the hold counter's D inputs.
+     - C-stepping bench runs and model tests for length errors, ``relearn`` and ``reacquire_count`` with H above 0
+   * - DR-33
+     - Seven clusters of the first mix hold 14 flops but only 7 MUX2, so a change of the B stepping's size does not fit within 200 um.
+     - serious
+     - Each cluster holds one MUX2 per flop, and the density is derived from gates as well as flops.
+     - The spare report on the placed and final base
+   * - DR-34
+     - The locked testbench picks its traffic by case name, and every base case with stalls or gaps sets ``hold_ramps`` to 0, so no run would carry a nonzero field through a stall, a gap or a full queue.
+     - serious
+     - The model writes the C stepping's cases under the B stepping's names into the C build's copy of tests/cases, with a length error and a ``relearn`` while H is above 0.
+     - ``jalousie-c`` design, bench, coverage and mutants
+   * - DR-35
+     - A slice channel takes one lattice row, so a point on it midway between two clusters sees only two within 200 um, and the next row lies across a macro. A change at the 2P pin rows, where the reference write enables land, would find 4 to 6 spare flops.
+     - serious
+     - None in the cells. The plan keeps every functional change in ``u_gate`` (DR-8), where the spares are densest, and the issue's four control units get the added clusters. The spare report states what each channel offers, so a later change there is judged before it is planned.
+     - The spare report's channel rows
+   * - DR-36
+     - A control unit spread thinly under the north pins (``u_output``, ``u_input``) has few bins with 5% of its cells, so the rule adds few clusters there, while the C stepping rebuilds six flops around ``pass_q`` and ``status_q``.
+     - lesser
+     - The spare report judges every bin of each unit that holds 5% of its cells, and the C stepping's script records the distance of every spare it takes.
+     - The spare report, and the C stepping's spare list in its run record
+   * - DR-37
+     - Every B-stepping flop has an enable, so rebuilt from spares it needs 14 hold MUX2 plus the patch's own selections (about 9 more), against 14 MUX2 in seven clusters.
+     - serious
+     - None in the mix, which keeps one MUX2 per flop as the plan for release 1.2 sets it. A selection without a MUX2 takes an AO21 with a NAND2 or an inverter, and ``u_gate`` has 12 to 15 clusters within 200 um, not 7.
+     - The spare report's ``u_gate`` rows
+   * - DR-38
+     - The 190 spare flops are missing from the leaf plan and the tree budget, and a cluster's 28 tied-low and 2 tied-high inputs need five tie cells, not four.
+     - lesser
+     - The plan counts the spare sinks and the ties, and the tree and tie figures are taken from the clock-tree stage and the placement log of release 1.2.
+     - Clock-tree stage log and power by class at the run of record
+   * - DR-39
+     - The D pin of ``acquired_q`` includes the synchronous reset, so a decision taken at a reset edge would load the slot with 0 in the netlist and with H in the patch, and a register-matched equivalence check fails.
+     - serious
+     - The patch takes ``acquired`` and the carried ``relearn`` as those registers will hold them after the edge, reset included. ``status_q`` and ``pass_q`` have no reset.
+     - Sign-off ``equiv`` on ``jalousie-c``
+   * - DR-40
+     - The field needs an inverter and four AND2, five cells, not four.
+     - lesser
+     - Corrected in the plan's table.
+     - The C stepping's spare list
+   * - DR-41
+     - The new paths start where the decision path ends, at the three D pins, and add about 0.95 ns at slow, while the slot enables gain about 40 fF checked at the clock gates.
+     - lesser
+     - The field gates are taken beside those registers, the slacks at the three D nets and the enables are read before and after the change, and a net whose slack falls too far gets a spare buffer.
+     - Sign-off ``slack`` on ``jalousie-c``
+   * - DR-42
+     - Spare gates are dont_touch from placement, and odb refuses every connection to them, so the tie stage and the C stepping's script would be refused.
+     - lesser
+     - Spares are tied before the flag is set, the tie stage lifts it while it regroups the ties, and the C stepping's script lifts it around each connection.
+     - The placement log (shared ties) and the C stepping's run
+
 Lesser findings
 ---------------
 

@@ -338,6 +338,83 @@ Area and power budget
      - about 136 to 140 mW, against 145 mW
      - 129.2 mW
 
+Spare cells
+-----------
+
+From release 1.2 the base carries spare cells, so that a change after masks are made can be done in metal and via layers alone. Spares are inserted by flow/spares.tcl right after global placement, before the gate's room is spread and long before the clock tree, so that the placer spreads the design around them and the tree and the scan chains take the spare flops like any other.
+
+A cluster is sized for the kind of change we have already made once. The B stepping added 14 flops, one hold multiplexer for each flop that could not join a gated leaf, and about 70 other gates. Each cluster holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Cell
+     - Area (um2)
+   * - 2 scan flops with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 127.0
+   * - 2 MUX2, one per flop
+     - ``sg13g2_mux2_1``
+     - 36.3
+   * - 2 NAND2, 2 NOR2, 2 inverters
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 39.9
+   * - AND2, OR2, XOR2, AO21
+     - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21o_1``
+     - 45.4
+   * - buffer of medium drive
+     - ``sg13g2_buf_4``
+     - 14.5
+   * - 2 antenna diodes, unconnected
+     - ``sg13g2_antennanp``
+     - 10.9
+
+That is 17 cells and 274 um2. Its 28 tied-low inputs and two tied-high resets take four tie cells of its own at the fanout of eight and share a fifth, so a cluster costs about 305 um2. It is placed on legal sites in three rows about 31 um wide.
+
+A change of the B stepping's size (14 flops, 14 multiplexers, about 70 other gates) needs seven clusters (14 flops, 14 MUX2, 77 other gates), and the plan asks that it finds them within about 200 um of the cells that it changes. A 200 um circle covers 125,700 um2, so a lattice of 150 um gives 5.6 clusters on average and as few as four at a bad spot. We therefore lay a 150 um lattice over every standard-cell region (north band, spine and slice channels, with the north row 75 um under the pins) and then add clusters at each control unit (``u_gate``, ``u_output``, ``u_input`` and the ramp buffer control): its cells are counted in 100 um bins, and every bin with at least 5% of the unit's cells gets new clusters as near its centre as there is room until seven lie within 200 um. A lattice point or added cluster keeps a row clear of every macro halo and hard blockage and at least 40 um from the next cluster.
+
+On the placed design this gives 86 clusters on the lattice and 9 more at the units (6 at ``u_gate``, 3 at ``u_input``), 95 clusters and 1,615 spare cells. With about 390 more shared tie cells that is about 28,900 um2, 2.9% of the standard-cell area, so the block stays near 988,000 um2 against its 1,000,000 um2 goal with room for the B stepping's 1,500 um2.
+
+Spare gate inputs are tied low and spare resets high, through the shared tie cells of flow/ties.tcl, and every output is left open. The two spare flops of each cluster take the root clock, so they become sinks of ungated leaves (190 sinks, about 24 leaves' worth, shared with the ungated registers nearby), and they are stitched into the eight scan chains by location like every other scan flop. A metal-only change therefore keeps a used flop in its chain and on its leaf, and rewires only its data input and its output. Because a spare flop has no enable, a register of a gated bank is rebuilt from a spare flop and a spare MUX2 that holds its value unless the bank's capture enable, the clock gate's GATE input, is high.
+
+Spares are FIRM from the moment they are placed, so that no legalization moves them, and spare gates are dont_touch, so that no repair sizes, buffers or removes them. The flops stay free of dont_touch, because odb refuses every connection to a dont_touch cell and the scan and tree stages connect them. The routed repair skips every spare by name. The project's spare report (scripts/spare_report.py) lists the spares by region and, for each control unit, those within 200 um against the change above, on the placed database and on the final one, where it also checks that no spare has moved or changed size.
+
+The C stepping
+--------------
+
+The C stepping reports the hold counter at the ports (doc/interface.rst, Reference hold). It is built from spares on the B stepping's final database, in metal and via layers alone, and is signed off as ``jalousie-c``.
+
+Its logic follows the hold counter's D inputs. The value is H after the ramp's decision, kept only when ``acquired`` is set after the decision and no ``relearn`` is pending, so it is formed from the D pins of ``hold_count_q``, ``acquired_q`` and ``relearn_carry_q``, which hold exactly those values in the decision cycle. The script finds these pins, and every other net it joins, by the names of the registers and clock gates of the routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Spares
+     - Joins
+   * - Field (3 bits)
+     - an inverter and 4 AND2
+     - D pins of ``hold_count_q``, ``acquired_q``, ``relearn_carry_q``
+   * - Three result slots (9 bits)
+     - 9 flops, 9 MUX2
+     - each slot's capture enable
+   * - Head slot (3 bits)
+     - 6 MUX2
+     - ``read_slot_q``
+   * - Pass record and status (6 bits)
+     - 6 flops, 6 MUX2
+     - ``take`` and ``issue_last``, the enables of the pass and status gates
+   * - Port bits ``m_axis_tuser[6:4]``
+     - 3 AND2, 3 buffers
+     - the ``m_axis_tlast`` net, and the ports, which lose their ties
+
+That is 15 flops and 32 gates, 47 spares. Where a cluster's one AND2 is taken, a NAND2 and an inverter of the same cluster stand in. Each cell is taken from the free spare of its kind nearest to the pins it joins, u_gate's from the clusters around the gate and the port bits' from the north row under the pins.
+
+The netlist change is made on the database, and the router then reroutes only what changed. The new nets are routed from scratch, and the nets that gain or lose a pin (the tie nets that spare inputs leave, the enables and D nets that gain loads, and the three ports) have their wires destroyed and are routed again by incremental global routing and detailed routing. The grid, the special nets and every cell stay as they are, which sign-off's frozen check (``base_layers``) proves, and the project's GDS comparison (scripts/gds_layers.py) lists the metal and via layers that changed. Where a new net breaks the antenna rule, one of the free diodes of the nearest cluster is wired to it and the net is routed again, since a new diode cell is not allowed.
+
+Timing is judged on the B stepping's extracted parasitics before routing and at sign-off after it. The new paths are short compared with the cycle, but the enables and the hold counter's D nets gain a long wire each, so a spare buffer takes the new loads of a net whose slack falls too far. The slot and head multiplexers sit between registers on different leaves, so a hold miss there is mended with a spare buffer or inverter pair on that path, never with a new delay cell.
+
 Power
 -----
 

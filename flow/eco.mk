@@ -20,3 +20,7 @@ export ECO_CELL_BUDGET = 150
 # Wire capacitance (pF/um) of new and changed nets until they are routed:
 # Metal3's with the slow corner's 12% and some detour
 export ECO_WIRE_CAP = 0.00022
+
+# C stepping: an AND2 spare further than this (um) from where it is needed
+# gives way to a NAND2 and an inverter nearer by
+export ECO_SPARE_REACH = 150

@@ -1,0 +1,353 @@
+# C stepping: a metal-only change on the B stepping's routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(ECO_DIR)/clock_procs.tcl
+set_thread_count $::env(NUM_CORES)
+
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set eco_dir $::env(ECO_DIR)
+
+foreach corner {slow fast} {
+  foreach path {max min} {
+    utl::info FLW 990 [format "Before the change, %s %s: worst %.3f ns." $corner $path [worst_slack -corner $corner -$path]]
+  }
+}
+
+# Incremental global routing starts before the first edit, or the new
+# connections get no guides. Fillers stay: they are part of the base layers.
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# Registers and gates by their RTL names
+# Instance names carry escaped brackets and the flop type that synthesis
+# gave them (u_gate.hold_count_q\[2\]$_SDFFE_PP0P_).
+set ::by_name [dict create]
+foreach inst [$block getInsts] {
+  regsub {\$.*$} [string map {\\ ""} [$inst getName]] "" name
+  dict set ::by_name $name $inst
+}
+
+proc register {name} {
+  if {![dict exists $::by_name $name]} {
+    utl::error FLW 980 "No cell named $name."
+  }
+  return [dict get $::by_name $name]
+}
+
+proc pin_net {name pin} {
+  set net [[[register $name] findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 981 "$name/$pin is not connected."
+  }
+  return $net
+}
+
+# Enable of the clock gate above a register
+# The register's clock is followed up through the tree's buffers and pads to
+# the gate, whose GATE input is the bank's capture enable.
+proc gate_enable {prefix} {
+  set net [[[lindex [bank $prefix] 0] findITerm CLK] getNet]
+  while {true} {
+    set driver [clock_driver $net]
+    if {$driver eq ""} {
+      utl::error FLW 982 "$prefix has no clock gate above it."
+    }
+    if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
+      return [[$driver findITerm GATE] getNet]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Registers of a bank, by the start of their names
+proc bank {prefix} {
+  set members {}
+  dict for {name inst} $::by_name {
+    if {[string first $prefix $name] == 0 && [$inst findITerm CLK] ne "NULL"} {
+      lappend members $inst
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 983 "No register's name starts with $prefix."
+  }
+  return $members
+}
+
+# Centre of a bank, in database units
+proc bank_centre {prefix} {
+  set points [lmap inst [bank $prefix] {$inst getLocation}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / [llength $points]}]
+  return [list $x $y]
+}
+
+# Free spares
+# A spare is free while every signal input is tied and its outputs
+# drive nothing. Kinds follow the cluster's cell names (spare_017_mux1 is a
+# mux).
+proc tied {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set ::pool [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_([a-z]+)\d$} [$inst getName] match kind]} {
+    continue
+  }
+  set free 1
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {[$pin isInputSignal] && $kind ne "flop"} {
+      if {![tied $net]} {
+        set free 0
+      }
+    }
+    if {[$pin isOutputSignal] && $net ne "NULL" && $kind ne "flop" && [llength [$net getITerms]] > 1} {
+      set free 0
+    }
+  }
+  if {$kind eq "flop" && ![tied [[$inst findITerm D] getNet]]} {
+    set free 0
+  }
+  if {$free} {
+    dict lappend ::pool $kind $inst
+  }
+}
+utl::info FLW 984 "Free spares: [join [lmap kind [lsort [dict keys $::pool]] {format %s=%d $kind [llength [dict get $::pool $kind]]}] {, }]."
+
+proc nearest_spare {kind point} {
+  lassign $point x y
+  set best ""
+  set best_distance 0
+  if {[dict exists $::pool $kind]} {
+    foreach inst [dict get $::pool $kind] {
+      lassign [$inst getLocation] spare_x spare_y
+      set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $inst
+        set best_distance $distance
+      }
+    }
+  }
+  return [list $best [expr {$best_distance / $::dbu}]]
+}
+
+proc take_spare {kind point} {
+  lassign [nearest_spare $kind $point] best distance
+  if {$best eq ""} {
+    utl::error FLW 985 "No free spare $kind left."
+  }
+  dict set ::pool $kind [lsearch -all -inline -not -exact [dict get $::pool $kind] $best]
+  lappend ::used [list [$best getName] [format %.1f $distance]]
+  return $best
+}
+
+# Connections
+# odb refuses every change to a dont_touch cell's pins, so the flag is
+# lifted for the change and set again. Each net that gains or loses a pin is
+# routed again.
+set ::touched [dict create]
+set ::used {}
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched [$net getName] $net
+  }
+}
+
+proc wire {inst pin net} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  touch $net
+  $inst setDoNotTouch $held
+}
+
+set ::net_index 0
+proc output_of {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net ne "NULL"} {
+    return $net
+  }
+  set net [odb::dbNet_create [ord::get_db_block] "eco_c_net_$::net_index"]
+  incr ::net_index
+  wire $inst $pin $net
+  return $net
+}
+
+proc location {net} {
+  set xs {}
+  set ys {}
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found x y
+    if {$found} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+proc midpoint {first second} {
+  return [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] [expr {([lindex $first 1] + [lindex $second 1]) / 2}]]
+}
+
+# AND of two nets, from a spare AND2, or a NAND2 and an inverter of the same
+# kind of cluster where no AND2 is left near
+proc and_gate {first second point} {
+  lassign [nearest_spare and $point] gate distance
+  if {$gate ne "" && $distance <= $::env(ECO_SPARE_REACH)} {
+    set gate [take_spare and $point]
+    wire $gate A $first
+    wire $gate B $second
+    return [output_of $gate X]
+  }
+  set gate [take_spare nand $point]
+  wire $gate A $first
+  wire $gate B $second
+  set inverter [take_spare inv [$gate getLocation]]
+  wire $inverter A [output_of $gate Y]
+  return [output_of $inverter Y]
+}
+
+# Register of a gated bank, rebuilt from a spare flop on an ungated leaf and
+# a MUX2 that keeps its value unless the bank's enable is high
+proc held_register {data enable point} {
+  set flop [take_spare flop $point]
+  set hold [take_spare mux [$flop getLocation]]
+  set value [output_of $flop Q]
+  wire $hold A0 $value
+  wire $hold A1 $data
+  wire $hold S $enable
+  wire $flop D [output_of $hold X]
+  return $value
+}
+
+proc mux {low high select point} {
+  set gate [take_spare mux $point]
+  wire $gate A0 $low
+  wire $gate A1 $high
+  wire $gate S $select
+  return [output_of $gate X]
+}
+
+# Hold count at the decision
+# The D pins of hold_count_q, acquired_q and relearn_carry_q carry H,
+# acquired and the carried relearn as they will stand after the decision.
+set gate_centre [bank_centre u_gate.hold_count_q]
+set relearn_low [take_spare inv [location [pin_net u_gate.relearn_carry_q D]]]
+wire $relearn_low A [pin_net u_gate.relearn_carry_q D]
+set keep [and_gate [pin_net u_gate.acquired_q D] [output_of $relearn_low Y] $gate_centre]
+set field {}
+for {set bit 0} {$bit < 3} {incr bit} {
+  set hold_next [pin_net u_gate.hold_count_q\[$bit\] D]
+  lappend field [and_gate $hold_next $keep [location $hold_next]]
+}
+
+# Result slots
+set slot_values [dict create]
+for {set slot 0} {$slot < 3} {incr slot} {
+  set enable [gate_enable u_gate.g_slot\[$slot\].result_q\[]
+  set centre [bank_centre u_gate.g_slot\[$slot\].result_q\[]
+  for {set bit 0} {$bit < 3} {incr bit} {
+    dict set slot_values $slot $bit [held_register [lindex $field $bit] $enable $centre]
+  }
+}
+
+# Head slot, one read_slot_q bit at a time
+set select_low [pin_net u_gate.read_slot_q\[0\] Q]
+set select_high [pin_net u_gate.read_slot_q\[1\] Q]
+set head {}
+for {set bit 0} {$bit < 3} {incr bit} {
+  set first [dict get $slot_values 0 $bit]
+  set low [mux $first [dict get $slot_values 1 $bit] $select_low [location $first]]
+  lappend head [mux $low [dict get $slot_values 2 $bit] $select_high [location $low]]
+}
+
+# Pass record and status register
+set pass_enable [gate_enable u_output.pass_q\[]
+set status_enable [gate_enable u_output.status_q\[]
+set pass_centre [bank_centre u_output.pass_q\[]
+set status_centre [bank_centre u_output.status_q\[]
+set status {}
+for {set bit 0} {$bit < 3} {incr bit} {
+  set pass [held_register [lindex $head $bit] $pass_enable $pass_centre]
+  lappend status [held_register $pass $status_enable $status_centre]
+}
+
+# Port bits
+# m_axis_tuser[6:4] lose their ties and take the status bits while
+# m_axis_tlast is high, through a spare buffer at each pin.
+set last [[$block findBTerm m_axis_tlast] getNet]
+for {set bit 0} {$bit < 3} {incr bit} {
+  set port [$block findBTerm "m_axis_tuser\[[expr {$bit + 4}]\]"]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set pin [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set value [and_gate $last [lindex $status $bit] $pin]
+  set driver [take_spare buf $pin]
+  wire $driver A $value
+  touch [$port getNet]
+  $port disconnect
+  $port connect [output_of $driver X]
+}
+
+# Metal only
+# Every cell must stand where it stood, at its size.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]
+      || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    lappend changed $name
+  }
+}
+if {[llength $changed] || [llength [$block getInsts]] != [dict size $before]} {
+  utl::error FLW 986 "Cells added, moved or resized: [lrange $changed 0 9]."
+}
+
+set summary [open $eco_dir/eco_summary.txt w]
+foreach entry $::used {
+  puts $summary "spare [lindex $entry 0] [lindex $entry 1] um"
+}
+puts $summary "spares_used [llength $::used]"
+puts $summary "nets_rerouted [dict size $::touched]"
+puts $summary "nets [lsort [dict keys $::touched]]"
+close $summary
+utl::info FLW 987 "[llength $::used] spares used, [dict size $::touched] nets routed again."
+
+# Routing of the touched nets
+foreach net [dict values $::touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $eco_dir/antennas.log
+write_db $::env(ECO_OUTPUT_DB)
