@@ -254,36 +254,52 @@ $(REPAIR_RESULTS)/6_final.gds: $(STAMPS)/repair.sha $(RESULTS)/6_final.gds
 # then the sign-off command on the whole design.
 # Every check runs even when an earlier one fails, and the target fails at
 # the end if any did.
-# The B stepping follows on the base's final database, with its own checks
-# and sign-off configuration. It reads only the repaired base, so it runs
-# beside the base's checks and sign-off, with its output in its own log that
-# is printed when both are done. SIGNOFF_FLAGS is passed to both sign-off
-# runs (--release for a release), and each run takes SIGNOFF_JOBS of the
-# cores.
+# The B stepping follows on the base's final database and the C stepping on
+# the B stepping's, each with its own checks and sign-off configuration, in
+# logs of their own that are printed when all are done. The B stepping's
+# sign-off runs beside the C stepping's build, and both beside the base's
+# sign-off, so each run takes SIGNOFF_JOBS of the cores. SIGNOFF_FLAGS is
+# passed to every sign-off run (--release for a release).
 SIGNOFF_CHECKS = check-clock check-clock-bad check-floorplan check-reset check-reset-final check-reset-bad check-scan check-scan-bad \
   check-power-bad
 ECO_SIGNOFF_CHECKS = check-eco
+C_SIGNOFF_CHECKS = check-c-eco c-cases
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS = 7
+SIGNOFF_JOBS = 5
 SIGNOFF_ECO_LOG = $(FLOW_BUILD)/signoff-eco.log
-signoff: repair report-route
-	@rm -f $(SIGNOFF_ECO_LOG) $(SIGNOFF_ECO_LOG).failed; \
-	{ failed=""; \
-	  for check in $(ECO_SIGNOFF_CHECKS); do \
+SIGNOFF_C_LOG = $(FLOW_BUILD)/signoff-c.log
+
+# $(call signoff_stream,LOG,CHECKS,SIGN-OFF COMMAND)
+define signoff_stream
+{ failed=""; \
+	  for check in $(2); do \
 	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	  done; \
-	  signoff run signoff/jalousie-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D base=$(REPAIR_RESULTS) -D eco_build=$(ECO_WORK) || failed="$$failed signoff-eco"; \
-	  echo "$$failed" > $(SIGNOFF_ECO_LOG).failed; \
-	} > $(SIGNOFF_ECO_LOG) 2>&1 & eco=$$!; \
+	  $(3) || failed="$$failed sign-off"; \
+	  echo "$$failed" > $(1).failed; \
+	} > $(1) 2>&1
+endef
+
+signoff: repair report-route
+	@rm -f $(SIGNOFF_ECO_LOG) $(SIGNOFF_ECO_LOG).failed $(SIGNOFF_C_LOG) $(SIGNOFF_C_LOG).failed; \
+	{ $(MAKE) --no-print-directory eco > $(SIGNOFF_ECO_LOG).build 2>&1; \
+	  $(call signoff_stream,$(SIGNOFF_C_LOG),$(C_SIGNOFF_CHECKS),\
+	    (cd $(C_PROJECT) && signoff run signoff/jalousie-c.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D b_build=$(ECO_WORK) -D c_build=$(C_WORK))) & c=$$!; \
+	  $(call signoff_stream,$(SIGNOFF_ECO_LOG),$(ECO_SIGNOFF_CHECKS),\
+	    signoff run signoff/jalousie-eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D base=$(REPAIR_RESULTS) -D eco_build=$(ECO_WORK)); \
+	  wait $$c; \
+	} & eco=$$!; \
 	failed=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	signoff run signoff/jalousie.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) -D flow_build=$(REPAIR_BUILD) || failed="$$failed signoff"; \
 	wait $$eco; \
-	echo "=== B stepping (log $(SIGNOFF_ECO_LOG))"; cat $(SIGNOFF_ECO_LOG); \
-	if [ -f $(SIGNOFF_ECO_LOG).failed ]; then failed="$$failed $$(cat $(SIGNOFF_ECO_LOG).failed)"; \
-	else failed="$$failed eco-stream"; fi; \
+	for stream in $(SIGNOFF_ECO_LOG):signoff-eco $(SIGNOFF_C_LOG):signoff-c; do \
+	  log=$${stream%%:*}; echo "=== $${stream#*:} (log $$log)"; cat $$log; \
+	  if [ -f $$log.failed ]; then failed="$$failed $$(sed "s/[^ ][^ ]*/$${stream#*:}:&/g" $$log.failed)"; \
+	  else failed="$$failed $${stream#*:}:stream"; fi; \
+	done; \
 	failed=$$(echo $$failed); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed: $$failed"; exit 1; fi; \
 	echo "make signoff: every check passed"
@@ -465,5 +481,5 @@ check-c-eco: c-eco
 	python3 scripts/scan_shift.py $(C_NETLIST) --build $(C_WORK)/checks/scan
 	python3 scripts/reset_xcheck.py $(C_NETLIST) --build $(C_WORK)/checks/reset
 
-# Hand-off views of both revisions
+# Hand-off views of the three revisions
 include flow/handoff.mk

@@ -97,9 +97,9 @@ proc bank_centre {prefix} {
 }
 
 # Free spares
-# A spare is free while every signal input is tied and its outputs
-# drive nothing. Kinds follow the cluster's cell names (spare_017_mux1 is a
-# mux).
+# A spare is free while every signal input is tied, or open for a diode, and
+# its outputs drive nothing. Kinds follow the cluster's cell names
+# (spare_017_mux1 is a mux).
 proc tied {net} {
   if {$net eq "NULL"} {
     return 0
@@ -120,7 +120,11 @@ foreach inst [$block getInsts] {
   set free 1
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
-    if {[$pin isInputSignal] && $kind ne "flop"} {
+    if {[$pin isInputSignal] && $kind eq "diode"} {
+      if {$net ne "NULL"} {
+        set free 0
+      }
+    } elseif {[$pin isInputSignal] && $kind ne "flop"} {
       if {![tied $net]} {
         set free 0
       }
@@ -349,5 +353,32 @@ foreach net [dict values $::touched] {
 }
 global_route -end_incremental
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# Antennas
+# A net that breaks the rule gets the nearest free spare diode, wired in
+# metal, since a new diode would be a new cell. The nets come from the
+# checker's report.
+for {set round 0} {$round < 3} {incr round} {
+  set report $eco_dir/antennas_$round.log
+  if {[check_antennas -report_file $report] == 0} {
+    break
+  }
+  set stream [open $report]
+  set nets [lsort -unique [regexp -all -inline -line {^\s*Net:\s*(\S+)} [read $stream]]]
+  close $stream
+  global_route -start_incremental
+  foreach {line name} $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 988 "Antenna report names $name, which is not a net."
+    }
+    set diode [take_spare diode [location $net]]
+    wire $diode A $net
+    odb::dbWire_destroy [$net getWire]
+    utl::info FLW 989 "[$diode getName] joins $name."
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $eco_dir/antenna_drc_$round.rpt -droute_end_iter 64 -verbose 1
+}
 check_antennas -report_file $eco_dir/antennas.log
 write_db $::env(ECO_OUTPUT_DB)

@@ -2,7 +2,7 @@
 # Each revision's views are built from its final database and results and
 # from its sign-off run's reports, into HANDOFF_DIR/<revision>/.
 
-.PHONY: handoff-base handoff-eco handoff-check-bad
+.PHONY: handoff-base handoff-eco handoff-c handoff-check-bad
 
 HANDOFF_DIR ?= build/handoff
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -22,6 +22,12 @@ HANDOFF_BASE_SIGNOFF ?= $(SIGNOFF_OUT)/jalousie
 HANDOFF_ECO_NAME = jalousie-eco
 HANDOFF_ECO_RESULTS ?= $(ECO_RESULTS)
 HANDOFF_ECO_SIGNOFF ?= $(SIGNOFF_OUT)/jalousie-eco
+
+# The C stepping is the metal-only change on the B stepping, and is signed
+# off from its own project folder, into the same sign-off output.
+HANDOFF_C_NAME = jalousie-c
+HANDOFF_C_RESULTS ?= $(C_RESULTS)
+HANDOFF_C_SIGNOFF ?= $(SIGNOFF_OUT)/jalousie-c
 
 # Corner views
 # The SRAMs' fast view is characterised at -55 C, the cells' at -40 C.
@@ -156,8 +162,9 @@ endef
 
 $(eval $(call handoff_revision,base,BASE))
 $(eval $(call handoff_revision,eco,ECO))
+$(eval $(call handoff_revision,c,C))
 
-handoff: handoff-base handoff-eco
+handoff: handoff-base handoff-eco handoff-c
 
 # The abstract and view check must reject a LEF without a port's pin and
 # with an obstruction on TopMetal2, and a view without a port's pin. The

@@ -15,9 +15,10 @@ export GATE_ROOM_DENSITY = 60
 # each control unit until every bin of SPARE_BIN (um) that holds at least
 # SPARE_BIN_SHARE percent of its cells sees SPARE_NEAR_CLUSTERS within
 # SPARE_REACH (um). Seven clusters hold a change of the B stepping's size
-# (14 flops, 14 multiplexers, about 70 other gates).
+# (14 flops, 14 multiplexers, about 70 other gates). The reach is 10 um
+# inside the 200 um that the spare report judges, for legalization.
 export SPARE_PITCH = 150
-export SPARE_REACH = 200
+export SPARE_REACH = 190
 export SPARE_NEAR_CLUSTERS = 7
 export SPARE_BIN = 100
 export SPARE_BIN_SHARE = 5

@@ -7,3 +7,6 @@ source $::env(FLOW_DIR)/spares.tcl
 estimate_parasitics -placement
 
 source $::env(FLOW_DIR)/gate_room.tcl
+
+# Spares once more, where the spread moved a unit's registers away from them
+source $::env(FLOW_DIR)/spares.tcl

@@ -28,7 +28,7 @@ set spare_rows {
    and0 sg13g2_and2_1 diode0 sg13g2_antennanp}
   {flop1 sg13g2_sdfrbpq_1 mux1 sg13g2_mux2_1 nand1 sg13g2_nand2_1 nor1 sg13g2_nor2_1 inv1 sg13g2_inv_1
    or0 sg13g2_or2_1 diode1 sg13g2_antennanp}
-  {xor0 sg13g2_xor2_1 ao0 sg13g2_a21o_1 buf0 sg13g2_buf_4 tie_low sg13g2_tielo tie_high sg13g2_tiehi}
+  {xor0 sg13g2_xor2_1 ao0 sg13g2_a21o_1 buf0 sg13g2_buf_4}
 }
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
@@ -55,6 +55,24 @@ foreach blockage [$block getBlockages] {
   }
 }
 set clusters {}
+set index 0
+proc cluster_centre {inst} {
+  global cluster_width cluster_height
+  lassign [$inst getLocation] x y
+  return [list [expr {$x + $cluster_width / 2}] [expr {$y + $cluster_height / 2}]]
+}
+
+# Clusters already placed
+# The stage runs once ahead of the spread and once after it, when the
+# units' registers stand nearer where they will stay, and adds only what the
+# first pass left short.
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_(\d+)_flop0$} [$inst getName] match number]} {
+    lappend clusters [list {*}[cluster_centre $inst] placed]
+    set index [expr {max($index, [scan $number %d] + 1)}]
+  }
+}
+set placed_count [llength $clusters]
 proc spot_is_free {x y} {
   global hard_boxes core clusters cluster_width cluster_height row_height dbu
   set left [expr {$x - $cluster_width / 2 - $row_height}]
@@ -89,11 +107,12 @@ for {set y [expr {[$core yMax] - $pitch / 2}]} {$y > [$core yMin]} {incr y -$pit
     }
   }
 }
-set lattice_count [llength $clusters]
+set lattice_count [expr {[llength $clusters] - $placed_count}]
 
 # Control units
-# Each unit's cells are counted in bins of SPARE_BIN. A bin that holds at
-# least SPARE_BIN_SHARE percent of the unit's cells must see
+# Each unit's registers are counted in bins of SPARE_BIN, since they keep
+# their names through the flow and a change lands beside them. A bin that
+# holds at least SPARE_BIN_SHARE percent of the unit's registers must see
 # SPARE_NEAR_CLUSTERS within SPARE_REACH of its centre of cells, and gets
 # new clusters as near that centre as there is room.
 set reach [expr {$::env(SPARE_REACH) * $dbu}]
@@ -125,7 +144,7 @@ foreach unit $::env(SPARE_UNITS) {
   array unset bins
   set total 0
   foreach inst [$block getInsts] {
-    if {![string match $unit.* [$inst getName]] || [[$inst getMaster] isBlock]} {
+    if {![string match $unit.* [$inst getName]] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -134,7 +153,7 @@ foreach unit $::env(SPARE_UNITS) {
     incr total
   }
   if {$total == 0} {
-    utl::error FLW 961 "No cells of $unit found."
+    utl::error FLW 961 "No registers of $unit found."
   }
   set added 0
   foreach key [array names bins] {
@@ -164,7 +183,7 @@ foreach unit $::env(SPARE_UNITS) {
       }
     }
   }
-  utl::info FLW 963 "$unit: $total cells, $added spare clusters added."
+  utl::info FLW 963 "$unit: $total registers, $added spare clusters added."
 }
 
 # Nets the spares join
@@ -195,15 +214,19 @@ proc row_orient {y} {
   utl::error FLW 965 "No row at y = $y."
 }
 
-set index 0
 set cells 0
 set held {}
+set added 0
 foreach cluster $clusters {
-  lassign $cluster centre_x centre_y
+  lassign $cluster centre_x centre_y origin
+  if {$origin eq "placed"} {
+    continue
+  }
   set prefix [format "spare_%03d" $index]
   incr index
-  set low_net [odb::dbNet_create $block ${prefix}_low]
-  set high_net [odb::dbNet_create $block ${prefix}_high]
+  incr added
+  set low_pins {}
+  set high_pins {}
 
   set x0 [expr {[$core xMin] + (($centre_x - $cluster_width / 2 - [$core xMin]) / $site_width) * $site_width}]
   set y [expr {[$core yMin] + (($centre_y - $cluster_height / 2 - [$core yMin]) / $row_height) * $row_height}]
@@ -216,10 +239,9 @@ foreach cluster $clusters {
       $inst setPlacementStatus FIRM
       incr x [[$inst getMaster] getWidth]
       incr cells
-      switch $master {
-        sg13g2_antennanp {lappend held $inst; continue}
-        sg13g2_tielo {[$inst findITerm L_LO] connect $low_net; continue}
-        sg13g2_tiehi {[$inst findITerm L_HI] connect $high_net; continue}
+      if {$master eq "sg13g2_antennanp"} {
+        lappend held $inst
+        continue
       }
       foreach pin [$inst getITerms] {
         if {![$pin isInputSignal]} {
@@ -228,15 +250,37 @@ foreach cluster $clusters {
         switch [[$pin getMTerm] getName] {
           CLK {$pin connect $clock_net}
           SCE {$pin connect $scan_enable}
-          RESET_B {$pin connect $high_net}
-          default {$pin connect $low_net}
+          RESET_B {lappend high_pins $pin}
+          default {lappend low_pins $pin}
         }
       }
       if {$master ne "sg13g2_sdfrbpq_1"} {
         lappend held $inst
       }
     }
+    set end_x $x
+    set end_y $y
     incr y $row_height
+  }
+
+  # Ties of the cluster, up to TIE_FANOUT inputs each, at the end of its
+  # last row. The repair would otherwise buffer a longer tie net.
+  set x $end_x
+  set tie 0
+  foreach {master output pins} [list sg13g2_tielo L_LO $low_pins sg13g2_tiehi L_HI $high_pins] {
+    for {set first 0} {$first < [llength $pins]} {incr first $::env(TIE_FANOUT)} {
+      set inst [odb::dbInst_create $block [$db findMaster $master] ${prefix}_tie$tie]
+      set net [odb::dbNet_create $block ${prefix}_tie$tie]
+      incr tie
+      $inst setOrient [row_orient $end_y]
+      $inst setLocation $x $end_y
+      $inst setPlacementStatus PLACED
+      incr x [[$inst getMaster] getWidth]
+      [$inst findITerm $output] connect $net
+      foreach pin [lrange $pins $first [expr {$first + $::env(TIE_FANOUT) - 1}]] {
+        $pin connect $net
+      }
+    }
   }
 }
 
@@ -245,4 +289,5 @@ global_connect
 foreach inst $held {
   $inst setDoNotTouch 1
 }
-utl::info FLW 966 [format "%d spare clusters (%d on the lattice), %d cells." $index $lattice_count $cells]
+utl::info FLW 966 [format "%d spare clusters added (%d on the lattice), %d cells, %d clusters in all." \
+  $added $lattice_count $cells $index]
