@@ -120,15 +120,39 @@ proc pin_location {iterm} {
 }
 
 # Buffers at loads with split parasitics
+# A tied load, such as a spare cell's input, gets a tie cell of its own
+# instead, so that a spare stays tied directly and its dont_touch holds.
 set split_buffers 0
 foreach load $split_loads {
   set pins [get_pins -quiet $load]
   if {[llength $pins] != 1} {
     utl::error FLW 879 "Load $load with split parasitics not found ($annotation)."
   }
-  insert_buffer -buffer_cell $::env(REPAIR_REPEATER) -load_pins $pins \
-    -location [pin_location [sta::sta_to_db_pin $pins]] \
-    -buffer_name repair_split_$split_buffers -net_name repair_split_net_$split_buffers
+  set iterm [sta::sta_to_db_pin $pins]
+  set tie ""
+  foreach pin [[$iterm getNet] getITerms] {
+    if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+      set tie $pin
+    }
+  }
+  if {$tie ne ""} {
+    set cell [odb::dbInst_create $block [[$tie getInst] getMaster] repair_split_$split_buffers]
+    set net [odb::dbNet_create $block repair_split_net_$split_buffers]
+    lassign [$iterm getAvgXY] found x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    [$cell findITerm [[$tie getMTerm] getName]] connect $net
+    set inst [$iterm getInst]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $held
+  } else {
+    insert_buffer -buffer_cell $::env(REPAIR_REPEATER) -load_pins $pins \
+      -location [pin_location $iterm] \
+      -buffer_name repair_split_$split_buffers -net_name repair_split_net_$split_buffers
+  }
   incr split_buffers
 }
 utl::info FLW 885 "$split_buffers loads of [dict size $rewired] nets with split parasitics buffered."
@@ -368,7 +392,8 @@ foreach pin [violating_pins buffers] {
       -location [pin_location [sta::sta_to_db_pin $output]] \
       -buffer_name repair_driver_$driver_buffers -net_name repair_driver_net_$driver_buffers
     incr driver_buffers
-  } elseif {[get_property [get_pins $pin] direction] eq "input"} {
+  } elseif {[get_property [get_pins $pin] direction] eq "input"
+            && ![[[sta::sta_to_db_pin [get_pins $pin]] getInst] isDoNotTouch]} {
     insert_buffer -buffer_cell $::env(REPAIR_REPEATER) -load_pins [get_pins $pin] \
       -location [pin_location [sta::sta_to_db_pin [get_pins $pin]]] \
       -buffer_name repair_repeater_$repeaters -net_name repair_repeater_net_$repeaters
