@@ -12,7 +12,8 @@ DEFAULT_SORT_DEPTH = 40
 SORT_EMPTY = (1 << 18) - 1
 GAIN_ONE = 1 << 15
 COUNT_MODULUS = 16
-STEPPINGS = ("A", "B")
+STEPPINGS = ("A", "B", "C")
+HOLD_STEPPINGS = ("B", "C")
 
 ACQUIRING = "acquiring"
 CLEAN = "clean"
@@ -86,7 +87,7 @@ class Config:
             clean_floor_min=(data >> 48) & 0xFFFF,
             reacquire_count=(data >> 64) & 0xF,
             relearn=bool((data >> 68) & 1),
-            hold_ramps=(data >> 72) & 0x7 if stepping == "B" else 0,
+            hold_ramps=(data >> 72) & 0x7 if stepping in HOLD_STEPPINGS else 0,
         )
 
     def to_word(self):
@@ -111,7 +112,7 @@ def default_floor_scale(sort_depth):
 
 def reset_config(sort_depth=DEFAULT_SORT_DEPTH, stepping="A"):
     check_stepping(stepping)
-    return Config(floor_scale=default_floor_scale(sort_depth), hold_ramps=2 if stepping == "B" else 0)
+    return Config(floor_scale=default_floor_scale(sort_depth), hold_ramps=2 if stepping in HOLD_STEPPINGS else 0)
 
 
 def check_stepping(stepping):
@@ -161,12 +162,13 @@ def scale_sample(sample, gain_value):
     return (sample * gain_value + (1 << 14)) >> 15
 
 
-def status_word(kind, floor, frozen=None):
+def status_word(kind, floor, frozen=None, hold_remaining=0):
     interfered = int(kind == INTERFERED)
     frozen = interfered if frozen is None else int(frozen)
     acquiring = int(kind == ACQUIRING)
     length_error = int(kind == LENGTH_ERROR)
-    return interfered | frozen << 1 | acquiring << 2 | length_error << 3 | (floor & 0x3FFFFF) << 8
+    return (interfered | frozen << 1 | acquiring << 2 | length_error << 3 | (hold_remaining & 0x7) << 4
+            | (floor & 0x3FFFFF) << 8)
 
 
 # Gate
@@ -212,6 +214,14 @@ def frozen(kind, state_before):
     return kind == INTERFERED or (kind == CLEAN and state_before.hold > 0)
 
 
+def hold_remaining(state_after):
+    """The C stepping's report of H after a ramp's decision."""
+    # The next well-formed ramp acquires and clears H when acquired is clear or a relearn is carried
+    if not state_after.acquired or state_after.carried_relearn:
+        return 0
+    return state_after.hold
+
+
 # Block
 
 @dataclass
@@ -232,10 +242,12 @@ class RampResult:
     state_before: GateState
     state_after: GateState
     frozen: bool = False
+    hold_remaining: int = 0
 
 
 class Jalousie:
-    """The block, as the base (stepping "A") or the B stepping, which adds hold_ramps."""
+    """The block, as the base (stepping "A"), the B stepping, which adds hold_ramps, or the C stepping, which also
+    reports the hold counter."""
 
     def __init__(self, sort_depth=DEFAULT_SORT_DEPTH, stepping="A"):
         check_sort_depth(sort_depth)
@@ -294,6 +306,7 @@ class Jalousie:
         state_before = self.gate_state
         kind, noise, state_after = gate(state_before, record, floor, length_error)
         ramp_frozen = frozen(kind, state_before)
+        remaining = hold_remaining(state_after) if self.stepping == "C" else 0
         unity = kind in (ACQUIRING, LENGTH_ERROR) or noise == 0
 
         # Output pass reads the reference as earlier ramps left it
@@ -309,7 +322,7 @@ class Jalousie:
                 scaled = [(0, 0)] * CHANNELS
             gains.append(gain_value)
             last = int(index == BINS - 1)
-            user = status_word(kind, floor, ramp_frozen) if last else 0
+            user = status_word(kind, floor, ramp_frozen, remaining) if last else 0
             outputs.append(Beat(pack_samples(scaled), last, user))
 
         # Reference update
@@ -325,7 +338,7 @@ class Jalousie:
 
         self.gate_state = state_after
         self.ramps.append(
-            RampResult(record, received, floor, kind, noise, gains, state_before, state_after, ramp_frozen)
+            RampResult(record, received, floor, kind, noise, gains, state_before, state_after, ramp_frozen, remaining)
         )
         return outputs
 

@@ -616,7 +616,7 @@ class HoldConfigTest(unittest.TestCase):
         self.assertEqual(Jalousie(stepping="B").config.hold_ramps, 2)
         self.assertEqual(Jalousie().config.hold_ramps, 0)
         with self.assertRaises(ValueError):
-            Jalousie(stepping="C")
+            Jalousie(stepping="D")
 
 
 class HoldBlockTest(unittest.TestCase):
@@ -781,6 +781,159 @@ class HoldCaseFilesTest(CaseFilesTest):
         for name in base:
             with self.subTest(case=name):
                 self.replay(name, CaseFilesTest.read)
+
+
+
+# C stepping
+
+REPORT_MASK = 0x7 << 4
+
+
+def reports(model):
+    return [ramp.hold_remaining for ramp in model.ramps]
+
+
+def without_reports(outputs):
+    return [beat._replace(user=beat.user & ~REPORT_MASK) for beat in outputs]
+
+
+class ReportRuleTest(unittest.TestCase):
+    def test_status_field(self):
+        self.assertEqual(jm.status_word(INTERFERED, 2000, True, 5), 0x7D053)
+        self.assertEqual(jm.status_word(CLEAN, 0x3FFFFF, True, 7), 0x3FFFFF72)
+        self.assertEqual(jm.status_word(LENGTH_ERROR, 0, False, 1), 0x18)
+        self.assertEqual(jm.status_word(CLEAN, 400, True), 0x19002)
+
+    def test_after_decision(self):
+        self.assertEqual(jm.hold_remaining(GateState(clean_floor=6400, acquired=True, hold=3)), 3)
+        self.assertEqual(jm.hold_remaining(GateState(clean_floor=6400, acquired=True, hold=0)), 0)
+        self.assertEqual(jm.hold_remaining(GateState(clean_floor=6400, acquired=False, hold=3)), 0)
+        self.assertEqual(jm.hold_remaining(GateState(clean_floor=6400, acquired=True, hold=3, carried_relearn=True)), 0)
+        self.assertEqual(jm.hold_remaining(GateState(hold=None)), 0)
+
+    def test_config(self):
+        word = Config(**BASE, hold_ramps=5).to_word()
+        self.assertEqual(Config.from_word(word, "C").hold_ramps, 5)
+        self.assertEqual(jm.reset_config(stepping="C"), Config(floor_scale=138, hold_ramps=2))
+        self.assertEqual(Jalousie(stepping="C").config.hold_ramps, 2)
+
+
+class ReportBlockTest(unittest.TestCase):
+    def setUp(self):
+        self.model = Jalousie(stepping="C")
+
+    def statuses(self, beats):
+        return [status(ramp) for ramp in split_ramps(self.model.process(beats))]
+
+    def test_reset_value_reports_two(self):
+        beats = uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100) * 3
+        self.assertEqual(self.statuses(beats), [0x4 | 862 << 8, 0x23 | 4312 << 8, 0x12 | 862 << 8, 0x2 | 862 << 8,
+                                                862 << 8])
+
+    def test_interface_example(self):
+        # Ramp 0 acquires, and ramps 1 to 11 are the rows of the example in doc/interface.rst
+        beats = [hold_config_beat(2, reacquire_count=2)] + uniform_ramp(100) * 2 + uniform_ramp(500) + uniform_ramp(100)
+        beats += uniform_ramp(100, length=20) + uniform_ramp(100) + uniform_ramp(500) * 2 + uniform_ramp(100)
+        beats += uniform_ramp(500) + [hold_config_beat(2, reacquire_count=2, relearn=True)]
+        beats += uniform_ramp(100, length=20) + uniform_ramp(100)
+        self.model.process(beats)
+        ramps = self.model.ramps[1:]
+        self.assertEqual([ramp.kind for ramp in ramps], [CLEAN, INTERFERED, CLEAN, LENGTH_ERROR, CLEAN, INTERFERED,
+                                                         INTERFERED, ACQUIRING, INTERFERED, LENGTH_ERROR, ACQUIRING])
+        self.assertEqual([ramp.state_before.hold for ramp in ramps], [0, 0, 2, 1, 1, 0, 2, 2, 0, 2, 2])
+        self.assertEqual([int(ramp.frozen) for ramp in ramps], [0, 1, 1, 0, 1, 1, 1, 0, 1, 0, 0])
+        self.assertEqual([ramp.state_after.hold for ramp in ramps], [0, 2, 1, 1, 0, 2, 2, 0, 2, 2, 0])
+        self.assertEqual(reports(self.model)[1:], [0, 2, 1, 1, 0, 2, 0, 0, 2, 0, 0])
+        self.assertFalse(ramps[6].state_after.acquired)
+        self.assertTrue(ramps[9].record.relearn)
+
+    def test_hold_ramps_seven(self):
+        beats = [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100) * 8
+        statuses = self.statuses(beats)
+        self.assertEqual(reports(self.model), [0, 7, 6, 5, 4, 3, 2, 1, 0, 0])
+        self.assertEqual([value >> 4 & 0x7 for value in statuses], reports(self.model))
+        self.assertEqual({value >> 7 & 1 for value in statuses}, {0})
+
+    def test_interfered_keeps_longer(self):
+        beats = [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100) * 2
+        beats += [hold_config_beat(2)] + uniform_ramp(500) + uniform_ramp(100) + [hold_config_beat(6)]
+        beats += uniform_ramp(500) + uniform_ramp(100)
+        self.model.process(beats)
+        self.assertEqual(reports(self.model), [0, 7, 6, 5, 4, 3, 6, 5])
+
+    def test_length_errors(self):
+        beats = uniform_ramp(500, length=30) + [hold_config_beat(5)] + uniform_ramp(100) + uniform_ramp(500)
+        beats += uniform_ramp(500, length=100) + uniform_ramp(500, length=300) + uniform_ramp(500, last=False)
+        beats += [hold_config_beat(5)] + uniform_ramp(100, length=1) + uniform_ramp(100)
+        statuses = self.statuses(beats)
+        self.assertEqual([ramp.kind for ramp in self.model.ramps], [LENGTH_ERROR, ACQUIRING, INTERFERED]
+                         + [LENGTH_ERROR] * 4 + [CLEAN])
+        self.assertEqual(reports(self.model), [0, 0, 5, 5, 5, 5, 5, 4])
+        self.assertEqual([value & 0xFF for value in statuses], [0x8, 0x4, 0x53, 0x58, 0x58, 0x58, 0x58, 0x42])
+
+    def test_relearn_during_hold(self):
+        beats = [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100)
+        beats += [hold_config_beat(7, relearn=True)] + uniform_ramp(120) + uniform_ramp(120)
+        statuses = self.statuses(beats)
+        self.assertEqual(reports(self.model), [0, 7, 6, 0, 0])
+        self.assertEqual(statuses[3:], [0x4 | 480 << 8, 480 << 8])
+
+    def test_relearn_carried_by_length_error(self):
+        beats = [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100)
+        beats += [hold_config_beat(7, relearn=True)] + uniform_ramp(120, length=40) + uniform_ramp(120) * 2
+        statuses = self.statuses(beats)
+        carrier = self.model.ramps[3]
+        self.assertEqual((carrier.kind, carrier.state_after.hold, carrier.state_after.carried_relearn),
+                         (LENGTH_ERROR, 6, True))
+        self.assertEqual(reports(self.model), [0, 7, 6, 0, 0, 0])
+        self.assertEqual([value & 0xFF for value in statuses], [0x4, 0x73, 0x62, 0x8, 0x4, 0x0])
+
+    def test_reacquire_count_during_hold(self):
+        beats = [hold_config_beat(5, reacquire_count=2)] + uniform_ramp(100) + uniform_ramp(500) * 2
+        beats += uniform_ramp(100, length=50) + uniform_ramp(100) * 2
+        statuses = self.statuses(beats)
+        reached = self.model.ramps[2]
+        self.assertEqual((reached.kind, reached.state_after.acquired, reached.state_after.hold), (INTERFERED, False, 5))
+        self.assertEqual(reports(self.model), [0, 5, 0, 0, 0, 0])
+        self.assertEqual([value & 0xFF for value in statuses], [0x4, 0x53, 0x3, 0x8, 0x4, 0x0])
+
+    def test_reset_clears(self):
+        beats = [hold_config_beat(7)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100)
+        beats += uniform_ramp(100, length=50, last=False)
+        self.model.process(beats)
+        self.assertEqual(reports(self.model), [0, 7, 6])
+        self.model.reset()
+        self.assertEqual(self.model.gate_state.hold, 6)
+
+        after = uniform_ramp(100, length=20) + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100) * 3
+        forgetful = Jalousie(stepping="C")
+        forgetful.gate_state = replace(self.model.gate_state, hold=None)
+        forgetful.reference = self.model.reference
+        self.assertEqual(self.model.process(after), forgetful.process(after))
+        self.assertEqual(reports(self.model)[3:], [0, 0, 2, 1, 0, 0])
+
+    def test_only_bits_six_to_four_change(self):
+        beats = [hold_config_beat(3, reacquire_count=2)] + uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(110)
+        beats += indexed_ramp(last_at=BINS) + uniform_ramp(500, length=20) + uniform_ramp(500) + uniform_ramp(500)
+        beats += uniform_ramp(100) + uniform_ramp(520) + uniform_ramp(104) + uniform_ramp(108)
+        beats += [hold_config_beat(6, relearn=True)] + uniform_ramp(130) + uniform_ramp(600) + uniform_ramp(90)
+        outputs = self.model.process(beats)
+        steppings = {stepping: Jalousie(stepping=stepping).process(beats) for stepping in ("A", "B")}
+        self.assertEqual(without_reports(outputs), steppings["B"])
+        self.assertGreater(len({beat.user & REPORT_MASK for beat in outputs}), 2)
+        for stepping, base_outputs in steppings.items():
+            self.assertEqual({beat.user & 0xF0 for beat in base_outputs}, {0}, stepping)
+        self.assertEqual({beat.user & 0xC0000080 for beat in outputs}, {0})
+
+    def test_revisions_told_apart(self):
+        # With the reset value of hold_ramps, the interfered ramp reports a hold only in the C stepping, and the clean
+        # ramp after it is frozen in the B and C steppings
+        beats = uniform_ramp(100) + uniform_ramp(500) + uniform_ramp(100)
+        seen = {}
+        for stepping in ("A", "B", "C"):
+            statuses = [status(ramp) for ramp in split_ramps(Jalousie(stepping=stepping).process(beats))]
+            seen[stepping] = (statuses[1] >> 4 & 0x7, statuses[2] >> 1 & 1)
+        self.assertEqual(seen, {"A": (0, 0), "B": (0, 1), "C": (2, 1)})
 
 
 if __name__ == "__main__":
