@@ -16,7 +16,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   WORK_HOME=$(CURDIR)/$(FLOW_BUILD) NUM_CORES=$(NUM_CORES)
 
 .PHONY: all synth floorplan place check-place check-place-bad check-floorplan check-floorplan-bad early ci-place pins clean-flow FORCE \
-  eco-rtl c-rtl ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff repair handoff
+  eco-rtl c-rtl c-cases c-bench ci model-test cases bench check-reset check-reset-final check-reset-bad check-scan check-scan-bad signoff repair handoff
 
 all: place
 
@@ -192,6 +192,32 @@ $(C_BUILD)/rtl.sha: FORCE
 	  rm -rf $(C_RTL) && mkdir -p $(C_RTL) && cp rtl/*.sv $(C_RTL)/ && \
 	  patch --quiet -p2 -d $(C_RTL) < $(ECO_PATCH) && patch --quiet -p2 -d $(C_RTL) < $(C_PATCH) && \
 	  mv $@.new $@ && echo "patched $(C_RTL)"; fi
+
+# C stepping bench
+# The bench reads tests/cases in the folder it runs from and picks each run's
+# traffic by the case's name. The C stepping's cases keep the B stepping's
+# names, so they live in a project root of their own, whose other entries
+# link back to the repository. Its build link keeps paths such as build/c/rtl
+# the same from both roots. The links are relative, taken from where the
+# build folder really is.
+C_PROJECT = $(C_BUILD)/project
+C_CASE_INPUTS = model/jalousie_model.py model/generate_cases.py eco/c-design.json
+C_SIGNOFF_OUT = $(C_BUILD)/signoff
+
+c-cases: $(C_BUILD)/cases.sha
+
+$(C_BUILD)/cases.sha: FORCE
+	@mkdir -p $(C_BUILD)
+	@{ python3 --version; sha256sum $(C_CASE_INPUTS); ls -A; ls -A tests; } > $@.new
+	@if cmp -s $@.new $@ && [ -d $(C_PROJECT)/tests/cases ]; then rm $@.new; else \
+	  rm -rf $(C_PROJECT) && mkdir -p $(C_PROJECT)/tests && \
+	  for entry in $$(ls -A | grep -vx -e .git -e build -e tests); do ln -sr $$entry $(C_PROJECT)/$$entry; done && \
+	  for entry in $$(ls -A tests | grep -vx cases); do ln -sr tests/$$entry $(C_PROJECT)/tests/$$entry; done && \
+	  ln -sr build $(C_PROJECT)/build && \
+	  python3 model/generate_cases.py --revision c --out $(C_PROJECT)/tests/cases && mv $@.new $@; fi
+
+c-bench: c-rtl c-cases
+	cd $(C_PROJECT) && signoff run signoff/jalousie-c.toml -j 4 --only design,bench,coverage,mutants --out $(C_SIGNOFF_OUT)
 
 # Repair on the routed database
 # Slew, capacitance, setup and hold are repaired on the finished block's

@@ -936,5 +936,37 @@ class ReportBlockTest(unittest.TestCase):
         self.assertEqual(seen, {"A": (0, 0), "B": (0, 1), "C": (2, 1)})
 
 
+class ReportCaseTest(unittest.TestCase):
+    repository = Path(__file__).resolve().parent.parent
+
+    def test_run_names(self):
+        import generate_cases
+
+        plusargs = json.loads((self.repository / "eco" / "design.json").read_text())["bench"]["plusargs"]
+        names = [re.match(r"\+test=(\w+)", entry).group(1) for entry in plusargs]
+        self.assertEqual(generate_cases.c_run_names(), names)
+        self.assertTrue(set(generate_cases.REPORT_HOLDS) <= set(names))
+
+    def test_appended_to_committed_case(self):
+        import generate_cases
+
+        files = CaseFilesTest()
+        cases = self.repository / "tests" / "cases" / "lengths"
+        _, stimulus = files.read(cases / "stimulus.hex", 33)
+        _, expected = files.read(cases / "expected.hex", 41)
+        stimulus = files.stimulus_segments(stimulus)[0]
+        expected = files.expected_segments(expected)[0]
+
+        result = generate_cases.c_case(generate_cases.case_lengths, jm.DEFAULT_SORT_DEPTH)
+        beats = result.case.segments[0]
+        outputs = result.outputs[0]
+        self.assertEqual(len(result.case.segments), 1)
+        self.assertEqual(beats[:len(stimulus)], stimulus)
+        self.assertGreater(len(beats), len(stimulus))
+        self.assertEqual(without_reports(outputs[:len(expected)]), expected)
+        self.assertEqual(Jalousie(stepping="C").process(beats), outputs)
+        self.assertEqual([ramp.hold_remaining for ramp in result.ramps if ramp.hold_remaining][:3], [3, 2, 2])
+
+
 if __name__ == "__main__":
     unittest.main()
