@@ -1,0 +1,88 @@
+include = ["signoff/jalousie.limits.toml", "signoff/power_sources.toml"]
+design = "eco/c-design.json"
+name = "jalousie-c"
+patience = 3
+
+# The C stepping's block: the patched RTL resynthesised, and the B stepping's
+# final database changed to it in metal alone
+[vars]
+c_build = "build/c"
+b_build = "build/eco"
+
+[files]
+synth = "$c_build/synth/results/ihp-sg13g2/jalousie/base/1_2_yosys.v"
+odb = "$c_build/layout/results/ihp-sg13g2/jalousie/base/6_final.odb"
+gds = "$c_build/layout/results/ihp-sg13g2/jalousie/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/jalousie.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/jalousie.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement, and scan_en only selects the shift path"
+
+# Metal only
+[frozen]
+start = "$b_build/layout/results/ihp-sg13g2/jalousie/base/6_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "the C stepping is a metal-only change of the B stepping's final database, so its cells, places and clock tree stay as they are"
+
+[[goal]]
+figure = "metal_only_cells"
+value = "cells_added + cells_removed + cells_resized + cells_moved"
+max = 0
+
+# Ports outside the locked limits, as for the base
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "s_axis_tready"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "m_axis_tready"
+modes = ["shift"]
+input_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# Bits 6:4 carry hold_remaining in the C stepping
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tuser[7]", "m_axis_tuser[30]", "m_axis_tuser[31]"]
+reason = "reserved bits of the ramp status word, zero by the interface specification"
+
+[decks]
+extra_rules = false
