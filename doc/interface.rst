@@ -3,7 +3,7 @@ Jalousie interface specification
 
 Jalousie receives one range bin of four receiver channels per clock on a 128-bit AXI4-Stream, holds each ramp of 256 bins while it finds the ramp's noise floor, and sends every bin out again scaled by a Wiener gain. This document gives what is seen at the ports and what the registers hold, fully enough to verify the block from. Sizes and formats are those of the block as built, with sorter depth ``SORT_DEPTH`` = K.
 
-The block comes in two revisions. The B stepping is the base with one functional change, a hold that keeps the reference frozen for a few ramps after a ramp that fails the gate (see Reference hold). Every statement here holds for both unless it names one of them.
+The block comes in three revisions. The B stepping is the base with one functional change, a hold that keeps the reference frozen for a few ramps after a ramp that fails the gate (see Reference hold). The C stepping is the B stepping with the hold counter added to the ramp status (see Hold report). Every statement here holds for all three unless it names some of them.
 
 Ports
 -----
@@ -151,7 +151,7 @@ A beat with ``s_axis_tuser[0]`` high is a configuration beat. ``s_axis_tlast`` i
      - ``hold_ramps``
      - 0 to 7
      - 2
-     - B stepping: well-formed ramps whose reference is held after a ramp that fails the gate. Reserved and ignored in the base
+     - B and C steppings: well-formed ramps whose reference is held after a ramp that fails the gate. Reserved and ignored in the base
 
 ``relearn`` is not a register. A configuration beat with bit 68 high sets a pending request, which the next ramp to start takes into its record and clears. A later configuration beat with bit 68 low does not cancel a pending request.
 
@@ -175,7 +175,7 @@ Each ramp's sorter starts with K entries of 262,143 (2^18 - 1) and inserts the s
 Gate, clean floor and acquisition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The block keeps a clean floor C with 4 fraction bits (26 bits, C/16 in sum units), an ``acquired`` flag and a count of interfered ramps in a row, and in the B stepping also a hold counter (see Reference hold). Reset clears ``acquired`` and the count. C is not reset. Each ramp's gate decision is taken once its floor is known, in the order the ramps arrived, and uses the state left by the decisions of all earlier ramps. The decision uses the ramp's own record, and its kind is the first that applies:
+The block keeps a clean floor C with 4 fraction bits (26 bits, C/16 in sum units), an ``acquired`` flag and a count of interfered ramps in a row, and in the B and C steppings also a hold counter (see Reference hold). Reset clears ``acquired`` and the count. C is not reset. Each ramp's gate decision is taken once its floor is known, in the order the ramps arrived, and uses the state left by the decisions of all earlier ramps. The decision uses the ramp's own record, and its kind is the first that applies:
 
 .. list-table::
    :header-rows: 1
@@ -205,18 +205,18 @@ The reference holds one complex value (rI, rQ, 16 bits each) for every bin and c
 
 * acquiring ramp: r = x for every bin and channel,
 * clean ramp: r = r + ((x - r + 2^(``ref_shift`` - 1)) >> ``ref_shift``) on I and Q separately, and r = x when ``ref_shift`` is 0,
-* interfered ramp, length error, held ramp (B stepping), or any ramp while ``acquired`` is clear and the ramp is not acquiring: no change.
+* interfered ramp, length error, held ramp (B and C steppings), or any ramp while ``acquired`` is clear and the ramp is not acquiring: no change.
 
 The update never leaves the range between r and x, so it always fits 16 bits.
 
-Reference hold (B stepping)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reference hold (B and C steppings)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tail of a burst of interference can pass the gate as clean and still spoil the reference. The B stepping therefore keeps the reference frozen for the ``hold_ramps`` well-formed ramps that follow a ramp that fails the gate. The base freezes it for the failing ramp alone, and ignores ``hold_ramps``.
+The tail of a burst of interference can pass the gate as clean and still spoil the reference. The B and C steppings therefore keep the reference frozen for the ``hold_ramps`` well-formed ramps that follow a ramp that fails the gate. The base freezes it for the failing ramp alone, and ignores ``hold_ramps``.
 
 Each ramp uses the ``hold_ramps`` of its own record, copied when its first beat is accepted. A configuration beat that arrives after a ramp's last beat, even before that ramp's gate decision, applies only to later ramps.
 
-The B stepping keeps a hold counter H (0 to 7). Each ramp's gate decision updates it in ramp order, once the gate table has given the ramp's kind, and sets the ramp's ``frozen`` flag:
+Both keep a hold counter H (0 to 7). Each ramp's gate decision updates it in ramp order, once the gate table has given the ramp's kind, and sets the ramp's ``frozen`` flag:
 
 .. list-table::
    :header-rows: 1
@@ -241,7 +241,7 @@ A held ramp is a clean ramp in every other respect. It reports ``interfered`` 0,
 
 Reset clears ``acquired``, so the first well-formed ramp after reset acquires and clears H before any ramp reads it. H itself is not reset, and the value it had before reset never shows at the ports. A configuration beat with ``relearn`` makes the next well-formed ramp an acquiring one, which clears H and is never frozen. An interfered ramp that reaches ``reacquire_count`` loads H like any other interfered ramp, and the well-formed ramp after it acquires and clears it. A ramp with a length error neither loads nor steps H, so it never counts as a held ramp.
 
-With ``hold_ramps`` 0 for every ramp, H stays 0 and the B stepping behaves exactly as the base.
+With ``hold_ramps`` 0 for every ramp, H stays 0 and the B and C steppings behave exactly as the base.
 
 As an example, take ``hold_ramps`` at its reset value 2, ``acquired`` set and H at 0:
 
@@ -293,8 +293,6 @@ As an example, take ``hold_ramps`` at its reset value 2, ``acquired`` set and H 
 
 In the base, ramps 3 and 5 report ``frozen`` 0 and update the reference.
 
-No register tells software which revision it drives, but the behaviour does. After an interfered ramp with ``hold_ramps`` of 1 or more (the reset value is 2), the next well-formed ramp, if it is clean, reports ``frozen`` 1 in the B stepping and 0 in the base.
-
 Gain and output
 ~~~~~~~~~~~~~~~
 
@@ -321,14 +319,17 @@ Ramp status
      - the ramp's kind is interfered
    * - 1
      - ``frozen``
-     - the gate held the reference for this ramp: an interfered ramp, or in the B stepping also a held ramp (in the base it equals ``interfered``)
+     - the gate held the reference for this ramp: an interfered ramp, or in the B and C steppings also a held ramp (in the base it equals ``interfered``)
    * - 2
      - ``acquiring``
      - the ramp's kind is acquiring
    * - 3
      - ``length_error``
      - the ramp had a length error
-   * - 7:4
+   * - 6:4
+     - ``hold_remaining``
+     - C stepping: the well-formed ramps after this one that will report ``frozen`` (see Hold report). 0 in the base and the B stepping
+   * - 7
      - 0
      -
    * - 29:8
@@ -337,6 +338,102 @@ Ramp status
    * - 31:30
      - 0
      -
+
+Hold report (C stepping)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The C stepping reports the hold counter in every ramp's status as ``hold_remaining``, in ``m_axis_tuser[6:4]``. It is the number of following well-formed ramps that will report ``frozen``, unless a later interfered ramp, a ``relearn`` or a reset changes it. Bit 7 stays 0. The base and the B stepping keep bits 7:4 at 0.
+
+``hold_remaining`` is H after the ramp's own gate decision (the last column of the table in Reference hold) when ``acquired`` is set after that decision and no ``relearn`` is carried to the next decision, and 0 otherwise. A ramp with a length error reports it too. Hence:
+
+* a ramp with a length error reports H as the ramp before it left it, since it neither loads nor steps H, but reports 0 when its own record has ``relearn``, because that request stays pending for the next ramp's decision,
+* an acquiring ramp reports 0, since it clears H,
+* an interfered ramp that reaches ``reacquire_count`` reports 0, because it clears ``acquired`` and the next well-formed ramp acquires, although H is loaded,
+* after reset, every ramp up to and including the first acquiring one reports 0, so the value H had before the reset never shows.
+
+Like the other status fields, the value is fixed at the ramp's decision. A configuration beat that arrives after the ramp's last beat, even with ``relearn`` and before that decision, changes only the reports of later ramps.
+
+As an example, take ``hold_ramps`` 2 and ``reacquire_count`` 2 in every ramp's record, ``acquired`` set, and H and the count at 0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ramp
+     - Kind
+     - H before
+     - ``frozen``
+     - H after
+     - ``hold_remaining``
+   * - 1
+     - clean
+     - 0
+     - 0
+     - 0
+     - 0
+   * - 2
+     - interfered
+     - 0
+     - 1
+     - 2
+     - 2
+   * - 3
+     - clean
+     - 2
+     - 1
+     - 1
+     - 1
+   * - 4
+     - length error
+     - 1
+     - 0
+     - 1
+     - 1
+   * - 5
+     - clean
+     - 1
+     - 1
+     - 0
+     - 0
+   * - 6
+     - interfered
+     - 0
+     - 1
+     - 2
+     - 2
+   * - 7
+     - interfered, reaches ``reacquire_count``
+     - 2
+     - 1
+     - 2
+     - 0
+   * - 8
+     - acquiring
+     - 2
+     - 0
+     - 0
+     - 0
+   * - 9
+     - interfered
+     - 0
+     - 1
+     - 2
+     - 2
+   * - 10
+     - length error, ``relearn`` in its record
+     - 2
+     - 0
+     - 2
+     - 0
+   * - 11
+     - acquiring, by the carried ``relearn``
+     - 2
+     - 0
+     - 0
+     - 0
+
+The B stepping reports the same ramps with bits 6:4 at 0.
+
+No register tells software which revision it drives, but the behaviour does. Take an interfered ramp with ``hold_ramps`` of 1 or more (the reset value is 2) that does not reach ``reacquire_count``. Its own status shows a nonzero ``hold_remaining`` only in the C stepping. The next well-formed ramp, if it is clean, reports ``frozen`` 1 in the B and C steppings and 0 in the base.
 
 Timing at the ports
 -------------------
@@ -371,7 +468,7 @@ Where two requests meet on one resource, the outcome is as follows.
    * - Configuration registers
      - a configuration beat and a ramp's first beat
      - They are different beats of one stream, so their order decides. A ramp uses the configuration last loaded before its first beat
-   * - Gate state (C, ``acquired``, count, and H in the B stepping)
+   * - Gate state (C, ``acquired``, count, and H in the B and C steppings)
      - decisions of several complete ramps
      - Taken one at a time, in arrival order, whatever the output is doing
 
