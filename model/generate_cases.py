@@ -1333,6 +1333,12 @@ def c_case(build, sort_depth):
             "a status does not report the hold after its own decision")
     if hold_ramps:
         require_hold_reports(result.ramps[before:], hold_ramps)
+
+    # A length error right after a reset in a hold would show the stale H if acquired were not looked at
+    if case.resets:
+        after_reset = [result.ramps_in(segment)[0] for segment in range(1, len(case.segments))]
+        require(any(ramp.kind == LENGTH_ERROR and ramp.state_before.hold for ramp in after_reset),
+                "no length error right after a reset in a hold")
     return result
 
 
