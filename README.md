@@ -74,6 +74,8 @@ The RTL is frozen at commit e936472. From there on an RTL change needs a reason 
 
 The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. In run 27 it added 85 cells, removed 4 and resized or moved none, and `make check-eco` passed (chains of 1,055 to 1,056 flops, reset clean). `make signoff` builds and signs off the B stepping beside the base's own checks and sign-off, since it reads only the repaired base.
 
+The C stepping reports the hold counter in the ramp status as `hold_remaining` (doc/interface.rst, Hold report). Its RTL change is eco/hold-remaining.patch, which `make c-rtl` applies after the B stepping's patch. Its cases keep the B stepping's run names, so `make c-cases` writes them into a project root of its own in build/c/project, and `make c-bench` runs the design, bench, coverage and mutant checks there, which pass (doc/c_stepping_bench.rst). Its layout, a metal-only change of the B stepping's database (signoff/jalousie-c.toml), is not built yet.
+
 The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 54,500 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
 
 ## Deliverables
@@ -90,7 +92,7 @@ The sorter is built at depth 40, the accepted depth nearest the planned cell cou
 
 | Path | Contents |
 |---|---|
-| `doc/` | Interface specification, design plan, design review |
+| `doc/` | Interface specification, design plan, design review, the C stepping's bench |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Bit-accurate Python model, its tests, and the generator of the bench's cases |
 | `tb/`, `tests/cases/` | Self-checking top-level testbench and its case files |
