@@ -317,6 +317,40 @@ check-power-bad: repair
 	done < $(POWER_BAD)/expected_failures.txt
 	@echo "The power classes reject every fault of $(POWER_BAD)."
 
+# Spare cells
+# The placed database is judged on its own, and the final one against it, so
+# that a spare moved, resized or removed by a later stage fails. Both run even
+# when the first fails.
+SPARE_CHECKS = $(CHECKS)/spares
+SPARE_BAD = tests/cases/spare_bad
+SPARE_BAD_OUT = $(CHECKS)/spare_bad
+
+.PHONY: check-spares check-spares-bad
+
+check-spares: repair
+	mkdir -p $(SPARE_CHECKS)
+	status=0; \
+	openroad -python -exit scripts/spare_report.py $(RESULTS)/3_place.odb --out $(SPARE_CHECKS)/placed.txt || status=1; \
+	openroad -python -exit scripts/spare_report.py $(REPAIR_RESULTS)/6_final.odb --reference $(RESULTS)/3_place.odb \
+	  --out $(SPARE_CHECKS)/final.txt || status=1; \
+	exit $$status
+
+# Each damaged copy of the placed database must fail with its message, and
+# the undamaged one must not give that message.
+check-spares-bad: place
+	rm -rf $(SPARE_BAD_OUT) && mkdir -p $(SPARE_BAD_OUT)
+	openroad -python -exit $(SPARE_BAD)/damage.py $(RESULTS)/3_place.odb $(SPARE_BAD_OUT) > $(SPARE_BAD_OUT)/damage.log
+	openroad -python -exit scripts/spare_report.py $(RESULTS)/3_place.odb --reference $(RESULTS)/3_place.odb \
+	  --out $(SPARE_BAD_OUT)/undamaged.txt > /dev/null || true
+	grep -q "^spare report: " $(SPARE_BAD_OUT)/undamaged.txt
+	while IFS=$$'\t' read -r fault message; do \
+	  if openroad -python -exit scripts/spare_report.py $(SPARE_BAD_OUT)/$$fault.odb --reference $(RESULTS)/3_place.odb \
+	    > $(SPARE_BAD_OUT)/$$fault.txt 2>&1; then echo "not caught: $$fault"; exit 1; fi; \
+	  grep -qF -- "$$message" $(SPARE_BAD_OUT)/$$fault.txt || { echo "$$fault failed without: $$message"; exit 1; }; \
+	  if grep -qF -- "$$message" $(SPARE_BAD_OUT)/undamaged.txt; then echo "the undamaged database too: $$message"; exit 1; fi; \
+	done < $(SPARE_BAD)/expected_failures.txt
+	@echo "The spare report rejects every fault of $(SPARE_BAD)."
+
 # B stepping as a functional ECO
 # The patched RTL is synthesised with the base's settings, and the registers
 # whose next state changed get their fan-in cones from that netlist, copied
