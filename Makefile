@@ -325,7 +325,7 @@ SPARE_CHECKS = $(CHECKS)/spares
 SPARE_BAD = tests/cases/spare_bad
 SPARE_BAD_OUT = $(CHECKS)/spare_bad
 
-.PHONY: check-spares check-spares-bad
+.PHONY: check-spares check-spares-bad check-gds-bad
 
 check-spares: repair
 	mkdir -p $(SPARE_CHECKS)
@@ -350,6 +350,29 @@ check-spares-bad: place
 	  if grep -qF -- "$$message" $(SPARE_BAD_OUT)/undamaged.txt; then echo "the undamaged database too: $$message"; exit 1; fi; \
 	done < $(SPARE_BAD)/expected_failures.txt
 	@echo "The spare report rejects every fault of $(SPARE_BAD)."
+
+# GDS layers of a metal change
+# On a small block written for the case: the block against itself changes no
+# mask, its metal change passes --metal-only with its masks listed, and each
+# damaged copy fails with its message.
+GDS_BAD = tests/cases/gds_bad
+GDS_BAD_OUT = $(CHECKS)/gds_bad
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py $(GDS_BAD_OUT)/base.gds
+
+check-gds-bad:
+	rm -rf $(GDS_BAD_OUT) && mkdir -p $(GDS_BAD_OUT)
+	$(PYTHON_EXE) $(GDS_BAD)/make_pairs.py $(GDS_BAD_OUT) > $(GDS_BAD_OUT)/make_pairs.log
+	$(GDS_LAYERS) $(GDS_BAD_OUT)/base.gds --top jalousie --metal-only --out $(GDS_BAD_OUT)/self.txt > /dev/null
+	grep -qx "Masks changed: none" $(GDS_BAD_OUT)/self.txt
+	$(GDS_LAYERS) $(GDS_BAD_OUT)/metal.gds --top jalousie --metal-only --out $(GDS_BAD_OUT)/metal.txt > /dev/null
+	grep -qx "Masks changed: Metal1 8, Metal2 10, Via1 19, Via2 29, Metal3 30" $(GDS_BAD_OUT)/metal.txt
+	grep -q "^  added via: VIA_Via2_YX" $(GDS_BAD_OUT)/metal.txt
+	while IFS=$$'\t' read -r fault message; do \
+	  if $(GDS_LAYERS) $(GDS_BAD_OUT)/$$fault.gds --top jalousie --metal-only > $(GDS_BAD_OUT)/$$fault.txt 2>&1; then \
+	    echo "not caught: $$fault"; exit 1; fi; \
+	  grep -qF -- "$$message" $(GDS_BAD_OUT)/$$fault.txt || { echo "$$fault failed without: $$message"; exit 1; }; \
+	done < $(GDS_BAD)/expected_failures.txt
+	@echo "The GDS layer check rejects every fault of $(GDS_BAD)."
 
 # B stepping as a functional ECO
 # The patched RTL is synthesised with the base's settings, and the registers

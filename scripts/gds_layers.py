@@ -319,7 +319,7 @@ def main():
     status = "FAIL" if arguments.metal_only else "NOTE"
     moved = sum(cells_added.values()) + sum(cells_removed.values())
     report.verdict(status if moved else "PASS", "instances",
-                   f"{sum(cells_added.values()):,} cell instances added or moved to, "
+                   f"cell instances: {sum(cells_added.values()):,} added or moved to, "
                    f"{sum(cells_removed.values()):,} removed or moved from")
     touched = {layer for layer, datatype in touched}
     base = sorted(touched - ROUTING)
