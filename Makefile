@@ -335,8 +335,9 @@ check-spares: repair
 	  --out $(SPARE_CHECKS)/final.txt || status=1; \
 	exit $$status
 
-# Each damaged copy of the placed database must fail with its message, and
-# the undamaged one must not give that message.
+# Each damaged copy of the placed database must fail with a line that its
+# pattern (extended regular expression) matches, and the undamaged one must
+# give no such line.
 check-spares-bad: place
 	rm -rf $(SPARE_BAD_OUT) && mkdir -p $(SPARE_BAD_OUT)
 	openroad -python -exit $(SPARE_BAD)/damage.py $(RESULTS)/3_place.odb $(SPARE_BAD_OUT) > $(SPARE_BAD_OUT)/damage.log
@@ -346,8 +347,8 @@ check-spares-bad: place
 	while IFS=$$'\t' read -r fault message; do \
 	  if openroad -python -exit scripts/spare_report.py $(SPARE_BAD_OUT)/$$fault.odb --reference $(RESULTS)/3_place.odb \
 	    > $(SPARE_BAD_OUT)/$$fault.txt 2>&1; then echo "not caught: $$fault"; exit 1; fi; \
-	  grep -qF -- "$$message" $(SPARE_BAD_OUT)/$$fault.txt || { echo "$$fault failed without: $$message"; exit 1; }; \
-	  if grep -qF -- "$$message" $(SPARE_BAD_OUT)/undamaged.txt; then echo "the undamaged database too: $$message"; exit 1; fi; \
+	  grep -qE -- "$$message" $(SPARE_BAD_OUT)/$$fault.txt || { echo "$$fault failed without: $$message"; exit 1; }; \
+	  if grep -qE -- "$$message" $(SPARE_BAD_OUT)/undamaged.txt; then echo "the undamaged database too: $$message"; exit 1; fi; \
 	done < $(SPARE_BAD)/expected_failures.txt
 	@echo "The spare report rejects every fault of $(SPARE_BAD)."
 

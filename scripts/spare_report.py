@@ -29,6 +29,7 @@ SPARE_NAME = re.compile(r"spare_(\d{3})_(\w+)")
 KINDS = ("flops", "muxes", "gates", "diodes")
 TIE_LOW = "sg13g2_tielo"
 TIE_HIGH = "sg13g2_tiehi"
+INVERTER = "sg13g2_inv_"
 CLOCK_PORT = "clk"
 SCAN_ENABLE_PORT = "scan_en"
 SCAN_OUT_PORT = re.compile(r"scan_out\[\d+\]")
@@ -107,7 +108,6 @@ class Master:
         pins = [term for term in master.getMTerms() if term.getSigType() in ("SIGNAL", "CLOCK")]
         self.inputs = [term.getName() for term in pins if term.getIoType() == "INPUT"]
         self.outputs = [term.getName() for term in pins if term.getIoType() == "OUTPUT"]
-        self.tie = not self.inputs and len(self.outputs) == 1
         self.single = len(self.inputs) == 1 and len(self.outputs) == 1 and not self.macro
 
 
@@ -132,15 +132,27 @@ class Design:
         return (self.microns(box.xMin() + box.xMax()) / 2, self.microns(box.yMin() + box.yMax()) / 2)
 
     # Constant nets
-    def tie_of(self, net):
-        """The tie master that alone drives a net, or None."""
-        if net is None or net.getBTerms():
-            return None
-        drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
-        if len(drivers) != 1:
-            return None
-        master = self.master(drivers[0].getInst())
-        return master.name if master.tie else None
+    # Global placement's design repair may buffer a tie net whose loads are
+    # not all dont_touch, so a constant is followed back through buffers and
+    # inverters, and the cells passed are returned with its value.
+    def constant(self, net):
+        """The value, low or high, that tie cells hold a net at, and the cells between, or (None, [])."""
+        passed = []
+        inverted = False
+        while net is not None and not net.getBTerms() and len(passed) < 16:
+            drivers = [pin for pin in net.getITerms() if pin.isOutputSignal()]
+            if len(drivers) != 1:
+                break
+            inst = drivers[0].getInst()
+            master = self.master(inst)
+            if master.name in (TIE_LOW, TIE_HIGH):
+                return ("high" if (master.name == TIE_HIGH) != inverted else "low"), passed
+            if not master.single:
+                break
+            passed.append(inst.getName())
+            inverted ^= master.name.startswith(INVERTER)
+            net = inst.findITerm(master.inputs[0]).getNet()
+        return None, []
 
     @staticmethod
     def loads(net, inst):
@@ -213,7 +225,10 @@ def pin_names(pins):
 
 def source(design, inst, name):
     net = pin_net(inst, name)
-    return "nothing" if net is None else design.tie_of(net) or f"net {net.getName()}"
+    if net is None:
+        return "nothing"
+    value, passed = design.constant(net)
+    return f"tie {value}" + (f" through {', '.join(passed)}" if passed else "") if value else f"net {net.getName()}"
 
 
 def kind_of(master):
@@ -221,8 +236,9 @@ def kind_of(master):
 
 
 # State of one spare
-# A free spare has its inputs on tie nets and its output open, a used one
-# drives something and has left the ties. Anything between is a problem.
+# A free spare has its inputs on ties and its output open, a used one drives
+# something and has left the ties. Anything between is a problem. Inputs
+# held through other cells are returned apart, as pin and cells.
 def flop_state(design, inst, clocks, scan_enables):
     problems = []
     clock = pin_net(inst, "CLK")
@@ -233,40 +249,41 @@ def flop_state(design, inst, clocks, scan_enables):
         problems.append("SCE is not on the scan enable")
     if pin_net(inst, "SCD") is None:
         problems.append("SCD is open")
-    data = design.tie_of(pin_net(inst, "D"))
-    reset = design.tie_of(pin_net(inst, "RESET_B"))
+    data, data_passed = design.constant(pin_net(inst, "D"))
+    reset, reset_passed = design.constant(pin_net(inst, "RESET_B"))
     logic = [load for load in design.final_loads(pin_net(inst, "Q"), inst)
              if not (isinstance(load, odb.dbITerm) and load.getMTerm().getName() == "SCD")
              and not (isinstance(load, odb.dbBTerm) and SCAN_OUT_PORT.fullmatch(load.getName()))]
-    if data == TIE_LOW and reset == TIE_HIGH and not logic:
-        state = "free"
-    elif data is None and pin_net(inst, "D") is not None and pin_net(inst, "RESET_B") is not None and logic:
-        state = "used"
-    else:
-        state = None
-        problems.append(f"D on {source(design, inst, 'D')}, RESET_B on {source(design, inst, 'RESET_B')}, "
-                        f"Q drives {pin_names(logic) if logic else 'only the scan chain'}")
-    return state, problems
+    buffered = [(name, passed) for name, passed in (("D", data_passed), ("RESET_B", reset_passed)) if passed]
+    if data == "low" and reset == "high" and not logic:
+        return "free", problems, buffered
+    if data is None and pin_net(inst, "D") is not None and pin_net(inst, "RESET_B") is not None and logic:
+        return "used", problems, []
+    problems.append(f"D on {source(design, inst, 'D')}, RESET_B on {source(design, inst, 'RESET_B')}, "
+                    f"Q drives {pin_names(logic) if logic else 'only the scan chain'}")
+    return None, problems, []
 
 
 def gate_state(design, inst):
     master = design.master(inst)
     if master.name == DIODE:
         net = pin_net(inst, master.inputs[0])
-        return ("used" if net is not None and design.loads(net, inst) else "free"), []
+        return ("used" if net is not None and design.loads(net, inst) else "free"), [], []
     nets = {name: pin_net(inst, name) for name in master.inputs}
+    constants = {name: design.constant(net) for name, net in nets.items()}
     floating = [name for name, net in nets.items() if net is None]
-    tied = [name for name, net in nets.items() if design.tie_of(net)]
+    tied = [name for name, (value, passed) in constants.items() if value]
+    buffered = [(name, passed) for name, (value, passed) in constants.items() if passed]
     loads = [load for name in master.outputs for load in design.loads(pin_net(inst, name), inst)]
     if floating:
-        return None, [f"inputs {', '.join(floating)} open"]
+        return None, [f"inputs {', '.join(floating)} open"], []
     if len(tied) == len(nets) and not loads:
-        return "free", []
+        return "free", [], buffered
     if len(tied) < len(nets) and loads:
-        return "used", []
+        return "used", [], []
     if loads:
-        return None, [f"every input tied, yet drives {pin_names(loads)}"]
-    return None, [f"inputs {', '.join(sorted(set(nets) - set(tied)))} off the ties, output open"]
+        return None, [f"every input tied, yet drives {pin_names(loads)}"], []
+    return None, [f"inputs {', '.join(sorted(set(nets) - set(tied)))} off the ties, output open"], []
 
 
 # Regions, as flow/cluster_procs.tcl draws them
@@ -357,6 +374,7 @@ def check_spares(design, spares, report):
 
     clusters = {}
     faulty = 0
+    buffered = []
     for spare in spares:
         clusters.setdefault(spare.cluster, {})[spare.role] = spare
     for number, members in sorted(clusters.items()):
@@ -375,18 +393,22 @@ def check_spares(design, spares, report):
             if master != FLOP and not inst.isDoNotTouch():
                 problems.append(f"{spare.name} is not dont_touch")
             if spare.kind == "flops" and master == FLOP:
-                spare.state, found = flop_state(design, inst, clocks, scan_enables)
+                spare.state, found, held = flop_state(design, inst, clocks, scan_enables)
             elif master == CLUSTER[role]:
-                spare.state, found = gate_state(design, inst)
+                spare.state, found, held = gate_state(design, inst)
             else:
-                found = []
+                found, held = [], []
             problems += [f"{spare.name}: {text}" for text in found]
+            buffered += [(spare.kind, f"{spare.name}/{pin} through {', '.join(passed)}") for pin, passed in held]
         if problems:
             report.fail("cluster", f"spare_{number:03d}: " + "; ".join(problems))
             faulty += 1
     if not faulty:
         report.expect(True, "cluster", f"all {len(clusters)} clusters whole ({len(CLUSTER)} cells), fixed, "
                       f"gates dont_touch, every spare free or used")
+    by_kind = ", ".join(f"{kind} {sum(1 for found, text in buffered if found == kind)}" for kind in KINDS[:3])
+    report.expect(not buffered, "ties", f"spare inputs held through other cells: {len(buffered)} ({by_kind})"
+                  + (f", such as {'; '.join(text for kind, text in buffered[:3])}" if buffered else ""))
     return clusters
 
 

@@ -91,6 +91,23 @@ def main():
         inst.setDoNotTouch(True)
         return f"{FIRST}_nor0 A on {net.getName()}"
 
+    # A buffer between a spare gate's input and its tie
+    def buffered_tie(database, block):
+        inst = spare(block, "and0")
+        pin = inst.findITerm("A")
+        tie_net = pin.getNet()
+        buffer = odb.dbInst.create(block, database.findMaster("sg13g2_buf_1"), "bad_tie_buffer")
+        buffer.setLocation(*inst.getLocation())
+        buffer.setPlacementStatus("PLACED")
+        net = odb.dbNet.create(block, "bad_tie_buffered")
+        buffer.findITerm("A").connect(tie_net)
+        buffer.findITerm("X").connect(net)
+        inst.setDoNotTouch(False)
+        pin.disconnect()
+        pin.connect(net)
+        inst.setDoNotTouch(True)
+        return f"{FIRST}_and0 A through bad_tie_buffer"
+
     # Every cluster near the unit's densest bin goes, so that bin sees none.
     def unit_short(database, block):
         cells = [centre(block, inst) for inst in block.getInsts()
@@ -117,7 +134,8 @@ def main():
         return f"{len(doomed)} spares removed"
 
     for fault, edit in (("removed", removed), ("moved", moved), ("resized", resized), ("loose", loose),
-                        ("half_wired", half_wired), ("unit_short", unit_short), ("none", none)):
+                        ("half_wired", half_wired), ("buffered_tie", buffered_tie), ("unit_short", unit_short),
+                        ("none", none)):
         damaged(fault, edit)
 
 
