@@ -592,6 +592,8 @@ def main():
     spares = find_spares(design, report)
     if not spares:
         report.fail("count", "no spare cells")
+        if reference is not None:
+            compare(design, spares, reference, report)
         finish(report, settings.out)
     clusters = check_spares(design, spares, report)
     area_share(design, spares, report)
