@@ -155,7 +155,7 @@ check-scan-bad:
 	grep -q "^SCAN SHIFT FAIL: no scan chain from scan_in\[3\] to scan_out\[3\]" $(SCAN_CASE)/broken.txt
 
 # Landing check
-ci: model-test bench ci-place early check-reset check-reset-bad check-scan-bad
+ci: model-test bench ci-place early check-reset check-reset-bad check-scan-bad check-spares-bad check-gds-bad
 
 # Back end: scan chains, clock tree, routing and GDS
 include flow/backend.mk
@@ -287,9 +287,9 @@ $(REPAIR_RESULTS)/6_final.gds: $(STAMPS)/repair.sha $(RESULTS)/6_final.gds
 # sign-off, so each run takes SIGNOFF_JOBS of the cores. SIGNOFF_FLAGS is
 # passed to every sign-off run (--release for a release).
 SIGNOFF_CHECKS = check-clock check-clock-bad check-floorplan check-reset check-reset-final check-reset-bad check-scan check-scan-bad \
-  check-power-bad
+  check-power-bad check-spares check-spares-bad check-gds-bad
 ECO_SIGNOFF_CHECKS = check-eco
-C_SIGNOFF_CHECKS = check-c-eco c-cases
+C_SIGNOFF_CHECKS = c-synth check-c-eco check-c-layers c-cases
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS = 5
 SIGNOFF_ECO_LOG = $(FLOW_BUILD)/signoff-eco.log
@@ -528,7 +528,7 @@ C_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/eco.mk DESIGN_JSON=$(CURDIR)/$(DESIGN_JSON) \
   WORK_HOME=$(CURDIR)/$(C_LAYOUT) NUM_CORES=$(ROUTE_THREADS)
 
-.PHONY: c-synth c-eco check-c-eco
+.PHONY: c-synth c-eco check-c-eco check-c-layers
 
 $(C_STAMPS)/synth.sha: c-rtl FORCE
 	@mkdir -p $(C_STAMPS)
@@ -564,6 +564,12 @@ $(C_RESULTS)/6_final.gds: $(C_STAMPS)/layout.sha
 check-c-eco: c-eco
 	python3 scripts/scan_shift.py $(C_NETLIST) --build $(C_WORK)/checks/scan
 	python3 scripts/reset_xcheck.py $(C_NETLIST) --build $(C_WORK)/checks/reset
+
+# Masks that the C stepping changed, from the B stepping's GDS and its own
+check-c-layers: c-eco
+	mkdir -p $(C_WORK)/checks
+	$(PYTHON_EXE) scripts/gds_layers.py $(C_BASE)/6_final.gds $(C_RESULTS)/6_final.gds --top jalousie --metal-only \
+	  --out $(C_WORK)/checks/gds_layers.txt
 
 # Hand-off views of the three revisions
 include flow/handoff.mk

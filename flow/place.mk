@@ -15,15 +15,19 @@ export GATE_ROOM_DENSITY = 60
 # each control unit until every bin of SPARE_BIN (um) that holds at least
 # SPARE_BIN_SHARE percent of its cells sees SPARE_NEAR_CLUSTERS within
 # SPARE_REACH (um). Seven clusters hold a change of the B stepping's size
-# (14 flops, 14 multiplexers, about 70 other gates). The reach is 10 um
-# inside the 200 um that the spare report judges, for legalization.
+# (14 flops, 14 multiplexers, about 70 other gates). The reach is 20 um
+# inside the 200 um that the spare report judges, since a cluster's cells
+# lie up to 15 um from its centre and legalization moves registers.
 export SPARE_PITCH = 150
-export SPARE_REACH = 190
+export SPARE_REACH = 180
 export SPARE_NEAR_CLUSTERS = 7
 export SPARE_BIN = 100
 export SPARE_BIN_SHARE = 5
 export SPARE_SPACING = 40
 export SPARE_UNITS = u_gate u_output u_input u_ramp_buffer
+# The ramp buffer's data banks lie along the SRAM pin rows; its control is
+# the rest of its registers.
+export SPARE_DATA_BANKS = stage_data_q read_data even_q odd_q sample_q
 export CLOCK_PORT = clk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/post_global_place.tcl
 

@@ -144,7 +144,11 @@ foreach unit $::env(SPARE_UNITS) {
   array unset bins
   set total 0
   foreach inst [$block getInsts] {
-    if {![string match $unit.* [$inst getName]] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+    set name [$inst getName]
+    if {![string match $unit.* $name] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    if {[lsearch -exact [lmap bank $::env(SPARE_DATA_BANKS) {string match *.$bank* $name}] 1] >= 0} {
       continue
     }
     lassign [$inst getLocation] x y
@@ -155,11 +159,19 @@ foreach unit $::env(SPARE_UNITS) {
   if {$total == 0} {
     utl::error FLW 961 "No registers of $unit found."
   }
+  # A unit with no bin at the share is judged at its densest bin.
+  set busy [lmap key [array names bins] {
+    if {100 * [llength $bins($key)] < $::env(SPARE_BIN_SHARE) * $total} continue
+    set key
+  }]
+  if {![llength $busy]} {
+    set busy [lindex [lsort -decreasing -command {apply {{a b} {
+      upvar bins bins
+      expr {[llength $bins($a)] - [llength $bins($b)]}
+    }}} [array names bins]] 0]
+  }
   set added 0
-  foreach key [array names bins] {
-    if {100 * [llength $bins($key)] < $::env(SPARE_BIN_SHARE) * $total} {
-      continue
-    }
+  foreach key $busy {
     set centre_x [expr {round([tcl::mathop::+ {*}[lmap point $bins($key) {lindex $point 0}]] / double([llength $bins($key)]))}]
     set centre_y [expr {round([tcl::mathop::+ {*}[lmap point $bins($key) {lindex $point 1}]] / double([llength $bins($key)]))}]
     set step [expr {$::env(SPARE_SPACING) * $dbu}]

@@ -34,6 +34,9 @@ CLOCK_PORT = "clk"
 SCAN_ENABLE_PORT = "scan_en"
 SCAN_OUT_PORT = re.compile(r"scan_out\[\d+\]")
 UNITS = ("u_gate", "u_output", "u_input", "u_ramp_buffer")
+# The ramp buffer's data banks lie along the SRAM pin rows, and its control
+# is the rest of its registers
+DATA_BANKS = ("stage_data_q", "read_data", "even_q", "odd_q", "sample_q")
 
 # Reach of the control units
 # The B stepping's change was 14 new flops, a multiplexer for each and about
@@ -42,8 +45,9 @@ UNITS = ("u_gate", "u_output", "u_input", "u_ramp_buffer")
 NEED_FLOPS = 14
 NEED_MUXES = 14
 NEED_GATES = 70
-# Reach, bin and share as spare placement works to them (SPARE_REACH,
-# SPARE_BIN and SPARE_BIN_SHARE), so that the check judges what it placed
+# Reach, bin and share as spare placement works to them (SPARE_BIN and
+# SPARE_BIN_SHARE; placement keeps 20 um inside this reach), judged on each
+# unit's registers, which keep their names through the flow
 REACH = 200.0
 BIN = 100.0
 BIN_SHARE = 0.05
@@ -472,7 +476,9 @@ def unit_reach(design, spares, settings, report):
                f"and the radius that holds the needed number of each kind")
     for unit in UNITS:
         cells = [design.centre(inst) for inst in design.block.getInsts()
-                 if inst.getName().startswith(unit + ".") and not design.master(inst).macro]
+                 if inst.getName().startswith(unit + ".") and not design.master(inst).macro
+                 and inst.findITerm("CLK") is not None
+                 and not any("." + bank in inst.getName() for bank in DATA_BANKS)]
         if not cells:
             report.fail(f"unit:{unit}", "no cells of the unit")
             continue
