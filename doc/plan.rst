@@ -372,9 +372,9 @@ A cluster is sized for the kind of change we have already made once. The B stepp
 
 That is 17 cells and 274 um2. Its 28 tied-low inputs and two tied-high resets take four tie cells of its own at the fanout of eight and share a fifth, so a cluster costs about 305 um2. It is placed on legal sites in three rows about 31 um wide.
 
-A change of the B stepping's size (14 flops, 14 multiplexers, about 70 other gates) needs seven clusters (14 flops, 14 MUX2, 77 other gates), and the plan asks that it finds them within about 200 um of the cells that it changes. A 200 um circle covers 125,700 um2, so a lattice of 150 um gives 5.6 clusters on average and as few as four at a bad spot. We therefore lay a 150 um lattice over every standard-cell region (north band, spine and slice channels, with the north row 75 um under the pins) and then add clusters at each control unit (``u_gate``, ``u_output``, ``u_input`` and the ramp buffer control): its cells are counted in 100 um bins, and every bin with at least 5% of the unit's cells gets new clusters as near its centre as there is room until seven lie within 200 um. A lattice point or added cluster keeps a row clear of every macro halo and hard blockage and at least 40 um from the next cluster.
+A change of the B stepping's size (14 flops, 14 multiplexers, about 70 other gates) needs seven clusters (14 flops, 14 MUX2, 77 other gates), and the plan asks that it finds them within about 200 um of the cells that it changes. A 200 um circle covers 125,700 um2, so a lattice of 160 um gives 4.9 clusters on average and as few as three at a bad spot. The lattice only makes sure that every region has spares, and the control units get the rest: we lay a 160 um lattice over every standard-cell region (north band, spine and slice channels, with the north row 80 um under the pins) and then add clusters at each control unit (``u_gate``, ``u_output``, ``u_input``, and the ramp buffer's control, which is its registers without the data banks along the pin rows). Its registers, which keep their names through the flow, are counted in 100 um bins, and every bin with at least 5% of them, or the densest bin where none has, gets new clusters as near its centre as there is room until seven lie within 180 um, 20 um inside the 200 um that the spare report judges, because a cluster's cells lie up to 15 um from its centre. This runs once ahead of the spread of the gate's room and once after it, where the spread has moved registers away from their spares. A lattice point or added cluster keeps a row clear of every macro halo and hard blockage and at least 40 um from the next cluster.
 
-On the placed design this gives 86 clusters on the lattice and 9 more at the units (6 at ``u_gate``, 3 at ``u_input``), 95 clusters and 1,615 spare cells. With about 390 more shared tie cells that is about 28,900 um2, 2.9% of the standard-cell area, so the block stays near 988,000 um2 against its 1,000,000 um2 goal with room for the B stepping's 1,500 um2.
+A first trial with a 150 um lattice (110 clusters) put the block about 1,000 um2 from its 1,000,000 um2 goal before the B stepping, because the spare flops also add about 150 tree buffers (5,600 um2), so the lattice was opened to 160 um. The counts as built are in runs/28-spares.rst.
 
 Spare gate inputs are tied low and spare resets high, through the shared tie cells of flow/ties.tcl, and every output is left open. The two spare flops of each cluster take the root clock, so they become sinks of ungated leaves (190 sinks, about 24 leaves' worth, shared with the ungated registers nearby), and they are stitched into the eight scan chains by location like every other scan flop. A metal-only change therefore keeps a used flop in its chain and on its leaf, and rewires only its data input and its output. Because a spare flop has no enable, a register of a gated bank is rebuilt from a spare flop and a spare MUX2 that holds its value unless the bank's capture enable, the clock gate's GATE input, is high.
 
