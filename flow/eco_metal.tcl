@@ -355,27 +355,38 @@ global_route -end_incremental
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas
-# A net that breaks the rule gets the nearest free spare diode, wired in
-# metal, since a new diode would be a new cell. The nets come from the
-# checker's report.
+# A net that breaks the rule gets the free spare diode nearest its first
+# failing pin, wired in metal, since a new diode would be a new cell. Nets
+# and pins come from the checker's report.
 for {set round 0} {$round < 3} {incr round} {
   set report $eco_dir/antennas_$round.log
   if {[check_antennas -report_file $report] == 0} {
     break
   }
   set stream [open $report]
-  set nets [lsort -unique [regexp -all -inline -line {^\s*Net:\s*(\S+)} [read $stream]]]
-  close $stream
-  global_route -start_incremental
-  foreach {line name} $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      utl::error FLW 988 "Antenna report names $name, which is not a net."
+  set pins [dict create]
+  set name ""
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*Net:\s*(\S+)} $line match name]} {
+      continue
     }
-    set diode [take_spare diode [location $net]]
+    if {$name ne "" && ![dict exists $pins $name] && [regexp {^\s*Pin:\s*(\S+)/(\S+)} $line match inst_name pin_name]} {
+      dict set pins $name [list $inst_name $pin_name]
+    }
+  }
+  close $stream
+  if {[dict size $pins] == 0} {
+    utl::error FLW 988 "Antenna violations found, but no net read from $report."
+  }
+  global_route -start_incremental
+  dict for {name pin} $pins {
+    set net [$block findNet $name]
+    set iterm [[$block findInst [lindex $pin 0]] findITerm [lindex $pin 1]]
+    lassign [$iterm getAvgXY] found x y
+    set diode [take_spare diode [list $x $y]]
     wire $diode A $net
     odb::dbWire_destroy [$net getWire]
-    utl::info FLW 989 "[$diode getName] joins $name."
+    utl::info FLW 989 "[$diode getName] joins $name beside [join $pin /]."
   }
   global_route -end_incremental
   detailed_route -output_drc $eco_dir/antenna_drc_$round.rpt -droute_end_iter 64 -verbose 1
