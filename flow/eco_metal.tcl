@@ -221,6 +221,36 @@ proc midpoint {first second} {
   return [list [expr {([lindex $first 0] + [lindex $second 0]) / 2}] [expr {([lindex $first 1] + [lindex $second 1]) / 2}]]
 }
 
+# Existing nets that the change reads
+# Each gets one spare buffer beside its driver, which takes all the new
+# loads, so that the path the net already serves sees one small pin more. In
+# run 28 the head multiplexers and hold multiplexers hung straight on
+# read_slot_q and the pass gate's enable, and that path lost 1.3 ns.
+set ::taps [dict create]
+proc tap {net} {
+  if {[dict exists $::taps [$net getName]]} {
+    return [dict get $::taps [$net getName]]
+  }
+  set driver ""
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver $pin
+    }
+  }
+  if {$driver ne ""} {
+    lassign [$driver getAvgXY] found x y
+  } else {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set buffer [take_spare buf [list $x $y]]
+  wire $buffer A $net
+  set copy [output_of $buffer X]
+  dict set ::taps [$net getName] $copy
+  return $copy
+}
+
 # AND of two nets, from a spare AND2, or a NAND2 and an inverter of the same
 # kind of cluster where no AND2 is left near
 proc and_gate {first second point} {
@@ -265,18 +295,18 @@ proc mux {low high select point} {
 # acquired and the carried relearn as they will stand after the decision.
 set gate_centre [bank_centre u_gate.hold_count_q]
 set relearn_low [take_spare inv [location [pin_net u_gate.relearn_carry_q D]]]
-wire $relearn_low A [pin_net u_gate.relearn_carry_q D]
-set keep [and_gate [pin_net u_gate.acquired_q D] [output_of $relearn_low Y] $gate_centre]
+wire $relearn_low A [tap [pin_net u_gate.relearn_carry_q D]]
+set keep [and_gate [tap [pin_net u_gate.acquired_q D]] [output_of $relearn_low Y] $gate_centre]
 set field {}
 for {set bit 0} {$bit < 3} {incr bit} {
   set hold_next [pin_net u_gate.hold_count_q\[$bit\] D]
-  lappend field [and_gate $hold_next $keep [location $hold_next]]
+  lappend field [and_gate [tap $hold_next] $keep [location $hold_next]]
 }
 
 # Result slots
 set slot_values [dict create]
 for {set slot 0} {$slot < 3} {incr slot} {
-  set enable [gate_enable u_gate.g_slot\[$slot\].result_q\[]
+  set enable [tap [gate_enable u_gate.g_slot\[$slot\].result_q\[]]
   set centre [bank_centre u_gate.g_slot\[$slot\].result_q\[]
   for {set bit 0} {$bit < 3} {incr bit} {
     dict set slot_values $slot $bit [held_register [lindex $field $bit] $enable $centre]
@@ -284,8 +314,8 @@ for {set slot 0} {$slot < 3} {incr slot} {
 }
 
 # Head slot, one read_slot_q bit at a time
-set select_low [pin_net u_gate.read_slot_q\[0\] Q]
-set select_high [pin_net u_gate.read_slot_q\[1\] Q]
+set select_low [tap [pin_net u_gate.read_slot_q\[0\] Q]]
+set select_high [tap [pin_net u_gate.read_slot_q\[1\] Q]]
 set head {}
 for {set bit 0} {$bit < 3} {incr bit} {
   set first [dict get $slot_values 0 $bit]
@@ -294,8 +324,8 @@ for {set bit 0} {$bit < 3} {incr bit} {
 }
 
 # Pass record and status register
-set pass_enable [gate_enable u_output.pass_q\[]
-set status_enable [gate_enable u_output.status_q\[]
+set pass_enable [tap [gate_enable u_output.pass_q\[]]
+set status_enable [tap [gate_enable u_output.status_q\[]]
 set pass_centre [bank_centre u_output.pass_q\[]
 set status_centre [bank_centre u_output.status_q\[]
 set status {}
@@ -307,7 +337,7 @@ for {set bit 0} {$bit < 3} {incr bit} {
 # Port bits
 # m_axis_tuser[6:4] lose their ties and take the status bits while
 # m_axis_tlast is high, through a spare buffer at each pin.
-set last [[$block findBTerm m_axis_tlast] getNet]
+set last [tap [[$block findBTerm m_axis_tlast] getNet]]
 for {set bit 0} {$bit < 3} {incr bit} {
   set port [$block findBTerm "m_axis_tuser\[[expr {$bit + 4}]\]"]
   set box [[lindex [$port getBPins] 0] getBBox]
