@@ -426,3 +426,13 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 958,640
      - 27-release-1.1
+   * - Run 28, spares: development build of release 1.2 with 104 spare clusters (150 um lattice), the B stepping, and the C stepping from spares; base and B stepping SIGNOFF PASS and recorded, the C stepping's first layout missed setup by 1.29 ns where its multiplexers loaded read_slot_q and the pass gate's enable
+     - 587e6db to b708e99
+     - sign-off of the three revisions
+     - +0.131 (sign-off)
+     - 0
+     - +0.099 / +0.044 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 997,243
+     - 28-spares
