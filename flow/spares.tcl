@@ -200,7 +200,8 @@ foreach unit $::env(SPARE_UNITS) {
 
 # Nets the spares join
 # Gate and data inputs are tied low and resets high through tie cells of the
-# cluster, which the tie stage shares out with the design's. Flops take the
+# cluster, which the tie stage shares out with the design's. Scan inputs stay
+# open, as the design's do, until the clock-tree stage stitches the chains. Flops take the
 # root clock, so they are sinks of ungated leaves, and the scan enable of the
 # design's flops. Outputs and diodes are left open.
 set clock_net [[$block findBTerm $::env(CLOCK_PORT)] getNet]
@@ -262,6 +263,7 @@ foreach cluster $clusters {
         switch [[$pin getMTerm] getName] {
           CLK {$pin connect $clock_net}
           SCE {$pin connect $scan_enable}
+          SCD {}
           RESET_B {lappend high_pins $pin}
           default {lappend low_pins $pin}
         }
