@@ -107,6 +107,38 @@ for {set y [expr {[$core yMax] - $pitch / 2}]} {$y > [$core yMin]} {incr y -$pit
     }
   }
 }
+
+# A row along each slice channel
+# A channel is about as tall as the pitch, so the lattice's rows may all
+# miss it. Each gap between two macros stacked in x gets a row of its own
+# along its middle.
+foreach below $boxes {
+  foreach above $boxes {
+    lassign $below left bottom right top
+    lassign $above above_left above_bottom above_right above_top
+    set low [expr {max($left, $above_left)}]
+    set high [expr {min($right, $above_right)}]
+    if {$above_bottom <= $top || $low >= $high} {
+      continue
+    }
+    set inside 0
+    foreach other $boxes {
+      lassign $other other_left other_bottom other_right other_top
+      if {$other_bottom >= $top && $other_top <= $above_bottom && $other_left < $high && $other_right > $low} {
+        set inside 1
+      }
+    }
+    if {$inside} {
+      continue
+    }
+    set y [expr {($top + $above_bottom) / 2}]
+    for {set x [expr {$low + $pitch / 2}]} {$x < $high} {incr x $pitch} {
+      if {[spot_is_free $x $y]} {
+        lappend clusters [list $x $y lattice]
+      }
+    }
+  }
+}
 set lattice_count [expr {[llength $clusters] - $placed_count}]
 
 # Control units
