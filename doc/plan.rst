@@ -372,7 +372,7 @@ A cluster is sized for the kind of change we have already made once. The B stepp
 
 That is 17 cells and 274 um2. Its 28 tied-low inputs and two tied-high resets take four tie cells of its own at the fanout of eight and share a fifth, so a cluster costs about 305 um2. It is placed on legal sites in three rows about 31 um wide.
 
-A change of the B stepping's size (14 flops, 14 multiplexers, about 70 other gates) needs seven clusters (14 flops, 14 MUX2, 77 other gates), and the plan asks that it finds them within about 200 um of the cells that it changes. A 200 um circle covers 125,700 um2, so a lattice of 160 um gives 4.9 clusters on average and as few as three at a bad spot. The lattice only makes sure that every region has spares, and the control units get the rest: we lay a 160 um lattice over every standard-cell region (north band, spine and slice channels, with the north row 80 um under the pins) and then add clusters at each control unit (``u_gate``, ``u_output``, ``u_input``, and the ramp buffer's control, which is its registers without the data banks along the pin rows). Its registers, which keep their names through the flow, are counted in 100 um bins, and every bin with at least 5% of them, or the densest bin where none has, gets new clusters as near its centre as there is room until seven lie within 180 um, 20 um inside the 200 um that the spare report judges, because a cluster's cells lie up to 15 um from its centre. This runs once ahead of the spread of the gate's room and once after it, where the spread has moved registers away from their spares. A lattice point or added cluster keeps a row clear of every macro halo and hard blockage and at least 40 um from the next cluster.
+A change of the B stepping's size (14 flops, 14 multiplexers, about 70 other gates) needs seven clusters (14 flops, 14 MUX2, 77 other gates), and the plan asks that it finds them within about 200 um of the cells that it changes. A 200 um circle covers 125,700 um2, so a lattice of 160 um gives 4.9 clusters on average and as few as three at a bad spot. The lattice only makes sure that every region has spares, and the control units get the rest: we lay a 160 um lattice over the north band and the spine, with the north row 80 um under the pins, and a row of clusters 160 um apart along the middle of each slice channel and then add clusters at each control unit (``u_gate``, ``u_output``, ``u_input``, and the ramp buffer's control, which is its registers without the data banks along the pin rows). Its registers, which keep their names through the flow, are counted in 100 um bins, and every bin with at least 5% of them, or the densest bin where none has, gets new clusters as near its centre as there is room until seven lie within 180 um, 20 um inside the 200 um that the spare report judges, because a cluster's cells lie up to 15 um from its centre. This runs once ahead of the spread of the gate's room and once after it, where the spread has moved registers away from their spares. A lattice point or added cluster keeps a row clear of every macro halo and hard blockage and at least 40 um from the next cluster.
 
 A first trial with a 150 um lattice (110 clusters) put the block about 1,000 um2 from its 1,000,000 um2 goal before the B stepping, because the spare flops also add about 150 tree buffers (5,600 um2), so the lattice was opened to 160 um. The counts as built are in runs/28-spares.rst.
 

@@ -10,6 +10,8 @@ Two revisions ship. The base, `jalousie`, freezes the reference for a ramp that 
 
 Release 1.1 is commit dd64eef. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it (run 27) gave SIGNOFF PASS for both revisions with the release bars, the locked limits and an empty pending list, and every project check passed with its bad case. `make handoff` then wrote the hand-off views of both revisions from that build. Release 1.1 keeps the RTL, outline, macros, pins and grid of release 1.0 and replaces the flow's default clock tree with one planned from its sinks (doc/plan.rst, Clock tree, reviewed in doc/design_review.rst as DR-14 to DR-17 and DR-22 to DR-30), and shares tie cells by location.
 
+Release 1.2, which puts spare cells into the base and adds the C stepping, `jalousie-c`, as a metal-only change on the B stepping, is not signed off yet. Its development build (run 28) signed off the base with spares and the B stepping, and built the C stepping from spares in metal and via layers alone, which passes every sign-off check but setup. Its first release attempt (run 29) stopped in the B stepping's ECO. The section on release 1.2 below gives its figures and what is open.
+
 Release 1.0 is commit 31ce55f (run 21, runs/21-release.rst). A clone or worktree of 31ce55f rebuilds it with `make signoff SIGNOFF_FLAGS=--release`, or its repaired database alone with `make repair` (run 22).
 
 ## Targets and measured results
@@ -62,6 +64,29 @@ Area and power by class, release 1.0 against release 1.1 (runs/27-release-1.1.rs
 | Tie cells | 4,077 cells, 29,589 um2 | 1,296 cells, 9,391 um2 |
 | Registers | 54.0 mW | 53.64 mW |
 
+## Release 1.2, in progress
+
+The base carries 94 to 104 spare clusters of 17 cells (two scan flops with reset, two MUX2, two each of NAND2, NOR2 and inverters, AND2, OR2, XOR2, AO21, `sg13g2_buf_4`, two antenna diodes), about 3% of the standard-cell area, on a lattice over every standard-cell region with more clusters at `u_gate`, `u_output`, `u_input` and the ramp buffer's control (doc/plan.rst, Spare cells; review rows DR-31 to DR-42). The C stepping reports the hold counter in `m_axis_tuser[6:4]` (doc/interface.rst, Hold report). Its RTL change is eco/hold-remaining.patch, and flow/eco_metal.tcl builds it on the B stepping's final database from spares alone, rewiring them in metal, with a spare buffer taking the new loads of every net it reads. Figures of run 28 (development build, 150 um lattice, 104 clusters, commits 587e6db to b708e99; runs/28-spares.rst):
+
+| Target | Required | Base | B stepping | C stepping |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | every check but `slack` passes, `frozen` (base layers, ports, pins, pin order, outline, clock tree) and `equiv` included |
+| Setup, slow | 0 ns or more | +0.131 ns | +0.130 ns | -0.235 ns (`read_slot_q[1]` to the pass gate's enable), missed |
+| Hold, worst corner | 0 ns or more | +0.044 ns | +0.045 ns | pass |
+| Port skew in sign-off | the plan's 0.30 ns | 0.154 ns | 0.149 ns | pass |
+| Power at the workload | at most 145 mW | 133.48 mW | 127.94 mW | |
+| Standard-cell area | at most 1,000,000 um2 | 997,243 um2 | 998,722 um2 | frozen |
+| Spares | count, mix, and a change of the B stepping's size within 200 um of each control unit (`make check-spares`) | 104 clusters, 1,768 cells, 28,493 um2; two units short at one bin each on this build | | 62 spares used |
+| ECO size | at most 150 added or moved; none for the C stepping | | 86 added, 4 removed, 0 moved | 0 added, removed, resized or moved |
+| Masks changed by the C stepping | metal and via only, grid unchanged (`make check-c-layers`) | | | Metal1 to Metal5 and Via1 to Via4 (first layout), no cell, base or grid layer |
+
+What is open (signoff/pending):
+- The B stepping's ECO stopped on run 29's base, where a net that the patch reads and its driver's input were both at the fanout limit. The patch needs a buffer that takes one of the full net's loads with the new ones.
+- The C stepping misses setup by 0.235 ns: `read_slot_q` and the pass gate's enable lie on the block's worst path, and the spare buffers that take their new loads stand up to 100 um from the drivers.
+- The routed repair moved two registers by 0.5 um in run 29, where two neighbours were sized up together.
+- After run 29 the spare flops' scan inputs stay open until the chains are stitched, and every slice channel gets its own row of clusters. No build of the landed flow has gone past placement (CI).
+- The kit's extra-rules DRC deck ran on run 29's base GDS only (runs/29-release-1.2-attempt.rst).
+
 ## Status
 
 Release 1.1 (dd64eef): both revisions are signed off, nothing is on the pending list, and `make handoff` wrote both revisions' views (run 27). Release 1.0 (31ce55f) stays buildable and signed off (run 21). In the bench, every mutant that survives the sign-off draw or the draws of seeds 1 to 9 has an argument that no input reaches it, and a hand copy of it passes every run. Still weak: the short resets catch two of the reset mutants at only three points of their sweep each, and the stalled resets are placed from the output latency of 31 cycles (tb/README.rst, Mutants). The kit's extra-rules DRC deck was not run on release 1.1's GDS.
@@ -74,7 +99,7 @@ The RTL is frozen at commit e936472. From there on an RTL change needs a reason 
 
 The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. In run 27 it added 85 cells, removed 4 and resized or moved none, and `make check-eco` passed (chains of 1,055 to 1,056 flops, reset clean). `make signoff` builds and signs off the B stepping beside the base's own checks and sign-off, since it reads only the repaired base.
 
-The C stepping reports the hold counter in the ramp status as `hold_remaining` (doc/interface.rst, Hold report). Its RTL change is eco/hold-remaining.patch, which `make c-rtl` applies after the B stepping's patch. Its cases keep the B stepping's run names, so `make c-cases` writes them into a project root of its own in build/c/project, and `make c-bench` runs the design, bench, coverage and mutant checks there, which pass (doc/c_stepping_bench.rst). Its layout, a metal-only change of the B stepping's database (signoff/jalousie-c.toml), is not built yet.
+The C stepping reports the hold counter in the ramp status as `hold_remaining` (doc/interface.rst, Hold report). Its RTL change is eco/hold-remaining.patch, which `make c-rtl` applies after the B stepping's patch. Its cases keep the B stepping's run names, so `make c-cases` writes them into a project root of its own in build/c/project, and `make c-bench` runs the design, bench, coverage and mutant checks there, which pass (doc/c_stepping_bench.rst). `make c-eco` builds its layout from spares on the B stepping's database, and `make signoff` signs it off from that project root beside the other two revisions (signoff/jalousie-c.toml). Sign-off's `lock` check reads N/A there, since that root has no locked folder beside it.
 
 The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 54,500 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
 
@@ -84,7 +109,8 @@ The sorter is built at depth 40, the accepted depth nearest the planned cell cou
 |---|---|---|
 | Base layout, netlist, timing and IR reports | `make signoff` (flow, routed repair, checks, sign-off) | `build/flow/repair/results/`, `build/signoff/jalousie/` |
 | B stepping layout, netlist, reports | `make eco`, `make check-eco`, within `make signoff` | `build/eco/layout/results/`, `build/signoff/jalousie-eco/` |
-| Hand-off views of both revisions (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, reports) | `make handoff` | `build/handoff/` |
+| C stepping layout, netlist, reports | `make c-eco`, `make check-c-eco`, `make check-c-layers`, within `make signoff` | `build/c/layout/results/`, `build/signoff/jalousie-c/` |
+| Hand-off views of the three revisions (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, reports) | `make handoff` | `build/handoff/` |
 | Pin-order file | `make pins` writes it, the floorplan check holds it | `flow/jalousie.pins` |
 | Flow library | | `flow/` |
 
@@ -99,7 +125,7 @@ The sorter is built at depth 40, the accepted depth nearest the planned cell cou
 | `tests/unit/` | Unit testbenches |
 | `constraints/` | SDC for the `func` and `shift` modes and for the flow |
 | `flow/` | Flow scripts and settings (ORFS with our own floorplan, macro, pin, grid, scan and repair steps), pin-order file |
-| `scripts/` | Own checks: floorplan and scan targets, scan shift, four-state reset |
+| `scripts/` | Own checks: floorplan and scan targets, scan shift, four-state reset, spare cells, GDS layers of a metal change |
 | `signoff/` | Sign-off configuration and the locked limits |
 | `runs/` | Table of runs and a record of each run that decided something |
 
@@ -111,4 +137,4 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/jalousie.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint, supply and placement checks, `signoff run --early` on the placed database, and the floorplan, reset and scan checks, each with its bad case, in about 15 minutes. `make` builds the flow through placement, `make gds` the routed block, `make repair` the repaired block (both rounds), and `make signoff` the whole flow to GDS and the repair, then runs the project's own checks on the final netlist and layout and the full sign-off run, with the B stepping's ECO, checks and sign-off beside them, reporting every failed check at the end. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to both sign-off runs. After a sign-off run, `make power-classes` splits its power by cell class (`scripts/power_classes.py`), with the clock tree's buffers and dummy loads found by connectivity from `clk`, and its bad case `check-power-bad` is one of the project's checks in `make signoff`. Build results go to `build/`, which may be a link to a cache folder.
+It runs the model's tests, `signoff run signoff/jalousie.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint, supply and placement checks, `signoff run --early` on the placed database, and the floorplan, reset and scan checks, each with its bad case, and the bad cases of the spare report and the GDS layer comparison, in about 20 minutes. `make` builds the flow through placement, `make gds` the routed block, `make repair` the repaired block (both rounds), and `make signoff` the whole flow to GDS and the repair, then runs the project's own checks on the final netlist and layout and the full sign-off run, with the B stepping's ECO, checks and sign-off beside them, reporting every failed check at the end. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to both sign-off runs. After a sign-off run, `make power-classes` splits its power by cell class (`scripts/power_classes.py`), with the clock tree's buffers and dummy loads found by connectivity from `clk`, and its bad case `check-power-bad` is one of the project's checks in `make signoff`. Build results go to `build/`, which may be a link to a cache folder.
