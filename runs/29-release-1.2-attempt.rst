@@ -25,4 +25,43 @@ Both had been sized up to ``sg13g2_sdfrbpq_2`` for the capacitance margin, and s
 What passed
 -----------
 
-The base with 96 spare clusters (66 on the lattice, 30 added at the units, 1,632 cells) went from synthesis to the routed repair without a stop: a tree of 2,119 buffers in 9 levels, the clock report's port-register, SRAM-lead and leaf checks, and the rest of the project's checks on the final netlist.
+The base with 96 spare clusters (66 on the lattice, 30 added at the units, 1,632 cells, 26,302 um2) went from synthesis to the routed repair without a stop, with a tree of 2,119 buffers in 9 levels, and its sign-off with the release bars passed, ``lock`` and ``record`` (run 28's figures) judged::
+
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS jalousie: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 base (run 27)
+     - This base (run 29)
+   * - Setup, slow (ns)
+     - +0.180
+     - +0.236
+   * - Hold slow / typical / fast (ns)
+     - +0.069 / +0.057 / +0.046
+     - +0.123 / +0.078 / +0.047
+   * - Port skew in sign-off (ns)
+     - 0.155
+     - 0.177
+   * - Clock-pin slew (ps)
+     - 102.2
+     - 102.5
+   * - Power at the workload (mW)
+     - 129.18
+     - 132.60
+   * - Clock-tree power, ``make power-classes`` (mW)
+     - 20.51
+     - 22.75
+   * - Standard-cell area (um2)
+     - 958,640
+     - 991,702
+   * - Static IR drop (mV)
+     - 1.14
+     - 1.34
+
+The spare report on the final database found every cluster whole, fixed and free, no spare moved since placement, and each control unit's busiest bin with a change of the B stepping's size in reach (``u_gate`` 21 flops, 20 MUX2 and 109 other gates within 200 um, ``u_output`` 20, 20 and 109, ``u_input`` 18, 17 and 83, the ramp buffer's control 15, 14 and 77). The clock report's checks and the scan shift and four-state reset simulations on the final netlist passed.
+
+The kit's extra-rules DRC deck ran on this base's GDS as in run 16 (a copy of signoff/jalousie.toml with ``extra_rules = true``, ``--only drc``). Neither stepping has a GDS from this run, so the deck has not run on theirs.

@@ -80,6 +80,8 @@ The base carries 94 to 104 spare clusters of 17 cells (two scan flops with reset
 | ECO size | at most 150 added or moved; none for the C stepping | | 86 added, 4 removed, 0 moved | 0 added, removed, resized or moved |
 | Masks changed by the C stepping | metal and via only, grid unchanged (`make check-c-layers`) | | | Metal1 to Metal5 and Via1 to Via4 (first layout), no cell, base or grid layer |
 
+Run 29, the first release attempt from a fresh clone of d8ef42b (160 um lattice, 96 clusters), signed off its base with the release bars, `lock` and `record` judged (SIGNOFF PASS, 30 checks): setup +0.236 ns, hold +0.047 ns at fast, port skew 0.177 ns, clock-pin slew 102.5 ps, power 132.60 mW, clock-tree power 22.75 mW (`make power-classes`), standard-cell area 991,702 um2 with 26,302 um2 of spares, IR drop 1.34 mV, and every control unit with a change of the B stepping's size in reach (runs/29-release-1.2-attempt.rst).
+
 What is open (signoff/pending):
 - The B stepping's ECO stopped on run 29's base, where a net that the patch reads and its driver's input were both at the fanout limit. The patch needs a buffer that takes one of the full net's loads with the new ones.
 - The C stepping misses setup by 0.235 ns: `read_slot_q` and the pass gate's enable lie on the block's worst path, and the spare buffers that take their new loads stand up to 100 um from the drivers.
