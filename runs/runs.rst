@@ -439,10 +439,10 @@ One row per run that decided something. Timing is at the slow corner (setup) and
    * - Run 29, first release attempt of 1.2 from a fresh clone of d8ef42b (160 um lattice, 96 clusters): the base reached sign-off, the B stepping's ECO stopped (no room to copy a full net's driver), the floorplan check failed on the tied scan inputs of the spare flops, the spare report on two channels without a cluster, and the repair moved two registers by 0.5 um
      - d8ef42b, pulled to b708e99
      - base sign-off; B stepping ECO stopped
-     - see 29-release-1.2-attempt
-     -
-     -
-     -
-     - 
-     -
+     - +0.236 (sign-off)
+     - 0
+     - +0.123 / +0.047 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 991,702
      - 29-release-1.2-attempt
