@@ -231,7 +231,7 @@ The plan's sections on spare cells and on the C stepping were reviewed by one re
    * - DR-35
      - A slice channel takes one lattice row, so a point on it midway between two clusters sees only two within 200 um, and the next row lies across a macro. A change at the 2P pin rows, where the reference write enables land, would find 4 to 6 spare flops.
      - serious
-     - None in the cells. The plan keeps every functional change in ``u_gate`` (DR-8), where the spares are densest, and the issue's four control units get the added clusters. The spare report states what each channel offers, so a later change there is judged before it is planned.
+     - None in the cells. The plan keeps every functional change in ``u_gate`` (DR-8), where the spares are densest, and the plan's four control units get the added clusters. The spare report states what each channel offers, so a later change there is judged before it is planned.
      - The spare report's channel rows
    * - DR-36
      - A control unit spread thinly under the north pins (``u_output``, ``u_input``) has few bins with 5% of its cells, so the rule adds few clusters there, while the C stepping rebuilds six flops around ``pass_q`` and ``status_q``.
