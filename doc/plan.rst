@@ -413,7 +413,7 @@ That is 15 flops and 32 gates, 47 spares. Where a cluster's one AND2 is taken, a
 
 The netlist change is made on the database, and the router then reroutes only what changed. The new nets are routed from scratch, and the nets that gain or lose a pin (the tie nets that spare inputs leave, the enables and D nets that gain loads, and the three ports) have their wires destroyed and are routed again by incremental global routing and detailed routing. The grid, the special nets and every cell stay as they are, which sign-off's frozen check (``base_layers``) proves, and the project's GDS comparison (scripts/gds_layers.py) lists the metal and via layers that changed. Where a new net breaks the antenna rule, one of the free diodes of the nearest cluster is wired to it and the net is routed again, since a new diode cell is not allowed.
 
-Timing is judged on the B stepping's extracted parasitics before routing and at sign-off after it. The new paths are short compared with the cycle, but the enables and the hold counter's D nets gain a long wire each, so a spare buffer takes the new loads of a net whose slack falls too far. The slot and head multiplexers sit between registers on different leaves, so a hold miss there is mended with a spare buffer or inverter pair on that path, never with a new delay cell.
+Every existing net that the change reads (the three D pins, the slot and pass and status enables, ``read_slot_q`` and ``m_axis_tlast``) gets one spare buffer beside its driver, which takes all the new loads, so that the path the net already serves sees one small pin more. In run 28 the first layout hung the multiplexers straight on ``read_slot_q`` and the pass gate's enable and lost 1.29 ns on the block's worst path. With the buffers it still misses by 0.235 ns, because those two nets lie on that path and the nearest free buffers stand up to 100 um from their drivers. The slot and head multiplexers sit between registers on different leaves, so a hold miss there would be mended with a spare buffer or inverter pair on that path, never with a new delay cell. Run 28 found none.
 
 Power
 -----
