@@ -125,6 +125,11 @@ class Design:
             if name not in self.masters:
                 self.masters[name] = Master(inst.getMaster())
 
+        # Chains are stitched at the clock-tree stage, so a placed database
+        # has every scan input open, the spares' as well.
+        self.stitched = any(inst.findITerm("SCD") is not None and inst.findITerm("SCD").getNet() is not None
+                            for inst in block.getInsts() if not inst.getName().startswith("spare_"))
+
     def master(self, inst):
         return self.masters[inst.getMaster().getName()]
 
@@ -251,7 +256,7 @@ def flop_state(design, inst, clocks, scan_enables):
     enable = pin_net(inst, "SCE")
     if enable is None or enable.getId() not in scan_enables:
         problems.append("SCE is not on the scan enable")
-    if pin_net(inst, "SCD") is None:
+    if pin_net(inst, "SCD") is None and design.stitched:
         problems.append("SCD is open")
     data, data_passed = design.constant(pin_net(inst, "D"))
     reset, reset_passed = design.constant(pin_net(inst, "RESET_B"))
