@@ -64,4 +64,9 @@ The base with 96 spare clusters (66 on the lattice, 30 added at the units, 1,632
 
 The spare report on the final database found every cluster whole, fixed and free, no spare moved since placement, and each control unit's busiest bin with a change of the B stepping's size in reach (``u_gate`` 21 flops, 20 MUX2 and 109 other gates within 200 um, ``u_output`` 20, 20 and 109, ``u_input`` 18, 17 and 83, the ramp buffer's control 15, 14 and 77). The clock report's checks and the scan shift and four-state reset simulations on the final netlist passed.
 
-The kit's extra-rules DRC deck ran on this base's GDS as in run 16 (a copy of signoff/jalousie.toml with ``extra_rules = true``, ``--only drc``). Neither stepping has a GDS from this run, so the deck has not run on theirs.
+The kit's extra-rules DRC deck ran once on this base's GDS as in run 16, from a copy of signoff/jalousie.toml with ``extra_rules = true`` in a folder of its own, and found nothing::
+
+    signoff run build/drc-extra/jalousie.toml --only drc -j 3 -D flow_build=build/flow/repair --out build/drc-extra/out-jalousie
+    PASS  drc          3 of 3 items passed, 2310 s
+
+Neither stepping has a GDS from this run, so the deck has not run on theirs. The SRAM macros were black boxes, and density was not checked.

@@ -86,8 +86,8 @@ What is open (signoff/pending):
 - The B stepping's ECO stopped on run 29's base, where a net that the patch reads and its driver's input were both at the fanout limit. The patch needs a buffer that takes one of the full net's loads with the new ones.
 - The C stepping misses setup by 0.235 ns: `read_slot_q` and the pass gate's enable lie on the block's worst path, and the spare buffers that take their new loads stand up to 100 um from the drivers.
 - The routed repair moved two registers by 0.5 um in run 29, where two neighbours were sized up together.
-- After run 29 the spare flops' scan inputs stay open until the chains are stitched, and every slice channel gets its own row of clusters. No build of the landed flow has gone past placement (CI).
-- The kit's extra-rules DRC deck ran on run 29's base GDS only (runs/29-release-1.2-attempt.rst).
+- After run 29 the spare flops' scan inputs stay open until the chains are stitched, and every slice channel gets its own row of clusters. The landed flow has been built only through placement (CI at 228ddbb): 104 clusters, 1,768 spare cells, 28,493 um2, four clusters in each slice channel, and every spare check passing on the placed database, with 939,493 um2 of placed standard cells against run 29's 937,354 um2. It has not been routed or signed off.
+- The kit's extra-rules DRC deck ran on run 29's base GDS only, and passed (38 minutes, runs/29-release-1.2-attempt.rst); the steppings have no GDS of a release run yet.
 
 ## Status
 
