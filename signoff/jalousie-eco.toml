@@ -49,6 +49,20 @@ figure = "eco_cells"
 value = "cells_added + cells_moved"
 max = 150
 
+# The base's own goals hold for every shipped revision. The drop is the
+# block's share of the 36 mV budget per rail.
+[[goal]]
+figure = "ir_drop_mv"
+max = 12
+
+[[goal]]
+figure = "power_mw"
+max = 145
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1000000
+
 # Ports outside the locked limits, as for the base
 [[timing.port]]
 name = "clk"
