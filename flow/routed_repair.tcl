@@ -266,15 +266,20 @@ foreach row [$block getRows] {
   dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
 }
 
-proc fits_in_place {inst master} {
+# The test is made on the cell as it stands after the swap, against every
+# neighbour as it stands then, so that two neighbours sized in one pass see
+# each other's new size. A swapped cell keeps its origin, so a mirrored cell
+# grows to the left.
+proc fits_in_place {inst} {
   global block row_spans
-  lassign [$inst getLocation] x y
-  set right [expr {$x + [$master getWidth]}]
+  set box [$inst getBBox]
+  set low_x [$box xMin]
+  set high_x [$box xMax]
   set inside 0
-  if {[dict exists $row_spans $y]} {
-    foreach span [dict get $row_spans $y] {
+  if {[dict exists $row_spans [$box yMin]]} {
+    foreach span [dict get $row_spans [$box yMin]] {
       lassign $span low high
-      if {$x >= $low && $right <= $high} {
+      if {$low_x >= $low && $high_x <= $high} {
         set inside 1
       }
     }
@@ -283,9 +288,11 @@ proc fits_in_place {inst master} {
     return 0
   }
   foreach other [$block getInsts] {
-    lassign [$other getLocation] other_x other_y
-    if {$other_y != $y || $other eq $inst || $other_x >= $right
-        || $other_x + [[$other getMaster] getWidth] <= $x} {
+    if {$other eq $inst || [[$other getMaster] isBlock]} {
+      continue
+    }
+    set other_box [$other getBBox]
+    if {[$other_box yMin] != [$box yMin] || [$other_box xMin] >= $high_x || [$other_box xMax] <= $low_x} {
       continue
     }
     if {[keeps_place $other] || [$other getPlacementStatus] eq "FIRM"} {
@@ -296,24 +303,30 @@ proc fits_in_place {inst master} {
 }
 
 set ::kept_sizes [dict create]
+proc keep_size {inst master} {
+  if {![dict exists $::kept_sizes [$inst getName]]} {
+    utl::info FLW 888 "[$inst getName] keeps its size: $master does not fit where it stands."
+  }
+  dict set ::kept_sizes [$inst getName] 1
+}
+
 proc size_up {instances} {
   set changed 0
   foreach inst $instances {
     if {[string match spare_* [$inst getName]]} {
       continue
     }
-    set stronger [next_size [[$inst getMaster] getName]]
+    set weaker [[$inst getMaster] getName]
+    set stronger [next_size $weaker]
     if {$stronger eq ""} {
       continue
     }
-    if {[keeps_place $inst] && ![fits_in_place $inst [[ord::get_db] findMaster $stronger]]} {
-      if {![dict exists $::kept_sizes [$inst getName]]} {
-        utl::info FLW 888 "[$inst getName] keeps its size: $stronger does not fit where it stands."
-      }
-      dict set ::kept_sizes [$inst getName] 1
+    replace_cell [$inst getName] $stronger
+    if {[keeps_place $inst] && ![fits_in_place $inst]} {
+      replace_cell [$inst getName] $weaker
+      keep_size $inst $stronger
       continue
     }
-    replace_cell [$inst getName] $stronger
     incr changed
   }
   return $changed
@@ -521,6 +534,25 @@ unlock $held
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -skip_buffering -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -max_iterations 200 -verbose
 report_state repaired
+
+# Sizes from the setup repair
+# repair_timing sizes registers and tree cells with no regard to their place.
+# Any that no longer fits where it stands goes back to its size before the
+# repair, so that legalization never has to move it.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![keeps_place $inst] || [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  if {![fits_in_place $inst]} {
+    set grown [[$inst getMaster] getName]
+    replace_cell $name [lindex [dict get $before $name] 0]
+    keep_size $inst $grown
+    incr restored
+  }
+}
+utl::info FLW 889 "$restored registers or tree cells sized by the setup repair set back, as they did not fit."
 
 # Hold cells at their loads
 # The hold repair puts its delay cell by the driver, so the cell drives the
