@@ -190,6 +190,30 @@ foreach line $lines {
       }
       reconnect [$inst findITerm [string range $target [expr {$slash + 1}] end]] [patch_net [lindex $fields 2]]
     }
+    split {
+      # A full net gives one of its loads to the new buffer that takes its
+      # new loads. The load with the most setup slack goes, as the buffer
+      # delays it.
+      lassign $fields kind name output candidates
+      set best ""
+      foreach target [split $candidates " "] {
+        set slack [get_property [get_pins $target] slack_max]
+        if {![string is double -strict $slack]} {
+          set slack 1e30
+        }
+        if {$best eq "" || $slack > [lindex $best 0]} {
+          set best [list $slack $target]
+        }
+      }
+      set target [lindex $best 1]
+      set slash [string last / $target]
+      set inst [$block findInst [string range $target 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 924 "Load $target of $name is not in the database."
+      }
+      reconnect [$inst findITerm [string range $target [expr {$slash + 1}] end]] [patch_net $output]
+      utl::info FLW 925 [format "%s gives its load %s (setup slack %.3f ns) to %s." $name $target [lindex $best 0] $output]
+    }
     port {
       # An output keeps its port buffers, and the new logic drives the
       # first of them.

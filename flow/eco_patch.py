@@ -521,6 +521,7 @@ def main():
 
     replaced = {}
     spares = []
+    splits = []
     for net, count in sorted(uses.items()):
         if fanout(net) + count <= FANOUT:
             continue
@@ -533,20 +534,31 @@ def main():
             uses[others[0]] = uses.get(others[0], 0) + count
             continue
         output = "eco_net_%d" % (len(gates) + len(spares) + 1)
+        kind = base.driver[net]
+        master, pins, directions = base.cells[kind[1]]
+        copy = {pin: "db:" + other for pin, other in pins.items()
+                if directions[pin] == "input" and other is not None}
+        full = [reference[3:] for reference in copy.values()
+                if fanout(reference[3:]) + uses.get(reference[3:], 0) + 1 > FANOUT]
         if fanout(net) < FANOUT and count <= FANOUT:
             spares.append(("sg13g2_buf_2", {"A": "db:" + net, "X": "new:" + output}))
-        else:
-            kind = base.driver[net]
-            master, pins, directions = base.cells[kind[1]]
-            copy = {pin: "db:" + other for pin, other in pins.items()
-                    if directions[pin] == "input" and other is not None}
+        elif not full:
             for reference in copy.values():
-                other = reference[3:]
-                if fanout(other) + uses.get(other, 0) + 1 > FANOUT:
-                    raise SystemExit("no room to copy the driver of %s: %s is full" % (net, other))
-                uses[other] = uses.get(other, 0) + 1
+                uses[reference[3:]] = uses.get(reference[3:], 0) + 1
             copy[kind[2]] = "new:" + output
             spares.append((master, copy))
+        else:
+            # The net and its driver's input are both full, so a new buffer
+            # takes one of the net's own loads as well as the new ones. The
+            # layout script moves the load with the most setup slack.
+            movable = sorted(base.original[cell] + "/" + pin for cell, pin in base.loads.get(net, [])
+                             if cell != "port" and (cell, pin) not in dropped and cell not in dead
+                             and not base.cells[cell][0].startswith("sg13g2_antenna"))
+            if count + 1 > FANOUT or not movable:
+                raise SystemExit("no room for %d new loads of %s: it has %d loads, and %s at its driver's input is full"
+                                 % (count, net, fanout(net), ", ".join(full)))
+            spares.append(("sg13g2_buf_2", {"A": "db:" + net, "X": "new:" + output}))
+            splits.append((net, output, movable))
         replaced["db:" + net] = "new:" + output
     gates = [(master, {pin: replaced.get(reference, reference) for pin, reference in pins.items()})
              for master, pins in gates] + spares
@@ -575,9 +587,11 @@ def main():
             else:
                 cell, pin = name.rsplit("/", 1)
                 stream.write("connect\t%s/%s\t%s\n" % (base.original[cell], pin, result))
-    print("%d endpoints changed, %d registers added, %d renamed, %d gates, %d nets reused"
+        for net, output, movable in splits:
+            stream.write("split\t%s\tnew:%s\t%s\n" % (net, output, " ".join(movable)))
+    print("%d endpoints changed, %d registers added, %d renamed, %d gates, %d nets reused, %d loads moved to new buffers"
           % (len(changed), len(added_registers), len(renamed), len(gates),
-             sum(1 for value in built.values() if value.startswith("db:"))))
+             sum(1 for value in built.values() if value.startswith("db:")), len(splits)))
 
 
 if __name__ == "__main__":
