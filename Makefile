@@ -560,6 +560,25 @@ $(C_RESULTS)/6_final.gds: $(C_STAMPS)/layout.sha
 	  ECO_SPEF_SLOW=$(CURDIR)/$(C_DIR)/slow.spef ECO_SPEF_FAST=$(CURDIR)/$(C_DIR)/fast.spef ECO_DIR=$(CURDIR)/$(C_DIR)
 	$(C_FLOW) do-6_report do-gds
 
+# Worst setup paths through the nets that the C stepping reads on the
+# block's worst path, in the B stepping's layout and in the C stepping's,
+# each with its own SPEF at sign-off's slow-corner scale
+C_PATH_PINS = u_gate.read_slot_q?1?*/Q u_output.u_pass_gate*/GATE
+C_PATHS = $(C_WORK)/paths
+
+.PHONY: c-paths
+c-paths: c-eco
+	mkdir -p $(C_PATHS)
+	for revision in b:$(C_BASE) c:$(C_RESULTS); do \
+	  name=$${revision%%:*}; folder=$${revision#*:}; \
+	  sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(ECO_SLOW_CAP_SCALE) PF/' $$folder/6_final.spef > $(C_PATHS)/$$name-slow.spef; \
+	  sed '1,20s/^\*C_UNIT 1 PF/*C_UNIT $(ECO_FAST_CAP_SCALE) PF/' $$folder/6_final.spef > $(C_PATHS)/$$name-fast.spef; \
+	  $(C_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/path_stages.tcl RUN_LOG_NAME_STEM=paths_$$name \
+	    STAGE_DB=$(CURDIR)/$$folder/6_final.odb STAGE_SPEF_SLOW=$(CURDIR)/$(C_PATHS)/$$name-slow.spef \
+	    STAGE_SPEF_FAST=$(CURDIR)/$(C_PATHS)/$$name-fast.spef STAGE_THROUGH='$(C_PATH_PINS)' \
+	    > $(C_PATHS)/$$name.txt || exit 1; \
+	done
+
 # Checks of the C stepping's final netlist, as for the B stepping
 check-c-eco: c-eco
 	python3 scripts/scan_shift.py $(C_NETLIST) --build $(C_WORK)/checks/scan

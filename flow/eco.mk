@@ -22,5 +22,14 @@ export ECO_CELL_BUDGET = 150
 export ECO_WIRE_CAP = 0.00022
 
 # C stepping: an AND2 spare further than this (um) from where it is needed
-# gives way to a NAND2 and an inverter nearer by
+# gives way to a NAND2 and an inverter nearer by, and a spare flop joins a
+# gated leaf whose registers lie within it
 export ECO_SPARE_REACH = 150
+
+# C stepping: copies of a read net within this much (ns) of its best setup
+# slack count as equal, and the nearest is read
+export ECO_TAP_SLACK_BAND = 0.1
+
+# C stepping: the touched nets are routed on Metal2 to Metal4 only, the
+# north pins' own layer, so that Metal5 and Via4 keep their masks
+export ECO_TOP_ROUTING_LAYER = Metal4

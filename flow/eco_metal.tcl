@@ -26,6 +26,7 @@ foreach corner {slow fast} {
 # connections get no guides. Fillers stay: they are part of the base layers.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_ROUTING_LAYER)
 global_route -start_incremental
 
 set before [dict create]
@@ -60,18 +61,25 @@ proc pin_net {name pin} {
 # Enable of the clock gate above a register
 # The register's clock is followed up through the tree's buffers and pads to
 # the gate, whose GATE input is the bank's capture enable.
-proc gate_enable {prefix} {
-  set net [[[lindex [bank $prefix] 0] findITerm CLK] getNet]
+proc clock_gate {net} {
   while {true} {
     set driver [clock_driver $net]
     if {$driver eq ""} {
-      utl::error FLW 982 "$prefix has no clock gate above it."
+      return ""
     }
     if {[string match sg13g2_slgcp* [[$driver getMaster] getName]]} {
-      return [[$driver findITerm GATE] getNet]
+      return $driver
     }
     set net [[$driver findITerm A] getNet]
   }
+}
+
+proc gate_enable {prefix} {
+  set gate [clock_gate [[[lindex [bank $prefix] 0] findITerm CLK] getNet]]
+  if {$gate eq ""} {
+    utl::error FLW 982 "$prefix has no clock gate above it."
+  }
+  return [[$gate findITerm GATE] getNet]
 }
 
 # Registers of a bank, by the start of their names
@@ -222,33 +230,107 @@ proc midpoint {first second} {
 }
 
 # Existing nets that the change reads
-# Each gets one spare buffer beside its driver, which takes all the new
-# loads, so that the path the net already serves sees one small pin more. In
-# run 28 the head multiplexers and hold multiplexers hung straight on
-# read_slot_q and the pass gate's enable, and that path lost 1.3 ns.
+# Each net is read where it has the most setup slack: the net itself or a
+# copy of it behind the buffers that already split its loads. One spare
+# buffer, the nearest to that copy's pins, takes all the new loads, so that
+# the copy sees one small pin more. In run 28 the head multiplexers hung
+# straight on read_slot_q, and then on spare buffers beside its driver, and
+# the block's worst path through it lost 1.3 and then 0.37 ns.
+proc driver_pin {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc copies {net} {
+  set found [list $net]
+  set queue [list $net]
+  while {[llength $queue]} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach pin [$current getITerms] {
+      set inst [$pin getInst]
+      if {![$pin isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]
+          || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set copy [[$inst findITerm X] getNet]
+      if {$copy ne "NULL" && [lsearch -exact $found $copy] < 0} {
+        lappend found $copy
+        lappend queue $copy
+      }
+    }
+  }
+  return $found
+}
+
+proc net_slack {net} {
+  set driver [driver_pin $net]
+  if {$driver eq ""} {
+    return 1e30
+  }
+  set slack [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e30}]
+}
+
+proc nearest_pin {net point} {
+  lassign $point x y
+  set best ""
+  foreach pin [$net getITerms] {
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+    if {$found && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $pin_x $pin_y]
+    }
+  }
+  return $best
+}
+
 set ::taps [dict create]
-proc tap {net} {
+proc tap {net point} {
   if {[dict exists $::taps [$net getName]]} {
     return [dict get $::taps [$net getName]]
   }
-  set driver ""
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver $pin
+  set candidates [lmap copy [copies $net] {list [net_slack $copy] $copy}]
+  set most [tcl::mathfunc::max {*}[lmap candidate $candidates {lindex $candidate 0}]]
+  set best ""
+  foreach candidate $candidates {
+    lassign $candidate slack copy
+    if {$slack < $most - $::env(ECO_TAP_SLACK_BAND)} {
+      continue
+    }
+    set near [nearest_pin $copy $point]
+    if {$near ne "" && ($best eq "" || [lindex $near 0] < [lindex $best 0])} {
+      set best [list [lindex $near 0] $copy $slack]
     }
   }
-  if {$driver ne ""} {
-    lassign [$driver getAvgXY] found x y
+  if {$best eq ""} {
+    set copy $net
+    set slack [net_slack $net]
   } else {
-    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign $best distance copy slack
   }
-  set buffer [take_spare buf [list $x $y]]
-  wire $buffer A $net
-  set copy [output_of $buffer X]
-  dict set ::taps [$net getName] $copy
-  return $copy
+  set buffer ""
+  foreach spare [dict get $::pool buf] {
+    lassign [$spare getLocation] spare_x spare_y
+    set near [nearest_pin $copy [list $spare_x $spare_y]]
+    if {$near ne "" && ($buffer eq "" || [lindex $near 0] < [lindex $buffer 0])} {
+      set buffer [list [lindex $near 0] [lrange $near 1 2]]
+    }
+  }
+  if {$buffer eq ""} {
+    utl::error FLW 979 "No free spare buffer for [$net getName]."
+  }
+  set buffer [take_spare buf [lindex $buffer 1]]
+  wire $buffer A $copy
+  set output [output_of $buffer X]
+  utl::info FLW 978 [format "%s read on %s (setup slack %.3f ns) through %s." \
+    [$net getName] [$copy getName] $slack [$buffer getName]]
+  dict set ::taps [$net getName] $output
+  return $output
 }
 
 # AND of two nets, from a spare AND2, or a NAND2 and an inverter of the same
@@ -269,8 +351,55 @@ proc and_gate {first second point} {
   return [output_of $inverter Y]
 }
 
-# Register of a gated bank, rebuilt from a spare flop on an ungated leaf and
-# a MUX2 that keeps its value unless the bank's enable is high
+# Register of a gated bank
+# A spare flop joins one of the bank's own gated leaves that has room, so
+# that it needs no enable: its clock pin moves from the root leaf it stood
+# on to that leaf, as the B stepping's new flops join existing leaves. In
+# run 28 each such flop took a hold MUX2 on the bank's enable instead, and
+# the pass gate's enable, tapped for them, lay on the block's worst path.
+# Where no free flop stands within ECO_SPARE_REACH of a leaf with room, the
+# flop stays on its root leaf behind a hold MUX2.
+proc bank_leaves {prefix} {
+  set members [bank $prefix]
+  set gate [clock_gate [[[lindex $members 0] findITerm CLK] getNet]]
+  if {$gate eq ""} {
+    utl::error FLW 982 "$prefix has no clock gate above it."
+  }
+  set leaves [dict create]
+  foreach inst $members {
+    set net [[$inst findITerm CLK] getNet]
+    if {[clock_gate $net] eq $gate} {
+      dict set leaves [$net getName] $net
+    }
+  }
+  return [dict values $leaves]
+}
+
+proc banked_register {data prefix} {
+  set best ""
+  foreach leaf [bank_leaves $prefix] {
+    set sinks [clock_sinks $leaf]
+    if {[llength $sinks] >= $::env(ECO_LEAF_SINKS)} {
+      continue
+    }
+    lassign [nearest_spare flop [pin_centre $sinks]] flop distance
+    if {$flop ne "" && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $leaf [pin_centre $sinks]]
+    }
+  }
+  if {$best eq "" || [lindex $best 0] > $::env(ECO_SPARE_REACH)} {
+    utl::warn FLW 904 "$prefix: no free spare flop within reach of a leaf with room, held by a MUX2 on the bank's enable."
+    return [held_register $data [tap [gate_enable $prefix] [bank_centre $prefix]] [bank_centre $prefix]]
+  }
+  lassign $best distance leaf centre
+  set flop [take_spare flop $centre]
+  wire $flop CLK $leaf
+  wire $flop D $data
+  utl::info FLW 905 [format "%s joins leaf %s of %s, %.1f um from its registers." \
+    [$flop getName] [$leaf getName] $prefix $distance]
+  return [output_of $flop Q]
+}
+
 proc held_register {data enable point} {
   set flop [take_spare flop $point]
   set hold [take_spare mux [$flop getLocation]]
@@ -294,50 +423,48 @@ proc mux {low high select point} {
 # The D pins of hold_count_q, acquired_q and relearn_carry_q carry H,
 # acquired and the carried relearn as they will stand after the decision.
 set gate_centre [bank_centre u_gate.hold_count_q]
-set relearn_low [take_spare inv [location [pin_net u_gate.relearn_carry_q D]]]
-wire $relearn_low A [tap [pin_net u_gate.relearn_carry_q D]]
-set keep [and_gate [tap [pin_net u_gate.acquired_q D]] [output_of $relearn_low Y] $gate_centre]
+set relearn_next [pin_net u_gate.relearn_carry_q D]
+set relearn_low [take_spare inv [location $relearn_next]]
+wire $relearn_low A [tap $relearn_next [location $relearn_next]]
+set keep [and_gate [tap [pin_net u_gate.acquired_q D] $gate_centre] [output_of $relearn_low Y] $gate_centre]
 set field {}
 for {set bit 0} {$bit < 3} {incr bit} {
   set hold_next [pin_net u_gate.hold_count_q\[$bit\] D]
-  lappend field [and_gate [tap $hold_next] $keep [location $hold_next]]
+  lappend field [and_gate [tap $hold_next [location $hold_next]] $keep [location $hold_next]]
 }
 
 # Result slots
 set slot_values [dict create]
 for {set slot 0} {$slot < 3} {incr slot} {
-  set enable [tap [gate_enable u_gate.g_slot\[$slot\].result_q\[]]
-  set centre [bank_centre u_gate.g_slot\[$slot\].result_q\[]
   for {set bit 0} {$bit < 3} {incr bit} {
-    dict set slot_values $slot $bit [held_register [lindex $field $bit] $enable $centre]
+    dict set slot_values $slot $bit [banked_register [lindex $field $bit] u_gate.g_slot\[$slot\].result_q\[]
   }
 }
 
 # Head slot, one read_slot_q bit at a time
-set select_low [tap [pin_net u_gate.read_slot_q\[0\] Q]]
-set select_high [tap [pin_net u_gate.read_slot_q\[1\] Q]]
+# The multiplexers stand by the pass record, which reads them.
+set pass_centre [bank_centre u_output.pass_q\[]
+set select_low [tap [pin_net u_gate.read_slot_q\[0\] Q] $pass_centre]
+set select_high [tap [pin_net u_gate.read_slot_q\[1\] Q] $pass_centre]
 set head {}
 for {set bit 0} {$bit < 3} {incr bit} {
   set first [dict get $slot_values 0 $bit]
-  set low [mux $first [dict get $slot_values 1 $bit] $select_low [location $first]]
-  lappend head [mux $low [dict get $slot_values 2 $bit] $select_high [location $low]]
+  set low [mux $first [dict get $slot_values 1 $bit] $select_low $pass_centre]
+  lappend head [mux $low [dict get $slot_values 2 $bit] $select_high $pass_centre]
 }
 
 # Pass record and status register
-set pass_enable [tap [gate_enable u_output.pass_q\[]]
-set status_enable [tap [gate_enable u_output.status_q\[]]
-set pass_centre [bank_centre u_output.pass_q\[]
-set status_centre [bank_centre u_output.status_q\[]
 set status {}
 for {set bit 0} {$bit < 3} {incr bit} {
-  set pass [held_register [lindex $head $bit] $pass_enable $pass_centre]
-  lappend status [held_register $pass $status_enable $status_centre]
+  set pass [banked_register [lindex $head $bit] u_output.pass_q\[]
+  lappend status [banked_register $pass u_output.status_q\[]
 }
 
 # Port bits
 # m_axis_tuser[6:4] lose their ties and take the status bits while
 # m_axis_tlast is high, through a spare buffer at each pin.
-set last [tap [[$block findBTerm m_axis_tlast] getNet]]
+set last_net [[$block findBTerm m_axis_tlast] getNet]
+set last [tap $last_net [location $last_net]]
 for {set bit 0} {$bit < 3} {incr bit} {
   set port [$block findBTerm "m_axis_tuser\[[expr {$bit + 4}]\]"]
   set box [[lindex [$port getBPins] 0] getBBox]
@@ -382,7 +509,7 @@ foreach net [dict values $::touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1 -top_routing_layer $::env(ECO_TOP_ROUTING_LAYER)
 
 # Antennas
 # A net that breaks the rule gets the free spare diode nearest its first
@@ -419,7 +546,7 @@ for {set round 0} {$round < 3} {incr round} {
     utl::info FLW 989 "[$diode getName] joins $name beside [join $pin /]."
   }
   global_route -end_incremental
-  detailed_route -output_drc $eco_dir/antenna_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $eco_dir/antenna_drc_$round.rpt -droute_end_iter 64 -verbose 1 -top_routing_layer $::env(ECO_TOP_ROUTING_LAYER)
 }
 check_antennas -report_file $eco_dir/antennas.log
 write_db $::env(ECO_OUTPUT_DB)
