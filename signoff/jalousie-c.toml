@@ -38,7 +38,8 @@ reason = "scan chains are stitched after placement, and scan_en only selects the
 [frozen]
 start = "$b_build/layout/results/ihp-sg13g2/jalousie/base/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the C stepping is a metal-only change of the B stepping's final database, so its cells, places and clock tree stay as they are"
+except = ["spare_*_flop*"]
+reason = "the C stepping is a metal-only change of the B stepping's final database, so its cells, places and clock tree stay as they are; the spare flops that it uses move from the root leaves to existing leaves of the banks they extend, as the B stepping's new flops join existing leaves"
 
 [[goal]]
 figure = "metal_only_cells"
