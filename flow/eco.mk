@@ -22,9 +22,12 @@ export ECO_CELL_BUDGET = 150
 export ECO_WIRE_CAP = 0.00022
 
 # C stepping: an AND2 spare further than this (um) from where it is needed
-# gives way to a NAND2 and an inverter nearer by, and a spare flop joins a
-# gated leaf whose registers lie within it
+# gives way to a NAND2 and an inverter nearer by
 export ECO_SPARE_REACH = 150
+
+# C stepping: a spare flop joins a gated leaf whose registers' centre lies
+# within this (um), about 15 fF of clock wire
+export ECO_LEAF_JOIN_REACH = 80
 
 # C stepping: copies of a read net within this much (ns) of its best setup
 # slack count as equal, and the nearest is read

@@ -357,8 +357,10 @@ proc and_gate {first second point} {
 # on to that leaf, as the B stepping's new flops join existing leaves. In
 # run 28 each such flop took a hold MUX2 on the bank's enable instead, and
 # the pass gate's enable, tapped for them, lay on the block's worst path.
-# Where no free flop stands within ECO_SPARE_REACH of a leaf with room, the
-# flop stays on its root leaf behind a hold MUX2.
+# A leaf takes one spare flop at most, from within ECO_LEAF_JOIN_REACH of its
+# registers: its buffer cannot be resized, and a 150 um stub of about 30 fF
+# would take a sg13g2_buf_2 leaf past the clock-pin slew limit. Where no
+# leaf qualifies, the flop stays on its root leaf behind a hold MUX2.
 proc bank_leaves {prefix} {
   set members [bank $prefix]
   set gate [clock_gate [[[lindex $members 0] findITerm CLK] getNet]]
@@ -375,11 +377,12 @@ proc bank_leaves {prefix} {
   return [dict values $leaves]
 }
 
+set ::joined_leaves [dict create]
 proc banked_register {data prefix} {
   set best ""
   foreach leaf [bank_leaves $prefix] {
     set sinks [clock_sinks $leaf]
-    if {[llength $sinks] >= $::env(ECO_LEAF_SINKS)} {
+    if {[llength $sinks] >= $::env(ECO_LEAF_SINKS) || [dict exists $::joined_leaves [$leaf getName]]} {
       continue
     }
     lassign [nearest_spare flop [pin_centre $sinks]] flop distance
@@ -387,13 +390,14 @@ proc banked_register {data prefix} {
       set best [list $distance $leaf [pin_centre $sinks]]
     }
   }
-  if {$best eq "" || [lindex $best 0] > $::env(ECO_SPARE_REACH)} {
+  if {$best eq "" || [lindex $best 0] > $::env(ECO_LEAF_JOIN_REACH)} {
     utl::warn FLW 904 "$prefix: no free spare flop within reach of a leaf with room, held by a MUX2 on the bank's enable."
     return [held_register $data [tap [gate_enable $prefix] [bank_centre $prefix]] [bank_centre $prefix]]
   }
   lassign $best distance leaf centre
   set flop [take_spare flop $centre]
   wire $flop CLK $leaf
+  dict set ::joined_leaves [$leaf getName] 1
   wire $flop D $data
   utl::info FLW 905 [format "%s joins leaf %s of %s, %.1f um from its registers." \
     [$flop getName] [$leaf getName] $prefix $distance]
