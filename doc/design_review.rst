@@ -197,7 +197,7 @@ The clock-tree section of the plan for release 1.1 was reviewed as the plan was,
 Release 1.2 review
 ------------------
 
-The plan's sections on spare cells and on the C stepping were reviewed by one reviewer who had only the requirements, the plan, the interface specification and the two patches. DR-31 to DR-34 were found in the plan for release 1.2 before its sections were written, and DR-35 to DR-42 in those sections.
+The plan's sections on spare cells and on the C stepping were reviewed by one reviewer who had only the requirements, the plan, the interface specification and the two patches. DR-31 to DR-34 were found in the plan for release 1.2 before its sections were written, and DR-35 to DR-42 in those sections. After the C stepping's third layout changed how spare flops extend a gated bank, one more reviewer, with only the requirements and the plan, reviewed the two sections again and found DR-43 to DR-51.
 
 .. list-table::
    :header-rows: 1
@@ -268,6 +268,51 @@ The plan's sections on spare cells and on the C stepping were reviewed by one re
      - lesser
      - Spares are tied before the flag is set, the tie stage lifts it while it regroups the ties, and the C stepping's script lifts it around each connection.
      - The placement log (shared ties) and the C stepping's run
+   * - DR-43
+     - A spare flop whose clock pin moves onto a gated ``sg13g2_buf_2`` leaf from 150 um away adds about 30 fF of wire, so the leaf reaches about 170 to 205 ps of slew at slow, and two such flops on one leaf more. The leaf's buffer cannot be resized in a metal-only change.
+     - serious
+     - A leaf takes one spare flop at most, whose registers' centre lies within 80 um (about 15 fF). Where no leaf qualifies, the flop stays on its root leaf behind a hold MUX2.
+     - Sign-off ``slew`` on ``jalousie-c`` (runs/30-release-1.2-development.rst)
+   * - DR-44
+     - The plan does not show that the status and pass banks have leaves with room after the B stepping, which takes one place on each. A bank whose leaves are full sends its flops back to a hold MUX2 on the pass enable, the net at the end of run 28's failing path.
+     - moderate
+     - The C script names each flop's leaf, or warns when it falls back to a hold MUX2, and the run record gives the counts.
+     - The C stepping's layout log (FLW-0904, FLW-0905)
+   * - DR-45
+     - The plan says odb refuses connections to dont_touch spare gates, but not how the C script connects them.
+     - lesser
+     - The script lifts the flag around each connection and sets it again (DR-42). The plan now says so.
+     - The C stepping's layout
+   * - DR-46
+     - The plan's Leaves section names the B stepping's ``hold_ramps_q`` and ``ramp_hold_q``, and the C section reads ``hold_count_q``, which the plan does not define.
+     - lesser
+     - ``hold_ramps_q`` holds the configured H, ``ramp_hold_q`` marks a frozen ramp, and ``hold_count_q`` counts the ramps still to hold. The C section now says which D pins form the field.
+     - ``equiv`` on ``jalousie-c`` against the patched RTL
+   * - DR-47
+     - The field path adds a tap buffer, an AND2 or NAND2 and inverter, and up to about 330 um of wire after the decision-stage D nets, and the slot flops must capture in exactly the decision cycle. The plan gives neither the slack nor the cycle.
+     - moderate
+     - The cycle is the patched RTL's, proved by ``equiv`` and run by the C bench (back-to-back ramps with different H in ``hold_relearn``). The slack is sign-off's.
+     - ``equiv``, ``bench`` and ``slack`` on ``jalousie-c``
+   * - DR-48
+     - A moved spare flop keeps its scan neighbours while its clock arrives up to the register spread later, which comes off the hold margin of its scan hop. No cell can be added to mend it.
+     - moderate
+     - Sign-off times hold in the ``shift`` mode at every corner on the C stepping's layout, and a miss would be mended by another spare flop choice.
+     - Sign-off ``slack`` (``shift``, fast) on ``jalousie-c``
+   * - DR-49
+     - A touched net that had any Metal5 shape changes Metal5 and Via4 even when it is routed again on lower layers, and spare pins on Metal1 change Via1. The plan lists neither the clock leaves nor the flops' Q nets among the rerouted nets.
+     - moderate
+     - The masks are measured, not assumed: the project's GDS comparison lists every changed layer, and the run record gives it. The rerouted nets are listed by the script.
+     - ``make check-c-layers``, the C summary (``nets_rerouted``)
+   * - DR-50
+     - In a slice channel the row of clusters 160 um apart gives two clusters within 80 um of a midpoint, four flops and two buffers, where the B stepping changed the write enables.
+     - lesser
+     - No fix in this release. The B stepping's write-enable change is made by the cell ECO, which adds cells, and the spare report judges the control units, where the steppings' logic is.
+     - ``make check-spares`` (count by region)
+   * - DR-51
+     - ``m_axis_tuser[6:4]`` are driven through an AND2 and a buffer from spare flops whose RESET_B is tied high, against the rule that control outputs come from reset registers.
+     - lesser
+     - No fix. The base's own status and pass registers have no reset either, and the port reads ``status_q`` only while ``m_axis_tlast``, which comes from a reset register, is high, so every ``m_axis_tuser`` bit is 0 after reset. The four-state reset simulation runs on the C netlist.
+     - ``make check-c-eco`` (four-state reset)
 
 Lesser findings
 ---------------

@@ -378,14 +378,14 @@ A first trial with a 150 um lattice (110 clusters) put the block about 1,000 um2
 
 Spare gate inputs are tied low and spare resets high, through the shared tie cells of flow/ties.tcl, and every output is left open. The two spare flops of each cluster take the root clock, so they become sinks of ungated leaves (190 sinks, about 24 leaves' worth, shared with the ungated registers nearby), and they are stitched into the eight scan chains by location like every other scan flop. A metal-only change keeps a used flop in its chain and rewires its data input and its output. Because a spare flop has no enable, a register of a gated bank is extended by moving the spare flop's clock pin from its root leaf to one of the bank's own gated leaves that has room (fewer than eight sinks) within 80 um, one flop to a leaf so that its buffer stays within the clock-pin slew limit, as the B stepping's new flops join existing leaves. Only where no leaf of the bank qualifies does the flop stay on its root leaf behind a spare MUX2 that holds its value unless the bank's capture enable, the clock gate's GATE input, is high. The leaves of ``u_gate`` and of the output stage's status and pass banks are built with five sinks for this reason (Clock tree, Leaves).
 
-Spares are FIRM from the moment they are placed, so that no legalization moves them, and spare gates are dont_touch, so that no repair sizes, buffers or removes them. The flops stay free of dont_touch, because odb refuses every connection to a dont_touch cell and the scan and tree stages connect them. The routed repair skips every spare by name. The project's spare report (scripts/spare_report.py) lists the spares by region and, for each control unit, those within 200 um against the change above, on the placed database and on the final one, where it also checks that no spare has moved or changed size.
+Spares are FIRM from the moment they are placed, so that no legalization moves them, and spare gates are dont_touch, so that no repair sizes, buffers or removes them. The C stepping's script lifts the flag around each connection it makes and sets it again. The flops stay free of dont_touch, because odb refuses every connection to a dont_touch cell and the scan and tree stages connect them. The routed repair skips every spare by name. The project's spare report (scripts/spare_report.py) lists the spares by region and, for each control unit, those within 200 um against the change above, on the placed database and on the final one, where it also checks that no spare has moved or changed size.
 
 The C stepping
 --------------
 
 The C stepping reports the hold counter at the ports (doc/interface.rst, Reference hold). It is built from spares on the B stepping's final database, in metal and via layers alone, and is signed off as ``jalousie-c``.
 
-Its logic follows the hold counter's D inputs. The value is H after the ramp's decision, kept only when ``acquired`` is set after the decision and no ``relearn`` is pending, so it is formed from the D pins of ``hold_count_q``, ``acquired_q`` and ``relearn_carry_q``, which hold exactly those values in the decision cycle. The script finds these pins, and every other net it joins, by the names of the registers and clock gates of the routed database.
+Its logic follows the hold counter's D inputs. ``hold_count_q`` counts the ramps still to hold, ``hold_ramps_q`` holds the configured H and ``ramp_hold_q`` the H taken for the current ramp (the B stepping's registers). The value is H after the ramp's decision, kept only when ``acquired`` is set after the decision and no ``relearn`` is pending, so it is formed from the D pins of ``hold_count_q``, ``acquired_q`` and ``relearn_carry_q``, which hold exactly those values in the decision cycle. The script finds these pins, and every other net it joins, by the names of the registers and clock gates of the routed database.
 
 .. list-table::
    :header-rows: 1
