@@ -22,6 +22,7 @@ UNIT_COLOURS = {
     "u_output.": (153, 102, 204),
 }
 OTHER = (170, 170, 170)
+SPARE = (0, 0, 0)
 MACRO = (90, 90, 90)
 MACRO_EDGE = (20, 20, 20)
 BACKGROUND = (255, 255, 255)
@@ -80,6 +81,11 @@ def main():
         if master.isBlock() or not instance.isPlaced() or master.getType() in ("CORE_SPACER", "CORE_ANTENNACELL"):
             continue
         paint(instance.getBBox(), unit_colour(instance.getName()))
+
+    # Spare cells over the rest, so that every cluster shows
+    for instance in block.getInsts():
+        if instance.getName().startswith("spare_") and instance.isPlaced():
+            paint(instance.getBBox(), SPARE)
     for instance in block.getInsts():
         if instance.getMaster().isBlock():
             paint(instance.getBBox(), MACRO, MACRO_EDGE)
