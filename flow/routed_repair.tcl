@@ -50,6 +50,19 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 remove_fillers
 global_route -start_incremental
 
+# Spares fixed again
+# In run 30 the routing stage left one spare gate PLACED where it stood
+# (spare_034_and0), so this repair's legalization could have moved it. Every
+# spare is made FIRM again before anything is legalized.
+set refixed {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+    $inst setPlacementStatus FIRM
+    lappend refixed [$inst getName]
+  }
+}
+utl::info FLW 890 "[llength $refixed] spare cells made FIRM again: [lrange $refixed 0 9]"
+
 # Placement before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
