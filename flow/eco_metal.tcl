@@ -26,6 +26,7 @@ foreach corner {slow fast} {
 # connections get no guides. Fillers stay: they are part of the base layers.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+# The detailed router takes its layers from here too.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_ROUTING_LAYER)
 global_route -start_incremental
 
@@ -513,7 +514,7 @@ foreach net [dict values $::touched] {
   }
 }
 global_route -end_incremental
-detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1 -top_routing_layer $::env(ECO_TOP_ROUTING_LAYER)
+detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas
 # A net that breaks the rule gets the free spare diode nearest its first
@@ -550,7 +551,7 @@ for {set round 0} {$round < 3} {incr round} {
     utl::info FLW 989 "[$diode getName] joins $name beside [join $pin /]."
   }
   global_route -end_incremental
-  detailed_route -output_drc $eco_dir/antenna_drc_$round.rpt -droute_end_iter 64 -verbose 1 -top_routing_layer $::env(ECO_TOP_ROUTING_LAYER)
+  detailed_route -output_drc $eco_dir/antenna_drc_$round.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $eco_dir/antennas.log
 write_db $::env(ECO_OUTPUT_DB)
