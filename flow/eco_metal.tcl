@@ -26,7 +26,10 @@ foreach corner {slow fast} {
 # connections get no guides. Fillers stay: they are part of the base layers.
 source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
-# The detailed router takes its layers from here too.
+# The touched nets get guides on Metal2 to ECO_TOP_ROUTING_LAYER only. The
+# detailed router then takes the full range back, since it checks every
+# net's guides against it and the untouched nets keep theirs on Metal5
+# (DRT-0155).
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_ROUTING_LAYER)
 global_route -start_incremental
 
@@ -514,6 +517,7 @@ foreach net [dict values $::touched] {
   }
 }
 global_route -end_incremental
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 detailed_route -output_drc $eco_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # Antennas
@@ -540,6 +544,7 @@ for {set round 0} {$round < 3} {incr round} {
   if {[dict size $pins] == 0} {
     utl::error FLW 988 "Antenna violations found, but no net read from $report."
   }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(ECO_TOP_ROUTING_LAYER)
   global_route -start_incremental
   dict for {name pin} $pins {
     set net [$block findNet $name]
@@ -551,6 +556,7 @@ for {set round 0} {$round < 3} {incr round} {
     utl::info FLW 989 "[$diode getName] joins $name beside [join $pin /]."
   }
   global_route -end_incremental
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   detailed_route -output_drc $eco_dir/antenna_drc_$round.rpt -droute_end_iter 64 -verbose 1
 }
 check_antennas -report_file $eco_dir/antennas.log
