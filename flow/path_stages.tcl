@@ -1,4 +1,4 @@
-# Stages of the worst paths through given pins, with each net's pins, wire and capacitance
+# Stages of the worst paths through given pins, with each net's pins and capacitance
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -12,18 +12,12 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Routed length and pins of each net on the path
+# Pins of each net on the path, and spare pins among them
 proc net_line {net} {
-  global dbu
   set db_net [sta::sta_to_db_net $net]
-  set length 0
-  if {[$db_net getWire] ne "NULL"} {
-    set length [expr {[[$db_net getWire] getLength] / double($dbu)}]
-  }
   set spares [llength [lmap iterm [$db_net getITerms] {
     if {[string match spare_* [[$iterm getInst] getName]]} {set iterm} else continue}]]
-  return [format "net %s: %d pins (%d of spares), routed %.1f um" \
-    [get_full_name $net] [llength [$db_net getITerms]] $spares $length]
+  return [format "net %s: %d pins (%d of spares)" [get_full_name $net] [llength [$db_net getITerms]] $spares]
 }
 
 foreach through $::env(STAGE_THROUGH) {
@@ -38,7 +32,7 @@ foreach through $::env(STAGE_THROUGH) {
       if {[get_property $pin direction] eq "output"} {
         set net [get_nets -of_objects $pin]
         puts [net_line $net]
-        report_net -corner slow -digits 3 $net
+        report_net -corner slow -digits 3 [get_full_name $net]
       }
     }
   }
