@@ -36,3 +36,7 @@ export ECO_TAP_SLACK_BAND = 0.1
 # C stepping: the touched nets are routed on Metal2 to Metal4 only, the
 # north pins' own layer, so that Metal5 and Via4 keep their masks
 export ECO_TOP_ROUTING_LAYER = Metal4
+
+# C stepping: a spare whose tie or clock net has a wire above that layer
+# counts this much (um) further away, as rerouting that net changes Metal5
+export ECO_HIGH_NET_PENALTY = 100

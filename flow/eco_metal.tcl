@@ -152,6 +152,52 @@ foreach inst [$block getInsts] {
     dict lappend ::pool $kind $inst
   }
 }
+# Spares whose nets reach above the ECO's layers
+# A net that loses or gains a pin is routed again, so a tie net or clock
+# leaf with a wire on Metal5 changes that mask even when it comes back lower.
+# In run 30 two shared tie nets did so, and Metal5 and Via4 changed for
+# them alone. Such a spare counts ECO_HIGH_NET_PENALTY um further away.
+set top_level [[[ord::get_db_tech] findLayer $::env(ECO_TOP_ROUTING_LAYER)] getRoutingLevel]
+set ::high_nets [dict create]
+proc reaches_high {net} {
+  global top_level
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[dict exists $::high_nets [$net getName]]} {
+    return [dict get $::high_nets [$net getName]]
+  }
+  set high 0
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+      set layer [$decoder getLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        set high 1
+        break
+      }
+    }
+  }
+  dict set ::high_nets [$net getName] $high
+  return $high
+}
+
+set ::penalty [dict create]
+dict for {kind spares} $::pool {
+  foreach inst $spares {
+    set high 0
+    foreach pin [$inst getITerms] {
+      if {[$pin getSigType] ni {POWER GROUND} && [reaches_high [$pin getNet]]} {
+        set high 1
+      }
+    }
+    dict set ::penalty [$inst getName] [expr {$high ? $::env(ECO_HIGH_NET_PENALTY) * $::dbu : 0}]
+  }
+}
+utl::info FLW 906 "[llength [lsearch -all [dict values $::penalty] {[1-9]*}]] free spares touch a net above $::env(ECO_TOP_ROUTING_LAYER)."
+
 utl::info FLW 984 "Free spares: [join [lmap kind [lsort [dict keys $::pool]] {format %s=%d $kind [llength [dict get $::pool $kind]]}] {, }]."
 
 proc nearest_spare {kind point} {
@@ -162,9 +208,11 @@ proc nearest_spare {kind point} {
     foreach inst [dict get $::pool $kind] {
       lassign [$inst getLocation] spare_x spare_y
       set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
-      if {$best eq "" || $distance < $best_distance} {
+      set cost [expr {$distance + [dict get $::penalty [$inst getName]]}]
+      if {$best eq "" || $cost < $best_cost} {
         set best $inst
         set best_distance $distance
+        set best_cost $cost
       }
     }
   }
@@ -321,8 +369,12 @@ proc tap {net point} {
   foreach spare [dict get $::pool buf] {
     lassign [$spare getLocation] spare_x spare_y
     set near [nearest_pin $copy [list $spare_x $spare_y]]
-    if {$near ne "" && ($buffer eq "" || [lindex $near 0] < [lindex $buffer 0])} {
-      set buffer [list [lindex $near 0] [lrange $near 1 2]]
+    if {$near eq ""} {
+      continue
+    }
+    set cost [expr {[lindex $near 0] + [dict get $::penalty [$spare getName]]}]
+    if {$buffer eq "" || $cost < [lindex $buffer 0]} {
+      set buffer [list $cost [lrange $near 1 2]]
     }
   }
   if {$buffer eq ""} {
@@ -381,6 +433,29 @@ proc bank_leaves {prefix} {
   return [dict values $leaves]
 }
 
+# A spare flop leaves its root leaf only where another sink stays on it, or
+# the leaf's buffers would drop out of the tree: in the first trial of run
+# 30 sign-off's frozen check found seven tree cells gone that way.
+proc nearest_movable_flop {point} {
+  lassign $point x y
+  set best ""
+  foreach inst [dict get $::pool flop] {
+    if {[llength [clock_sinks [[$inst findITerm CLK] getNet]]] < 2} {
+      continue
+    }
+    lassign [$inst getLocation] spare_x spare_y
+    set distance [expr {hypot($spare_x - $x, $spare_y - $y)}]
+    set cost [expr {$distance + [dict get $::penalty [$inst getName]]}]
+    if {$best eq "" || $cost < [lindex $best 0]} {
+      set best [list $cost $inst $distance]
+    }
+  }
+  if {$best eq ""} {
+    return [list "" 0]
+  }
+  return [list [lindex $best 1] [expr {[lindex $best 2] / $::dbu}]]
+}
+
 set ::joined_leaves [dict create]
 proc banked_register {data prefix} {
   set best ""
@@ -389,17 +464,21 @@ proc banked_register {data prefix} {
     if {[llength $sinks] >= $::env(ECO_LEAF_SINKS) || [dict exists $::joined_leaves [$leaf getName]]} {
       continue
     }
-    lassign [nearest_spare flop [pin_centre $sinks]] flop distance
+    lassign [nearest_movable_flop [pin_centre $sinks]] flop distance
+    if {[reaches_high $leaf]} {
+      continue
+    }
     if {$flop ne "" && ($best eq "" || $distance < [lindex $best 0])} {
-      set best [list $distance $leaf [pin_centre $sinks]]
+      set best [list $distance $leaf $flop]
     }
   }
   if {$best eq "" || [lindex $best 0] > $::env(ECO_LEAF_JOIN_REACH)} {
     utl::warn FLW 904 "$prefix: no free spare flop within reach of a leaf with room, held by a MUX2 on the bank's enable."
     return [held_register $data [tap [gate_enable $prefix] [bank_centre $prefix]] [bank_centre $prefix]]
   }
-  lassign $best distance leaf centre
-  set flop [take_spare flop $centre]
+  lassign $best distance leaf flop
+  dict set ::pool flop [lsearch -all -inline -not -exact [dict get $::pool flop] $flop]
+  lappend ::used [list [$flop getName] [format %.1f $distance]]
   wire $flop CLK $leaf
   dict set ::joined_leaves [$leaf getName] 1
   wire $flop D $data
