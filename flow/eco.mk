@@ -14,6 +14,10 @@ export ECO_LEAF_SINKS = 8
 export ECO_LEAF_REACH = 30
 export ECO_TIE_LOADS = 8
 
+# A free spare flop this close (um, Manhattan) to a new flop's place is
+# used in its stead
+export ECO_SPARE_FLOP_REACH = 120
+
 # Cells added plus moved, which the ECO keeps within
 export ECO_CELL_BUDGET = 150
 

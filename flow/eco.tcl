@@ -483,6 +483,93 @@ foreach name [lsort [dict keys $flops]] {
   dict set fixed $flop 1
   utl::info FLW 971 "$name joins clock leaf [$leaf getName] ([sink_count $leaf] sinks)."
 }
+
+# Spare flops
+# A free spare flop within ECO_SPARE_FLOP_REACH of a new flop's place takes
+# its place: the spare leaves its scan chain and root leaf, takes the new
+# flop's leaf, data and output, and its name, and the new cell is not built.
+# A spare is taken only from a root leaf that keeps another sink, so that no
+# tree buffer is left without a load. Each spare saves a flop (63.5 um2) and
+# its reset tie, which keeps the B stepping within the area goal on the
+# base with spares.
+proc free_spare_flops {} {
+  global block
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^spare_\d+_flop\d$} [$inst getName]]} {
+      continue
+    }
+    set data [[$inst findITerm D] getNet]
+    set output [[$inst findITerm Q] getNet]
+    set clock [[$inst findITerm CLK] getNet]
+    if {$data eq "NULL" || $output eq "NULL" || $clock eq "NULL" || [[$inst findITerm SCD] getNet] eq "NULL"} {
+      continue
+    }
+    set tied 0
+    foreach pin [$data getITerms] {
+      if {[$pin isOutputSignal] && [string match sg13g2_tie* [[[$pin getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {$tied && ![llength [$output getBTerms]] && [sink_count $clock] >= 2} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+
+set spare_reach [expr {$::env(ECO_SPARE_FLOP_REACH) * $dbu}]
+set spare_flops {}
+foreach name [lsort [dict keys $flops]] {
+  set flop [dict get $flops $name]
+  lassign [dict get $places $flop] x y
+  set best ""
+  foreach spare [free_spare_flops] {
+    lassign [inst_centre $spare] spare_x spare_y
+    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+    if {$distance <= $spare_reach && ($best eq "" || $distance < [lindex $best 0])} {
+      set best [list $distance $spare]
+    }
+  }
+  if {$best eq ""} {
+    continue
+  }
+  lassign $best distance spare
+
+  # Out of its chain: the loads of its output take its scan input
+  set chain_net [[$spare findITerm Q] getNet]
+  foreach pin [$chain_net getITerms] {
+    if {[$pin isInputSignal]} {
+      reconnect $pin [[$spare findITerm SCD] getNet]
+    }
+  }
+  foreach pin {Q SCD D CLK} {
+    set iterm [$spare findITerm $pin]
+    if {[$iterm getNet] ne "NULL"} {
+      lappend old_nets [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+  }
+
+  # Into the new flop's place
+  foreach pin {D CLK Q} {
+    set net [[$flop findITerm $pin] getNet]
+    [$flop findITerm $pin] disconnect
+    [$spare findITerm $pin] connect $net
+  }
+  set spare_name [$spare getName]
+  set added [lsearch -all -inline -not -exact $added $flop]
+  dict unset places $flop
+  dict unset fixed $flop
+  odb::dbInst_destroy $flop
+  $spare rename $name
+  dict set flops $name $spare
+  dict set places $spare [inst_centre $spare]
+  dict set fixed $spare 1
+  lappend spare_flops $spare_name
+  utl::info FLW 926 [format "%s is built from %s, %.1f um from its place." $name $spare_name [expr {$distance / double($dbu)}]]
+}
+utl::info FLW 927 "[llength $spare_flops] of [dict size $flops] new flops built from spare flops."
 set places [spread $added $places $fixed]
 
 # Reset pins
@@ -510,6 +597,9 @@ proc tie_high_near {point} {
 
 foreach name [lsort [dict keys $flops]] {
   set flop [dict get $flops $name]
+  if {[[$flop findITerm RESET_B] getNet] ne "NULL"} {
+    continue
+  }
   set net [tie_high_near [dict get $places $flop]]
   if {$net eq ""} {
     set tie [add_cell $::env(ECO_TIE) eco_reset_tie_[llength $added]]
@@ -782,6 +872,7 @@ puts $summary "cells_added $added_count"
 puts $summary "cells_removed [llength $removed]"
 puts $summary "cells_resized $resized"
 puts $summary "cells_moved $moved"
+puts $summary "spare_flops_used [llength $spare_flops] $spare_flops"
 puts $summary "hold_margin $hold_margin"
 foreach name [lsort [dict keys $flops]] {
   puts $summary "flop $name leaf [dict get $leaf_of $name] chain [dict get $chain_of $name]"

@@ -41,8 +41,8 @@ reason = "scan chains are stitched after placement, and scan_en only selects the
 start = "$base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["u_gate.hold_ramps_q*", "u_gate.ramp_hold_q*", "u_gate.hold_count_q*", "u_gate.g_slot*.result_q[47]*",
-  "u_output.status_q[0]*", "u_output.pass_q[77]*"]
-reason = "the B stepping's new flops are sinks of existing clock leaves"
+  "u_output.status_q[0]*", "u_output.pass_q[77]*", "spare_*_flop*"]
+reason = "the B stepping's new flops are sinks of existing clock leaves, built where possible from spare flops, which leave their root leaves"
 
 [[goal]]
 figure = "eco_cells"
