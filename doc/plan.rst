@@ -376,7 +376,7 @@ A change of the B stepping's size (14 flops, 14 multiplexers, about 70 other gat
 
 A first trial with a 150 um lattice (110 clusters) put the block about 1,000 um2 from its 1,000,000 um2 goal before the B stepping, because the spare flops also add about 150 tree buffers (5,600 um2), so the lattice was opened to 160 um. The counts as built are in runs/28-spares.rst.
 
-Spare gate inputs are tied low and spare resets high, through the shared tie cells of flow/ties.tcl, and every output is left open. The two spare flops of each cluster take the root clock, so they become sinks of ungated leaves (190 sinks, about 24 leaves' worth, shared with the ungated registers nearby), and they are stitched into the eight scan chains by location like every other scan flop. A metal-only change keeps a used flop in its chain and rewires its data input and its output. Because a spare flop has no enable, a register of a gated bank is extended by moving the spare flop's clock pin from its root leaf to one of the bank's own gated leaves that has room (fewer than eight sinks) within 80 um, one flop to a leaf so that its buffer stays within the clock-pin slew limit, as the B stepping's new flops join existing leaves. Only where no leaf of the bank qualifies does the flop stay on its root leaf behind a spare MUX2 that holds its value unless the bank's capture enable, the clock gate's GATE input, is high. The leaves of ``u_gate`` and of the output stage's status and pass banks are built with five sinks for this reason (Clock tree, Leaves).
+Spare gate inputs are tied low and spare resets high, through the shared tie cells of flow/ties.tcl, and every output is left open. The two spare flops of each cluster take the root clock, so they become sinks of ungated leaves (190 sinks, about 24 leaves' worth, shared with the ungated registers nearby), and they are stitched into the eight scan chains by location like every other scan flop. The B stepping's cell ECO builds a new flop from a free spare flop within 120 um of its place where one stands (12 of its 14 in release 1.2): the spare leaves its chain and root leaf, joins the new flop's leaf and takes its name, which saves the flop and its reset tie and keeps the B stepping within the area goal. A metal-only change keeps a used flop in its chain and rewires its data input and its output. Because a spare flop has no enable, a register of a gated bank is extended by moving the spare flop's clock pin from its root leaf to one of the bank's own gated leaves that has room (fewer than eight sinks) within 80 um, one flop to a leaf so that its buffer stays within the clock-pin slew limit, as the B stepping's new flops join existing leaves. Only where no leaf of the bank qualifies does the flop stay on its root leaf behind a spare MUX2 that holds its value unless the bank's capture enable, the clock gate's GATE input, is high. The leaves of ``u_gate`` and of the output stage's status and pass banks are built with five sinks for this reason (Clock tree, Leaves).
 
 Spares are FIRM from the moment they are placed, so that no legalization moves them, and spare gates are dont_touch, so that no repair sizes, buffers or removes them. The C stepping's script lifts the flag around each connection it makes and sets it again. The flops stay free of dont_touch, because odb refuses every connection to a dont_touch cell and the scan and tree stages connect them. The routed repair skips every spare by name. The project's spare report (scripts/spare_report.py) lists the spares by region and, for each control unit, those within 200 um against the change above, on the placed database and on the final one, where it also checks that no spare has moved or changed size.
 
@@ -418,7 +418,7 @@ The netlist change is made on the database, and the router then reroutes only wh
 
 Every existing net that the change reads (the three D pins, ``read_slot_q`` and ``m_axis_tlast``) gets one spare buffer, which takes all the new loads, so that the path the net already serves sees one small pin more. In run 28 the first layout hung the multiplexers straight on ``read_slot_q`` and on the pass gate's enable (for the hold multiplexers of the pass bits) and lost 1.29 ns on the block's worst path, which runs from ``read_slot_q[1]`` to that enable. With a buffer beside each driver it still missed by 0.235 ns, because both tapped nets lie on that one path and the nearest free buffers stood up to 100 um away.
 
-The third layout changes two things, both from the stages of that path (runs/30-release-1.2-development.rst). First, the new flops of a gated bank no longer need the bank's enable. A spare flop's clock pin moves from its root leaf to a leaf of the bank's own gate with room, within 80 um, one flop to a leaf, so the pass, status and slot enables gain no load at all, and the hold multiplexers go. Second, a read net is tapped on whichever copy of it has the most setup slack. Where repair or synthesis has split the net's loads behind buffers, the copy that feeds only the pass record's data inputs has slack to spare, and the spare buffer nearest any pin of that copy takes the new loads. The touched nets are routed on Metal2 to Metal4 only, which is the north pins' own layer, so that Metal5 and Via4 keep their masks. The figures of the three layouts are in the run record.
+The third layout changes two things, both from the stages of that path (runs/30-release-1.2-development.rst). First, the new flops of a gated bank no longer need the bank's enable. A spare flop's clock pin moves from its root leaf to a leaf of the bank's own gate with room, within 80 um, one flop to a leaf, so the pass, status and slot enables gain no load at all, and the hold multiplexers go. Second, a read net is tapped on whichever copy of it has the most setup slack, where repair or synthesis has split its loads behind buffers, and the spare buffer nearest any pin of that copy takes the new loads. ``read_slot_q`` has no such copy in the 1.2 base, so its tap still costs that path about 0.13 ns (a buffer 97 um away), which the path's 0.76 ns of slack covers. The touched nets are globally routed on Metal2 to Metal4 only, which is the north pins' own layer, and spares whose tie or clock nets have a wire on Metal5 count 100 um further away, so that Metal5 and Via4 can keep their masks. In release 1.2 one shared tie net with a Metal5 wire was still among the 113 touched nets, so all nine masks changed. A spare flop is taken only from a root leaf that keeps another sink, because an emptied leaf's buffers drop out of the frozen tree. The figures of the three layouts are in runs/30-release-1.2-development.rst and runs/31-release-1.2.rst.
 
 The slot and head multiplexers sit between registers on different leaves, so a hold miss there would be mended with a spare buffer or inverter pair on that path, never with a new delay cell. Run 28 found none.
 

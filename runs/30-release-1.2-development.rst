@@ -1,7 +1,7 @@
 Run 30: development build of release 1.2
 ========================================
 
-The first routed build of the landed spare plan (a row of clusters in every slice channel, spare scan inputs open until the chains are stitched), in /work/main with ``build/`` linked to an empty folder, from 3a1a664 with the fixes of this run added as they were written: the routed repair's fit test (aca522f), the B stepping's fan-out split (4b6a0a4), and the C stepping's third layout (9352c0b to 561bcdf). The base was built once from synthesis through the routed repair; the B stepping once on it; the C stepping four times on the B stepping's database. The base and B stepping were not signed off in this run, only timed (the release run, run 31, signs them off).
+The first routed build of the landed spare plan (a row of clusters in every slice channel, spare scan inputs open until the chains are stitched), in the working checkout with ``build/`` linked to an empty folder, from 3a1a664 with the fixes of this run added as they were written: the routed repair's fit test (aca522f), the B stepping's fan-out split (439854a), and the C stepping's third layout (9352c0b to 561bcdf). The base was built once from synthesis through the routed repair, the B stepping three times on it, and the C stepping twice on the first B stepping's database, once the way of run 28 and once the third way. The base and B stepping were not signed off in this run, only timed (the release run, run 31, signs them off).
 
 The base
 --------
@@ -98,10 +98,10 @@ The C stepping: layouts and masks
      - 41
      - 110
      - sign-off ``slack`` passed; ``frozen`` failed (see below); masks Metal1 to Metal5, Via1 to Via4
-   * - Third, second trial (561bcdf)
-     - 41
-     - 108
-     - see below
+   * - Third, second trial (561bcdf), built in run 31 on its own B stepping
+     - 43
+     - 113
+     - see runs/31-release-1.2.rst
 
 The first trial's leaf choice failed sign-off's frozen clock-tree check::
 
@@ -110,4 +110,9 @@ The first trial's leaf choice failed sign-off's frozen clock-tree check::
 
 Some root leaves held only spare flops, and once both had moved to gated leaves, the leaf's buffer and its pads drove nothing and dropped out of the tree. A spare flop is now taken only from a leaf that keeps another sink.
 
-Routing the touched nets on Metal2 to Metal4 alone did not keep Metal5 and Via4: the GDS comparison still listed all nine masks (Metal1 8, Metal2 10, Via1 19, Via2 29, Metal3 30, Via3 49, Metal4 50, Via4 66, Metal5 67, in the tool's layer numbering). Of the 110 touched nets, two had a wire on Metal5 in the B stepping, both shared tie nets that spare inputs left, and rerouting them changed Metal5 and Via4. The detailed router must keep the full layer range, as it checks every net's guides against it (DRT-0155), so only the global route of the touched nets is held to Metal4. Spares whose tie or clock nets reach Metal5 now count 100 um further away.
+Routing the touched nets on Metal2 to Metal4 alone did not keep Metal5 and Via4: the GDS comparison still listed all nine masks (Metal1 8, Metal2 10, Via1 19, Via2 29, Metal3 30, Via3 49, Metal4 50, Via4 66, Metal5 67, in the tool's layer numbering). Of the 110 touched nets, two had a wire on Metal5 in the B stepping, both shared tie nets that spare inputs left, and rerouting them changed Metal5 and Via4. The detailed router must keep the full layer range, as it checks every net's guides against it (DRT-0155), so only the global route of the touched nets is held to Metal4. Spares whose tie or clock nets reach Metal5 now count 100 um further away. In run 31 that left one such tie net among 113 touched nets, so the nine masks stayed.
+
+The B stepping and the area goal
+--------------------------------
+
+The B stepping now carries the base's goals, the 1,000,000 um2 area among them. On this base (999,116 um2, of which 28,493 um2 are spares) its 86 cells came to 1,000,614 um2, 614 um2 over; the first release run's sign-off failed ``goals`` on exactly that. Its 14 new flops were 889 um2 of it, and each needed a new reset tie (14 ``sg13g2_tiehi``, 102 um2), while 208 spare flops stood unused. The ECO now builds a new flop from a free spare flop near its place: the spare leaves its scan chain and root leaf, takes the new flop's leaf, data and output, and its name, and keeps its place. Within 80 um of the flops' places 8 of 14 were found (75 cells added, about 1,000,090 um2), within 120 um 12 of 14 (72 added, 999,727 um2 by the project's count of the database), so the reach is 120 um. The B stepping's sign-off checks the longer clock stubs (``clocks`` slew) and the frozen clock tree, whose ``except`` now names the spare flops.
