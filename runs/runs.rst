@@ -446,3 +446,23 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 991,702
      - 29-release-1.2-attempt
+   * - Run 30, development build of 1.2 from the landed spare plan: routed repair with no register moved, the B stepping's ECO through the full net of run 29, the C stepping's path table and third layout (setup met, frozen clock tree failed on orphaned leaves)
+     - 3a1a664 to 8c50c9c
+     - base repaired and timed; B and C steppings
+     - +0.232 (sign-off timing)
+     - 0
+     - +0.110 / +0.047 (sign-off timing)
+     - 0
+     - 0 (router)
+     - 999,116
+     - 30-release-1.2-development
+   * - Run 31, release 1.2 from a fresh clone of 61e0384, pulled forward to 939d701: all three revisions signed off with the release bars; the clock report misses the plan's port skew and one SRAM lead
+     - 61e0384 to 939d701
+     - sign-off of base, B and C, hand-off
+     - +0.232 (sign-off)
+     - 0
+     - +0.110 / +0.047 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 999,116
+     - 31-release-1.2

@@ -4,106 +4,63 @@ Jalousie is the range-domain interference suppressor of a four-receiver automoti
 
 ![Routed layout](runs/routed.png)
 
-The routed and repaired block of release 1.1 (run 27, runs/27-release-1.1.rst), drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), and unnamed combinational cells in light grey. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
+The repaired base of release 1.2 (run 31, runs/31-release-1.2.rst), drawn by `scripts/layout_picture.py`: macros in dark grey, registers coloured by unit (sorter orange, gain blue, gate pink, scalers green, reference slices cyan, input stage yellow-orange, output stage violet), unnamed combinational cells in light grey, and the spare cells in black. North is up. The four ramp buffers (pins down) face their reference macros (pins up) across the slice channels, with the spine between the two columns.
 
-Two revisions ship. The base, `jalousie`, freezes the reference for a ramp that fails the gate. The B stepping, `jalousie-eco`, also freezes it for the next `hold_ramps` ramps, and is made by a scripted ECO on the base's routed block (doc/interface.rst, doc/integration.rst).
-
-Release 1.1 is commit dd64eef. One `make signoff SIGNOFF_FLAGS=--release` from a fresh clone of it (run 27) gave SIGNOFF PASS for both revisions with the release bars, the locked limits and an empty pending list, and every project check passed with its bad case. `make handoff` then wrote the hand-off views of both revisions from that build. Release 1.1 keeps the RTL, outline, macros, pins and grid of release 1.0 and replaces the flow's default clock tree with one planned from its sinks (doc/plan.rst, Clock tree, reviewed in doc/design_review.rst as DR-14 to DR-17 and DR-22 to DR-30), and shares tie cells by location.
-
-Release 1.2, which puts spare cells into the base and adds the C stepping, `jalousie-c`, as a metal-only change on the B stepping, is not signed off yet. Its development build (run 28) signed off the base with spares and the B stepping, and built the C stepping from spares in metal and via layers alone, which passes every sign-off check but setup. Its first release attempt (run 29) stopped in the B stepping's ECO. The section on release 1.2 below gives its figures and what is open.
-
-Release 1.0 is commit 31ce55f (run 21, runs/21-release.rst). A clone or worktree of 31ce55f rebuilds it with `make signoff SIGNOFF_FLAGS=--release`, or its repaired database alone with `make repair` (run 22).
+Three revisions ship. The base, `jalousie`, freezes the reference for a ramp that fails the gate. The B stepping, `jalousie-eco`, also freezes it for the next `hold_ramps` ramps, and is made by a scripted ECO on the base's routed block. The C stepping, `jalousie-c`, also reports the ramps still held in `m_axis_tuser[6:4]`, and is made from the base's spare cells on the B stepping's block in metal and via layers alone (doc/interface.rst, doc/integration.rst, doc/plan.rst).
 
 ## Targets and measured results
 
-Every figure of release 1.1 comes from run 27, the run of record, and every figure of release 1.0 from run 21, except the bench row (see below).
+Release 1.2 is commit 939d701: run 31 (runs/31-release-1.2.rst) is its run of record, one `make signoff SIGNOFF_FLAGS=--release` in a fresh clone, and every 1.2 figure below comes from it unless the row says otherwise. Release 1.1 is dd64eef, and its figures come from run 27 (runs/27-release-1.1.rst). Port skew and the SRAM lead are judged twice, by sign-off against its own bar and by the project's clock report against the plan's tighter one.
 
-| Target | Required | Release 1.1 base, run 27 (dd64eef) | Status | Release 1.0 base, run 21 (31ce55f) | B stepping, run 27 |
-|---|---|---|---|---|---|
-| `clk_core` setup, slow corner with 5% OCV | 7.27 ns, 0.22 ns uncertainty | +0.180 ns (`m_axis_tready` to the enable of `u_output.g_entry[1]`'s clock gate) | met | +0.264 ns | +0.179 ns |
-| Hold, every corner | 0.05 ns uncertainty | +0.069 ns slow, +0.057 ns typ, +0.046 ns fast (`u_ramp_buffer.g_stage[1].stage_data_q[27]` to `g_channel[1].u_scaler.delay_q[306]`) | met | +0.163 / +0.093 / +0.043 ns | +0.069 / +0.057 / +0.041 ns |
-| `scan_clk`, shift mode | 40 ns | setup met with 32.9 ns to spare, hold as in `func` | met | met | met |
-| Throughput | 256 cycles a ramp | 256 (`FIGURE cycles_per_ramp`) | met | 256 | 256 |
-| Latency, last input to first output beat | 32 cycles | 31 in the workload run (sign-off `bench`) | met | 31 in the workload run, 32 at worst over all runs | 31 |
-| Port budgets (2.9 ns streams, 3.6 ns TREADYs, reset, test) | from the mean clock arrival | sign-off `sdc`, `constrained`, `exceptions` and port timing pass | met | met | met |
-| Skew at port registers | the plan's 0.30 ns from the mean (sign-off: 500 ps with macros) | -0.157 to +0.139 ns at slow (`scripts/clock_report.tcl`), 0.155 ns in sign-off | met | -0.275 to +0.193 ns, 0.278 ns | 0.156 ns in sign-off |
-| SRAM clock lead | 0.80 plus or minus 0.15 ns | 0.662 to 0.827 ns on all twelve clock pins | met | 0.716 to 0.843 ns | frozen |
-| Clock-pin slew | 150 ps at typical | 102.2 ps at worst | met | 72 ps | 102.2 ps |
-| Slew, capacitance, fanout | Liberty and SDC limits | none over | met | none over | none over |
-| Room for the B stepping on its clock leaves | at least 3 spare sinks (at most 5 used) on `u_gate`, ungated and output status and pass leaves | 269 leaves, at most 5 sinks, 1,186 free | met | 154 `u_gate` leaves of at most 7 | 14 new flops on existing leaves, 2 to 6 sinks after |
-| Full scan | every flop a scan flop, eight chains | 8,428 scan flops in 8 chains of 1,053 to 1,054, shift simulated on the final netlist | met | as 1.1 | 8,442 flops, chains of 1,055 to 1,056 |
-| Clock gating | every register bank with an enable | 67 `sg13g2_slgcp_1` clock gates | met | 67 | the same gates |
-| Outline | rectangle 1.6:1 at 53%, die at most 2,911,000 um2 | core 2130.72 x 1330.56 um (1.601), die 2150.88 x 1353.24 um (2,910,657 um2), start 53.0% | met | the same | frozen |
-| Macro area goal | at least 757,000 um2 | 757,789 um2 | met | the same | frozen |
-| Pin edges and order | streams north in pin-order file order, clock, reset and scan west | checked by `scripts/check_floorplan.py` (77 items) | met | met | frozen |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 empty | sign-off `routing` passes | met | met | met |
-| Static IR drop | 3% (36 mV) per rail, 12 mV of it the block's share | 1.14 mV (0.09%) with feed points at the SoC's TopMetal2 crossings 100 um apart, at 129 mW | met | 2.31 mV at 164 mW | 1.15 mV at 124 mW |
-| DRC, LVS, antennas | clean | sign-off `drc`, `lvs`, `antenna` pass | met | pass | pass |
-| RTL against the final netlist | proved or matched over random runs | `rtl`, `equiv` and `gatesim` pass | met | met | met against the patched RTL |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, 26 of 30 and 14 of 20 mutants | sign-off `bench`, `coverage` and `mutants` pass on the locked bench (100% lines and branches, 100% and 95% of the sign-off draw) | met | bench runs at e27b7ea (tb/README.rst, Mutants) | pass |
-| Power at the workload, `power_mw` | at most 145 mW (1.1) | 129.18 mW | met | 164.5 mW | 123.65 mW |
-| Clock-tree power (tree, gate and SRAM clock buffers, dummy loads; `make power-classes`) | at most 30 mW (1.1) | 20.51 mW, no dummy load | met | 53.67 mW (run 22, rebuild of 31ce55f) | |
-| Standard-cell area, `cell_area_um2` | at most 1,000,000 um2 (1.1) | 958,640 um2 | met | 1,077,783 um2 | 960,113 um2 |
-| Registers and tree cells moved by the routed repair | none (1.1) | none in either round | met | 266 | |
-| ECO size | at most 150 cells added or moved, frozen check | | | 71 added | 85 added, 4 removed, 0 moved (sign-off `frozen` and goals pass) |
-| Cells | about 31,000 planned | 85,642 synthesized with ABC's buffers, 54,483 placed and routed | above plan, see runs/01-trial-synthesis.rst | 58,444 | 54,571 |
+| Target | Required | 1.1 base, run 27 | 1.1 B stepping | 1.2 base, run 31 | 1.2 B stepping | 1.2 C stepping |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS with the release bars | PASS | PASS | PASS | PASS (after its record was renewed, see run 31) | PASS |
+| `clk_core` setup, slow corner with 5% OCV | 7.27 ns, 0.22 ns uncertainty | +0.180 ns | +0.179 ns | +0.232 ns (`m_axis_tready` to the enable of `u_output.g_entry[0]`'s clock gate) | +0.146 ns (`u_input.head_valid_q` to the enable of `u_input`'s head gate) | +0.119 ns (the same path) |
+| Hold, slow / typical / fast | 0.05 ns uncertainty | +0.069 / +0.057 / +0.046 ns | +0.069 / +0.057 / +0.041 ns | +0.110 / +0.073 / +0.047 ns | +0.114 / +0.068 / +0.016 ns | +0.114 / +0.068 / +0.016 ns |
+| `scan_clk`, shift mode | 40 ns | met, 32.9 ns to spare | met | met, 32.96 ns to spare | met, 32.88 ns to spare | met, 32.85 ns to spare |
+| Throughput and latency | 256 cycles a ramp, at most 32 cycles | 256, 31 | 256, 31 | 256, 31 | 256, 31 | 256, 31 |
+| Port budgets (2.9 ns streams, 3.6 ns TREADYs, reset, test) | from the mean clock arrival | met | met | met | met | met |
+| Port skew, sign-off | 0.5 ns | 0.155 ns | 0.156 ns | 0.212 ns | 0.209 ns | 0.208 ns |
+| Port skew, plan (`make check-clock`) | 0.30 ns spread at port registers | 0.296 ns | | 0.373 ns (-0.181 to +0.192 ns), missed | | |
+| SRAM clock lead (`make check-clock`) | 0.80 plus or minus 0.15 ns | 0.662 to 0.827 ns | frozen | 0.634 to 0.806 ns, one 2P macro 16 ps short, missed | frozen | frozen |
+| Clock-pin slew | 150 ps at typical | 102.2 ps | 102.2 ps | 102.5 ps | 102.5 ps | 107.8 ps |
+| Static IR drop, block's share | 12 mV (3%, 36 mV, per rail in all) | 1.14 mV | 1.15 mV | 1.83 mV | 1.83 mV | 1.83 mV |
+| DRC, LVS, antennas | clean | pass | pass | pass | pass | pass |
+| Kit's extra-rules DRC deck | clean | not run | not run | {BASE_XDRC} | {B_XDRC} | {C_XDRC} |
+| RTL against the final netlist | proved or matched | pass | pass | pass | pass against its patched RTL | pass against its patched RTL |
+| Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | pass | pass (100%, 100%, 30 of 30, 19 of 20) | pass | pass |
+| Power at the workload | at most 145 mW | 129.18 mW | 123.65 mW | 133.56 mW | 127.97 mW | 127.89 mW |
+| Clock-tree power (`make power-classes`) | at most 30 mW | 20.51 mW | | 23.37 mW | | |
+| Standard-cell area | at most 1,000,000 um2 | 958,640 um2 | 960,113 um2 | 999,116 um2 with 28,493 um2 of spares | 999,727 um2 | 999,727 um2 |
+| Registers and tree cells moved by the routed repair | none | none | | none in either round | | |
+| ECO size | at most 150 added or moved; none for the C stepping | | 85 added, 4 removed | | 72 added, 15 removed, 0 moved (sign-off); 12 of the 14 new flops built from spare flops, all on existing leaves | 0 added, removed, resized or moved; 43 spares used, 131 nets routed again |
+| Masks changed by the C stepping | metal and via layers only, fewest possible | | | | | Metal1 to Metal5 and Via1 to Via4 (nine, as in run 28); no cell, base or grid layer |
+| Spare cells (`make check-spares`) | every unit with a change of the B stepping's size within 200 um | | | 104 clusters, 1,768 cells, every check passes | | 43 spares used; one slot bit fell back to a hold MUX2, with no free flop near a leaf with room |
+| Outline, pins, layers, macros | rectangle 1.6:1 at 53%, pin edges and order, Metal1 to Metal5 signals | met (`make check-floorplan`, sign-off) | frozen | met | frozen | frozen |
+| Full scan, clock gating | every flop on one of eight chains, every bank gated | met | met | 8,428 scan flops and 208 spare flops, 67 clock gates | 8,638 flops in 8 chains of 1,079 to 1,080 | the same chains |
+| Cells | about 31,000 planned | 54,483 placed | 54,571 | 57,488 placed | | |
 
-The design is flat, so there is no hierarchy to time flat.
+The design is flat, so there is no hierarchy to time flat. The bench and its case files are locked and the base RTL is that of release 1.0, so all releases run the same bench; the C stepping runs it from a project root of its own, with its own cases (doc/c_stepping_bench.rst).
 
-The bench and its case files are locked, and the RTL is that of release 1.0, so both releases run the same bench. The 1.0 column's bench, coverage and mutant figures come from bench runs at commit e27b7ea (tb/README.rst, Mutants).
+## Closed and open
 
-Area and power by class, release 1.0 against release 1.1 (runs/27-release-1.1.rst):
+Release 1.2 puts spare cells into the base, keeps the B stepping as a cell ECO on the base's routed block, and adds the C stepping as a metal-only change on the B stepping's block. In run 31:
 
-| Class | Release 1.0 | Release 1.1 |
-|---|---|---|
-| Clock-tree buffers | 2,279 cells, 103,375 um2, 51.45 mW | 2,010 cells, 25,570 um2 |
-| Delay buffers or pads | 4,400 um2 | 1,035 pads, 9,390 um2 |
-| Dummy loads | 710 cells, 10,329 um2, 2.22 mW | none |
-| Tree, pads and SRAM clock buffers in all | 53.67 mW | 3,059 cells, 20.51 mW |
-| Hold cells | 1,715 cells, 28,034 um2, 2.26 mW | 658 cells, 10,745 um2, 0.70 mW |
-| Tie cells | 4,077 cells, 29,589 um2 | 1,296 cells, 9,391 um2 |
-| Registers | 54.0 mW | 53.64 mW |
+- All three revisions give SIGNOFF PASS with the release bars: the base with 30 checks passed, the B stepping with 31 and the C stepping with 30, `lock` and `record` judged. The B stepping's first sign-off in the run failed `record` alone, as its ECO size had moved from 86 to 72 cells; it passed once that figure was renewed on the same build.
+- Every project check passes with its bad case except the clock report (`make check-clock`), which misses two of the plan's own bars on the base: port skew 0.373 ns against 0.30 ns, and the channel-0 reference SRAM's clock lead, 0.634 ns against 0.65 ns at least. Sign-off's own port skew is 0.212 ns against 0.5 ns. Both stand in signoff/pending with their cause; no fix was tried in this release (runs/31-release-1.2.rst).
+- The B stepping's ECO handles a read net whose driver's input is full (run 29's stop) by moving one load to the new buffer, and builds 12 of its 14 new flops from spare flops, which keeps it within the 1,000,000 um2 area goal (999,727 um2).
+- The C stepping meets setup. Its spare flops join their banks' own gated leaves instead of taking a hold MUX2 on the bank's enable, and read nets are tapped where they have slack, so the pass gate's enable, which ended run 28's failing path, is no longer touched (the path table is in runs/30-release-1.2-development.rst). The worst hold of both steppings, +0.016 ns at fast, is a scan hop into a flop built from a spare.
+- Still open: the C stepping changes all nine metal and via masks (Metal1 to Metal5, Via1 to Via4), as in run 28, because one shared tie net that its spares leave had a wire on Metal5. The stricter antenna deck of the kit was not run.
 
-## Release 1.2, in progress
+## Releases
 
-The base carries 94 to 104 spare clusters of 17 cells (two scan flops with reset, two MUX2, two each of NAND2, NOR2 and inverters, AND2, OR2, XOR2, AO21, `sg13g2_buf_4`, two antenna diodes), about 3% of the standard-cell area, on a lattice over every standard-cell region with more clusters at `u_gate`, `u_output`, `u_input` and the ramp buffer's control (doc/plan.rst, Spare cells; review rows DR-31 to DR-42). The C stepping reports the hold counter in `m_axis_tuser[6:4]` (doc/interface.rst, Hold report). Its RTL change is eco/hold-remaining.patch, and flow/eco_metal.tcl builds it on the B stepping's final database from spares alone, rewiring them in metal, with a spare buffer taking the new loads of every net it reads. Figures of run 28 (development build, 150 um lattice, 104 clusters, commits 587e6db to b708e99; runs/28-spares.rst):
+| Release | Commit | Run of record | Rebuilt by |
+|---|---|---|---|
+| 1.2 | 939d701 | run 31 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff` |
+| 1.1 | dd64eef | run 27 | the same, in a clone or worktree of dd64eef |
+| 1.0 | 31ce55f | run 21 | the same, in a clone or worktree of 31ce55f (`make repair` alone gives its repaired block, run 22) |
 
-| Target | Required | Base | B stepping | C stepping |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | every check but `slack` passes, `frozen` (base layers, ports, pins, pin order, outline, clock tree) and `equiv` included |
-| Setup, slow | 0 ns or more | +0.131 ns | +0.130 ns | -0.235 ns (`read_slot_q[1]` to the pass gate's enable), missed |
-| Hold, worst corner | 0 ns or more | +0.044 ns | +0.045 ns | pass |
-| Port skew in sign-off | the plan's 0.30 ns | 0.154 ns | 0.149 ns | pass |
-| Power at the workload | at most 145 mW | 133.48 mW | 127.94 mW | |
-| Standard-cell area | at most 1,000,000 um2 | 997,243 um2 | 998,722 um2 | frozen |
-| Spares | count, mix, and a change of the B stepping's size within 200 um of each control unit (`make check-spares`) | 104 clusters, 1,768 cells, 28,493 um2; two units short at one bin each on this build | | 62 spares used |
-| ECO size | at most 150 added or moved; none for the C stepping | | 86 added, 4 removed, 0 moved | 0 added, removed, resized or moved |
-| Masks changed by the C stepping | metal and via only, grid unchanged (`make check-c-layers`) | | | Metal1 to Metal5 and Via1 to Via4 (first layout), no cell, base or grid layer |
-
-Run 29, the first release attempt from a fresh clone of d8ef42b (160 um lattice, 96 clusters), signed off its base with the release bars, `lock` and `record` judged (SIGNOFF PASS, 30 checks): setup +0.236 ns, hold +0.047 ns at fast, port skew 0.177 ns, clock-pin slew 102.5 ps, power 132.60 mW, clock-tree power 22.75 mW (`make power-classes`), standard-cell area 991,702 um2 with 26,302 um2 of spares, IR drop 1.34 mV, and every control unit with a change of the B stepping's size in reach (runs/29-release-1.2-attempt.rst).
-
-What is open (signoff/pending):
-- The B stepping's ECO stopped on run 29's base, where a net that the patch reads and its driver's input were both at the fanout limit. The patch needs a buffer that takes one of the full net's loads with the new ones.
-- The C stepping misses setup by 0.235 ns: `read_slot_q` and the pass gate's enable lie on the block's worst path, and the spare buffers that take their new loads stand up to 100 um from the drivers.
-- The routed repair moved two registers by 0.5 um in run 29, where two neighbours were sized up together.
-- After run 29 the spare flops' scan inputs stay open until the chains are stitched, and every slice channel gets its own row of clusters. The landed flow has been built only through placement (CI at 228ddbb): 104 clusters, 1,768 spare cells, 28,493 um2, four clusters in each slice channel, and every spare check passing on the placed database, with 939,493 um2 of placed standard cells against run 29's 937,354 um2. It has not been routed or signed off.
-- The kit's extra-rules DRC deck ran on run 29's base GDS only, and passed (38 minutes, runs/29-release-1.2-attempt.rst); the steppings have no GDS of a release run yet.
-
-## Status
-
-Release 1.1 (dd64eef): both revisions are signed off, nothing is on the pending list, and `make handoff` wrote both revisions' views (run 27). Release 1.0 (31ce55f) stays buildable and signed off (run 21). In the bench, every mutant that survives the sign-off draw or the draws of seeds 1 to 9 has an argument that no input reaches it, and a hand copy of it passes every run. Still weak: the short resets catch two of the reset mutants at only three points of their sweep each, and the stalled resets are placed from the output latency of 31 cycles (tb/README.rst, Mutants). The kit's extra-rules DRC deck was not run on release 1.1's GDS.
-
-How release 1.1 got there. The first routed trial of the planned tree (run 24) met the power and area targets, but the routed tree's long wires came out five times lighter in RC than the tree stage's estimate, so padded branches and SRAM clocks ended late. The tree stage now estimates with the extracted clock wire, groups a channel's last branches at its mouth on the spine (run 25), puts each tree cell in the nearest bin with room in its own region, and counts repeaters along the wire's path through the channel mouth (run 26). On trial E (run 26) the routed repair stopped moving registers once every register and tree cell stayed locked whenever it legalizes, and a buffer at the one load whose extraction was split gave complete parasitics. Trial E also found a fault of the ECO script that release 1.0's full leaves had hidden: it placed a new flop by its leaf's centre taken with the unplaced flop counted, which put the B stepping's hold counter 600 um from its leaf. The run of record then reproduced trial E from a fresh clone in 1 hour 13 minutes.
-
-How release 1.0 got there. Run 17, the first `make signoff` from a fresh clone (c0af375), missed only the clock-pin slew limit, on 11 register clock pins behind tree nets above the leaves (runs/17-run-of-record.rst). Run 18 moved the registers and leaf buffers of the upper tree nets in the routed repair and missed hold by 23 ps at the fast corner behind a buffer copy whose input wire the repair's session could not see (runs/18-upper-tree-registers.rst). The repair therefore runs in two rounds (a397eae): the second starts from the first round's routed and extracted block, sees every wire, and repairs only sizing, setup and hold. Run 20, a fresh clone of 98de0ba, showed that the second round's hold repair pushed placed cells aside and left one path 17 ps short (runs/20-fresh-clone-two-rounds.rst), so every placed cell is now locked while its hold cells go in (23755b4). The standard-cell area growth from synthesis to sign-off in release 1.0 is broken down by stage and class in runs/14-area-growth.rst.
-
-The RTL is frozen at commit e936472. From there on an RTL change needs a reason from a report, a review or a failing test.
-
-The B stepping is specified (doc/interface.rst), its RTL change is eco/hold-ramps.patch, its bench runs pass on the patched RTL (tb/README.rst), and `make eco` applies it to the routed base as a scripted ECO. In run 27 it added 85 cells, removed 4 and resized or moved none, and `make check-eco` passed (chains of 1,055 to 1,056 flops, reset clean). `make signoff` builds and signs off the B stepping beside the base's own checks and sign-off, since it reads only the repaired base.
-
-The C stepping reports the hold counter in the ramp status as `hold_remaining` (doc/interface.rst, Hold report). Its RTL change is eco/hold-remaining.patch, which `make c-rtl` applies after the B stepping's patch. Its cases keep the B stepping's run names, so `make c-cases` writes them into a project root of its own in build/c/project, and `make c-bench` runs the design, bench, coverage and mutant checks there, which pass (doc/c_stepping_bench.rst). `make c-eco` builds its layout from spares on the B stepping's database, and `make signoff` signs it off from that project root beside the other two revisions (signoff/jalousie-c.toml). Sign-off's `lock` check reads N/A there, since that root has no locked folder beside it.
-
-The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 54,500 cells against the 31,000 of the plan (runs/01-trial-synthesis.rst). The latency budget of 32 cycles is fully used after the pipelining that placement called for (runs/02-placement-timing.rst).
+How each release got there is in its run records (runs/runs.rst lists them all). The RTL is frozen at commit e936472, and from there on an RTL change needs a reason from a report, a review or a failing test. The sorter is built at depth 40, the accepted depth nearest the planned cell count, and even so the block has about 57,500 placed cells against the 31,000 of the plan (runs/01-trial-synthesis.rst).
 
 ## Deliverables
 
@@ -111,7 +68,7 @@ The sorter is built at depth 40, the accepted depth nearest the planned cell cou
 |---|---|---|
 | Base layout, netlist, timing and IR reports | `make signoff` (flow, routed repair, checks, sign-off) | `build/flow/repair/results/`, `build/signoff/jalousie/` |
 | B stepping layout, netlist, reports | `make eco`, `make check-eco`, within `make signoff` | `build/eco/layout/results/`, `build/signoff/jalousie-eco/` |
-| C stepping layout, netlist, reports | `make c-eco`, `make check-c-eco`, `make check-c-layers`, within `make signoff` | `build/c/layout/results/`, `build/signoff/jalousie-c/` |
+| C stepping layout, netlist, reports | `make c-eco`, `make check-c-eco`, `make check-c-layers`, `make c-paths`, within `make signoff` | `build/c/layout/results/`, `build/signoff/jalousie-c/` |
 | Hand-off views of the three revisions (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, reports) | `make handoff` | `build/handoff/` |
 | Pin-order file | `make pins` writes it, the floorplan check holds it | `flow/jalousie.pins` |
 | Flow library | | `flow/` |
@@ -139,4 +96,4 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs the model's tests, `signoff run signoff/jalousie.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint, supply and placement checks, `signoff run --early` on the placed database, and the floorplan, reset and scan checks, each with its bad case, and the bad cases of the spare report and the GDS layer comparison, in about 20 minutes. `make` builds the flow through placement, `make gds` the routed block, `make repair` the repaired block (both rounds), and `make signoff` the whole flow to GDS and the repair, then runs the project's own checks on the final netlist and layout and the full sign-off run, with the B stepping's ECO, checks and sign-off beside them, reporting every failed check at the end. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to both sign-off runs. After a sign-off run, `make power-classes` splits its power by cell class (`scripts/power_classes.py`), with the clock tree's buffers and dummy loads found by connectivity from `clk`, and its bad case `check-power-bad` is one of the project's checks in `make signoff`. Build results go to `build/`, which may be a link to a cache folder.
+It runs the model's tests, `signoff run signoff/jalousie.toml --only lock,design,bench,coverage,mutants`, the flow through placement with its constraint, supply and placement checks, `signoff run --early` on the placed database, and the floorplan, reset and scan checks, each with its bad case, and the bad cases of the spare report and the GDS layer comparison, in about 20 minutes. `make` builds the flow through placement, `make gds` the routed block, `make repair` the repaired block (both rounds), and `make signoff` the whole flow to GDS and the repair, then runs the project's own checks on the final netlist and layout and the full sign-off run, with the B and C steppings' layouts, checks and sign-off beside them, reporting every failed check at the end. `make signoff SIGNOFF_FLAGS=--release` applies the release bars to all three sign-off runs. After a sign-off run, `make power-classes` splits its power by cell class (`scripts/power_classes.py`), with the clock tree's buffers and dummy loads found by connectivity from `clk`, and its bad case `check-power-bad` is one of the project's checks in `make signoff`. Build results go to `build/`, which may be a link to a cache folder.
