@@ -197,7 +197,7 @@ The clock-tree section of the plan for release 1.1 was reviewed as the plan was,
 Release 1.2 review
 ------------------
 
-The plan's sections on spare cells and on the C stepping were reviewed by one reviewer who had only the requirements, the plan, the interface specification and the two patches. DR-31 to DR-34 were found in the plan for release 1.2 before its sections were written, and DR-35 to DR-42 in those sections. After the C stepping's third layout changed how spare flops extend a gated bank, one more reviewer, with only the requirements and the plan, reviewed the two sections again and found DR-43 to DR-51.
+The plan's sections on spare cells and on the C stepping were reviewed by one reviewer who had only the requirements, the plan, the interface specification and the two patches. DR-31 to DR-34 were found in the plan for release 1.2 before its sections were written, and DR-35 to DR-42 in those sections. After the C stepping's third layout changed how spare flops extend a gated bank, one more reviewer, with only the requirements and the plan, reviewed the two sections again and found DR-43 to DR-51. When the B stepping began to build its new flops from spare flops, a third reviewer, again with only the requirements and the plan, reviewed that change and found DR-52 to DR-55.
 
 .. list-table::
    :header-rows: 1
@@ -313,6 +313,26 @@ The plan's sections on spare cells and on the C stepping were reviewed by one re
      - lesser
      - No fix. The base's own status and pass registers have no reset either, and the port reads ``status_q`` only while ``m_axis_tlast``, which comes from a reset register, is high, so every ``m_axis_tuser`` bit is 0 after reset. The four-state reset simulation runs on the C netlist.
      - ``make check-c-eco`` (four-state reset)
+   * - DR-52
+     - A spare flop that the B stepping moves onto a five-sink ``u_gate`` leaf from up to 120 um away adds 15 to 20 fF of clock wire, and three such flops on one leaf would take it past the 150 ps clock-pin slew limit.
+     - serious
+     - No new rule in this release. The B stepping places at most the leaf's own room, and sign-off measures the slew of every clock pin.
+     - Sign-off ``clocks`` on ``jalousie-eco`` and ``jalousie-c``: 102.5 and 107.8 ps at typical (run 31)
+   * - DR-53
+     - The plan said that a spare leaves its chain, not that it joins another, and the longer clock stub delays its leaf, which comes off the hold margin of the scan hops into it.
+     - moderate
+     - The spare is linked into a chain ahead of its nearest flop like any new flop, which the plan now says. Hold is sign-off's, at every corner and in both modes.
+     - ``make check-eco`` (scan shift, 8,638 flops); sign-off hold +0.016 ns at fast, a hop into a spare-built flop (run 31)
+   * - DR-54
+     - The B stepping can take up to 12 of the 14 spare flops that placement guarantees near ``u_gate``, and the C stepping then needs 9 slot flops within 80 um of the slot banks' leaves, so some fall back to a hold MUX2 on a slot enable.
+     - serious
+     - No fix in this release: one slot bit fell back in run 31, on an enable with 3.7 ns of slack. Adding clusters at ``u_gate`` would change the base, and its area is 884 um2 from the goal.
+     - The C stepping's layout log (FLW-0904)
+   * - DR-55
+     - A cluster whose root leaf holds only its own two spare flops loses that leaf's load when the B stepping takes both, and the leaf's buffer drops out of the frozen tree.
+     - moderate
+     - The B stepping takes a spare flop only from a root leaf that keeps another sink, as the C stepping does. The plan now says so.
+     - Sign-off ``frozen`` (clock tree) on ``jalousie-eco`` (run 31)
 
 Lesser findings
 ---------------

@@ -376,7 +376,7 @@ A change of the B stepping's size (14 flops, 14 multiplexers, about 70 other gat
 
 A first trial with a 150 um lattice (110 clusters) put the block about 1,000 um2 from its 1,000,000 um2 goal before the B stepping, because the spare flops also add about 150 tree buffers (5,600 um2), so the lattice was opened to 160 um. The counts as built are in runs/28-spares.rst.
 
-Spare gate inputs are tied low and spare resets high, through the shared tie cells of flow/ties.tcl, and every output is left open. The two spare flops of each cluster take the root clock, so they become sinks of ungated leaves (190 sinks, about 24 leaves' worth, shared with the ungated registers nearby), and they are stitched into the eight scan chains by location like every other scan flop. The B stepping's cell ECO builds a new flop from a free spare flop within 120 um of its place where one stands (12 of its 14 in release 1.2): the spare leaves its chain and root leaf, joins the new flop's leaf and takes its name, which saves the flop and its reset tie and keeps the B stepping within the area goal. A metal-only change keeps a used flop in its chain and rewires its data input and its output. Because a spare flop has no enable, a register of a gated bank is extended by moving the spare flop's clock pin from its root leaf to one of the bank's own gated leaves that has room (fewer than eight sinks) within 80 um, one flop to a leaf so that its buffer stays within the clock-pin slew limit, as the B stepping's new flops join existing leaves. Only where no leaf of the bank qualifies does the flop stay on its root leaf behind a spare MUX2 that holds its value unless the bank's capture enable, the clock gate's GATE input, is high. The leaves of ``u_gate`` and of the output stage's status and pass banks are built with five sinks for this reason (Clock tree, Leaves).
+Spare gate inputs are tied low and spare resets high, through the shared tie cells of flow/ties.tcl, and every output is left open. The two spare flops of each cluster take the root clock, so they become sinks of ungated leaves (190 sinks, about 24 leaves' worth, shared with the ungated registers nearby), and they are stitched into the eight scan chains by location like every other scan flop. The B stepping's cell ECO builds a new flop from a free spare flop within 120 um of its place where one stands (12 of its 14 in release 1.2): the spare leaves its chain and root leaf, joins the new flop's leaf and takes its name, and is then linked into a chain ahead of its nearest flop like any new flop. A spare is taken only from a root leaf that keeps another sink. This saves the flop and its reset tie and keeps the B stepping within the area goal, at the cost of spares that the C stepping would otherwise find near ``u_gate``. A metal-only change keeps a used flop in its chain and rewires its data input and its output. Because a spare flop has no enable, a register of a gated bank is extended by moving the spare flop's clock pin from its root leaf to one of the bank's own gated leaves that has room (fewer than eight sinks) within 80 um, one flop to a leaf so that its buffer stays within the clock-pin slew limit, as the B stepping's new flops join existing leaves. Only where no leaf of the bank qualifies does the flop stay on its root leaf behind a spare MUX2 that holds its value unless the bank's capture enable, the clock gate's GATE input, is high. The leaves of ``u_gate`` and of the output stage's status and pass banks are built with five sinks for this reason (Clock tree, Leaves).
 
 Spares are FIRM from the moment they are placed, so that no legalization moves them, and spare gates are dont_touch, so that no repair sizes, buffers or removes them. The C stepping's script lifts the flag around each connection it makes and sets it again. The flops stay free of dont_touch, because odb refuses every connection to a dont_touch cell and the scan and tree stages connect them. The routed repair skips every spare by name. The project's spare report (scripts/spare_report.py) lists the spares by region and, for each control unit, those within 200 um against the change above, on the placed database and on the final one, where it also checks that no spare has moved or changed size.
 
