@@ -68,12 +68,35 @@ B stepping
    [INFO FLW-0927] 12 of 14 new flops built from spare flops.
    [INFO FLW-0974] 72 cells added, 3 removed, 0 resized, 0 moved.
 
-{B_BLOCK}
+Twelve of the 14 new flops were built from spare flops between 17 and 110 um from their places; the other two (``u_gate.hold_count_q[1]`` is one) found none within 120 um and are new cells. Every new flop joined an existing leaf, and the chains hold 8,638 flops, 1,079 to 1,080 a chain (scan shift and four-state reset pass on the netlist). The first sign-off failed ``record`` alone (``eco_cells: 72, recorded as 86``); after the figure was renewed::
+
+    PASS  frozen       6 of 6 items passed, 430 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS jalousie-eco: 31 passed; not applicable: rebuilt, levels, faults
+
+Setup +0.146 ns (``u_input.head_valid_q`` to the enable of ``u_input``'s head gate), hold +0.114 / +0.068 / +0.016 ns, port skew 0.209 ns, clock-pin slew 102.5 ps, power 127.97 mW, IR drop 1.83 mV, standard-cell area 999,727 um2 against the goal of 1,000,000 um2, which the first build of this run missed at 1,000,614 um2 with 14 new flops. Sign-off counts 72 cells added, 15 removed and none moved. The worst hold path is a scan hop into ``u_gate.hold_ramps_q[0]``, one of the flops built from a spare, at the fast corner.
 
 C stepping
 ----------
 
-{C_BLOCK}
+.. code-block:: text
+
+   [INFO FLW-0906] 105 free spares touch a net above Metal4.
+   [INFO FLW-0978] u_gate.read_slot_q\[1\] read on u_gate.read_slot_q\[1\] (setup slack 0.752 ns) through spare_030_buf0.
+   [WARNING FLW-0904] u_gate.g_slot[2].result_q[: no free spare flop within reach of a leaf with room, held by a MUX2 on the bank's enable.
+   [INFO FLW-0987] 43 spares used, 113 nets routed again.
+   SIGNOFF PASS jalousie-c: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Fourteen of the 15 flops joined a gated leaf of their bank, one flop to a leaf; one bit of slot 2 found no free spare flop near a leaf with room, after the B stepping had taken 12 spare flops around ``u_gate``, and stands on its root leaf behind a hold MUX2 on slot 2's enable, which has 3.7 ns of slack. Five antenna violations were mended with spare diodes in metal. Sign-off: setup +0.119 ns (the B stepping's path, ``u_input.head_valid_q`` to the head gate's enable), hold +0.114 / +0.068 / +0.016 ns, port skew 0.208 ns, clock-pin slew 107.8 ps (the leaves that took a spare flop), power 127.89 mW, 0 cells added, removed, resized or moved, 131 nets routed again by sign-off's count, and ``frozen`` (base layers, ports, pins, pin order, outline, clock tree) and ``equiv`` pass. Sign-off's ``lock`` reads N/A in the C stepping's own project root. The scan shift and four-state reset simulations pass on its netlist.
+
+The GDS comparison against the B stepping's::
+
+    Masks changed: Metal1 8, Metal2 10, Via1 19, Via2 29, Metal3 30, Via3 49, Metal4 50, Via4 66, Metal5 67
+    PASS base layers: none changed
+    PASS grid: TopMetal1, TopVia1, TopMetal2 and TopVia2 unchanged
+
+Nine masks, as in run 28. One of the 113 touched nets, the shared tie net ``tie_sg13g2_tielo_net_263``, had a wire on Metal5 in the B stepping, and it had to be routed again once spare inputs left it. Keeping Metal5 and Via4 needs the ECO to leave such a net's wire and cut only its branch to the spare, which is not written.
 
 Extra-rules DRC
 ---------------
@@ -85,4 +108,4 @@ The kit's deck with its extra rules ran once on each revision's GDS from this bu
 Hand-off
 --------
 
-{HANDOFF_BLOCK}
+``make handoff`` in the same clone, after the sign-off runs, wrote the views of all three revisions (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of both modes, and each revision's sign-off report and IR files) into build/handoff, about 246 MB a revision, each with its SHA256SUMS. Its first call stopped at the B stepping, whose sign-off folder was being written again at the time; the second call finished all three.
