@@ -98,6 +98,11 @@ The GDS comparison against the B stepping's::
 
 Nine masks, as in run 28. One of the 113 touched nets, the shared tie net ``tie_sg13g2_tielo_net_263``, had a wire on Metal5 in the B stepping, and it had to be routed again once spare inputs left it. Keeping Metal5 and Via4 needs the ECO to leave such a net's wire and cut only its branch to the spare, which is not written.
 
+Record
+------
+
+Three ``--record`` sign-off runs on the same build, one a revision side by side in folders of their own, then wrote the release's figures to runs/signoff.csv (SIGNOFF PASS for each, 29, 30 and 29 checks, ``record`` not compared).
+
 Extra-rules DRC
 ---------------
 
