@@ -106,9 +106,11 @@ Three ``--record`` sign-off runs on the same build, one a revision side by side 
 Extra-rules DRC
 ---------------
 
-The kit's deck with its extra rules ran once on each revision's GDS from this build, each from a copy of its sign-off configuration with ``extra_rules = true`` in build/drc-extra, with ``--only drc`` and a folder of its own, all three side by side:
+The kit's deck with its extra rules ran once on each revision's GDS from this build, each from a copy of its sign-off configuration with ``extra_rules = true`` in build/drc-extra, with ``--only drc`` and a folder of its own, all three side by side, from 02:49 (base, B) and 03:10 (C), beside the sign-off and record runs. None had finished at 04:50, when the run had to close, and no marker file was written:
 
-{XDRC_BLOCK}
+- Base: not finished: still running after two hours when the session closed, no result
+- B stepping: not finished: still running after two hours when the session closed, no result
+- C stepping: not finished: still running after two hours when the session closed, no result
 
 Hand-off
 --------

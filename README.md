@@ -26,7 +26,7 @@ Release 1.2 is commit 939d701: run 31 (runs/31-release-1.2.rst) is its run of re
 | Clock-pin slew | 150 ps at typical | 102.2 ps | 102.2 ps | 102.5 ps | 102.5 ps | 107.8 ps |
 | Static IR drop, block's share | 12 mV (3%, 36 mV, per rail in all) | 1.14 mV | 1.15 mV | 1.83 mV | 1.83 mV | 1.83 mV |
 | DRC, LVS, antennas | clean | pass | pass | pass | pass | pass |
-| Kit's extra-rules DRC deck | clean | not run | not run | {BASE_XDRC} | {B_XDRC} | {C_XDRC} |
+| Kit's extra-rules DRC deck | clean | not run | not run | not finished: still running after two hours when the session closed, no result | not finished: still running after two hours when the session closed, no result | not finished: still running after two hours when the session closed, no result |
 | RTL against the final netlist | proved or matched | pass | pass | pass | pass against its patched RTL | pass against its patched RTL |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | pass | pass (100%, 100%, 30 of 30, 19 of 20) | pass | pass |
 | Power at the workload | at most 145 mW | 129.18 mW | 123.65 mW | 133.56 mW | 127.97 mW | 127.89 mW |
@@ -50,7 +50,7 @@ Release 1.2 puts spare cells into the base, keeps the B stepping as a cell ECO o
 - Every project check passes with its bad case except the clock report (`make check-clock`), which misses two of the plan's own bars on the base: port skew 0.373 ns against 0.30 ns, and the channel-0 reference SRAM's clock lead, 0.634 ns against 0.65 ns at least. Sign-off's own port skew is 0.212 ns against 0.5 ns. Both stand in signoff/pending with their cause; no fix was tried in this release (runs/31-release-1.2.rst).
 - The B stepping's ECO handles a read net whose driver's input is full (run 29's stop) by moving one load to the new buffer, and builds 12 of its 14 new flops from spare flops, which keeps it within the 1,000,000 um2 area goal (999,727 um2).
 - The C stepping meets setup. Its spare flops join their banks' own gated leaves instead of taking a hold MUX2 on the bank's enable, and read nets are tapped where they have slack, so the pass gate's enable, which ended run 28's failing path, is no longer touched (the path table is in runs/30-release-1.2-development.rst). The worst hold of both steppings, +0.016 ns at fast, is a scan hop into a flop built from a spare.
-- Still open: the C stepping changes all nine metal and via masks (Metal1 to Metal5, Via1 to Via4), as in run 28, because one shared tie net that its spares leave had a wire on Metal5. The stricter antenna deck of the kit was not run.
+- Still open: the C stepping changes all nine metal and via masks (Metal1 to Metal5, Via1 to Via4), as in run 28, because one shared tie net that its spares leave had a wire on Metal5. The kit's extra-rules DRC deck was started on all three GDS files of run 31 but had not finished after two hours, so release 1.2 has no extra-rules result (run 29's base passed it), and the stricter antenna deck was not run.
 
 ## Releases
 
