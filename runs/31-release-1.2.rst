@@ -108,9 +108,9 @@ Extra-rules DRC
 
 The kit's deck with its extra rules ran once on each revision's GDS from this build, each from a copy of its sign-off configuration with ``extra_rules = true`` in build/drc-extra, with ``--only drc`` and a folder of its own, all three side by side, from 02:49 (base, B) and 03:10 (C), beside the sign-off and record runs. None had finished at 04:50, when the run had to close, and no marker file was written:
 
-- Base: not finished: still running after two hours when the session closed, no result
-- B stepping: not finished: still running after two hours when the session closed, no result
-- C stepping: not finished: still running after two hours when the session closed, no result
+- Base: not finished: still running after two hours when the build was closed, no result
+- B stepping: not finished: still running after two hours when the build was closed, no result
+- C stepping: not finished: still running after two hours when the build was closed, no result
 
 Hand-off
 --------

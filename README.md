@@ -26,7 +26,7 @@ Release 1.2 is commit 939d701: run 31 (runs/31-release-1.2.rst) is its run of re
 | Clock-pin slew | 150 ps at typical | 102.2 ps | 102.2 ps | 102.5 ps | 102.5 ps | 107.8 ps |
 | Static IR drop, block's share | 12 mV (3%, 36 mV, per rail in all) | 1.14 mV | 1.15 mV | 1.83 mV | 1.83 mV | 1.83 mV |
 | DRC, LVS, antennas | clean | pass | pass | pass | pass | pass |
-| Kit's extra-rules DRC deck | clean | not run | not run | not finished: still running after two hours when the session closed, no result | not finished: still running after two hours when the session closed, no result | not finished: still running after two hours when the session closed, no result |
+| Kit's extra-rules DRC deck | clean | not run | not run | not finished: still running after two hours when the build was closed, no result | not finished: still running after two hours when the build was closed, no result | not finished: still running after two hours when the build was closed, no result |
 | RTL against the final netlist | proved or matched | pass | pass | pass | pass against its patched RTL | pass against its patched RTL |
 | Bench, coverage, mutants | every run, 90% lines and branches, 26 of 30 and 14 of 20 mutants | pass | pass | pass (100%, 100%, 30 of 30, 19 of 20) | pass | pass |
 | Power at the workload | at most 145 mW | 129.18 mW | 123.65 mW | 133.56 mW | 127.97 mW | 127.89 mW |
