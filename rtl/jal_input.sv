@@ -108,7 +108,9 @@ module jal_input
     end
   end
 
-  assign s_axis_tready = ready_q;
+  // The registers behind the ports clear one edge after rst_n is sampled low, so the handshake outputs are
+  // masked with the sampled reset to stop a transfer at that edge.
+  assign s_axis_tready = ready_q && rst_n;
 
   jal_clock_gate u_head_gate (
     .clk(clk),

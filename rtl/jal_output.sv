@@ -295,9 +295,10 @@ module jal_output
   end
 
   assign advance = advance_q;
-  assign m_axis_tvalid = entry_valid_q[0];
+  // Masked with the sampled reset for the same reason as s_axis_tready, and m_axis_tuser follows m_axis_tlast
+  assign m_axis_tvalid = entry_valid_q[0] && rst_n;
   assign m_axis_tdata = entry_data_q[0];
-  assign m_axis_tlast = entry_last_q[0];
+  assign m_axis_tlast = entry_last_q[0] && rst_n;
   assign m_axis_tuser = m_axis_tlast ? status_q : 32'd0;
   assign ramp_done = pop && entry_last_q[0];
 

@@ -387,10 +387,10 @@ module jalousie_tb;
   endtask
 
   // Port values while the block is in reset
-  // The block's logic is reset from E0+1 to E1, so its outputs are 0 at the edges from E0+2 to E1+1. With a
-  // one-edge reset E1 is E0+1, and the window is E1+1 alone.
+  // The block's logic is reset from E0+1 to E1, and no port takes part in a transfer while it is, so its outputs
+  // are 0 at the edges from E0+1 to E1+1. With a one-edge reset E1 is E0+1.
   function automatic bit in_reset_window();
-    return reset_seen && edge_count >= reset_edge + 2 && (low_run > 0 || high_run <= 2);
+    return reset_seen && edge_count >= reset_edge + 1 && (low_run > 0 || high_run <= 2);
   endfunction
 
   task automatic check_reset_outputs();
@@ -529,7 +529,7 @@ module jalousie_tb;
       s_axis_tlast <= line[128];
       s_axis_tuser <= line[129];
     end else if (reset_by_marker && (phase == PHASE_RESET || phase == PHASE_RELEASE)) begin
-      // Throw-away beats keep the input busy through reset, and the ones taken at E0 and E0+1 must be lost
+      // Throw-away beats keep the input busy through reset, and one taken at E0 must be lost
       s_axis_tvalid <= 1'b1;
       s_axis_tdata <= random_word();
       s_axis_tlast <= 1'b0;
@@ -773,7 +773,7 @@ module jalousie_tb;
       end
       track_input();
 
-      // Output beats taken up to E0+1 belong to the segment before the reset
+      // Output beats taken up to E0 belong to the segment before the reset
       if (reset_by_marker && reset_seen && edge_count == reset_edge + 1)
         next_segment();
 
