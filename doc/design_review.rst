@@ -73,8 +73,8 @@ Serious findings
    * - DR-12
      - "``s_axis_tready`` is low while reset is asserted" is false for a registered reset: a beat can be accepted at the edge that first samples ``rst_n`` low.
      - serious
-     - The interface specification states the port behaviour in clock edges from E0 and E1.
-     - ``+test=reset``
+     - The interface specification states the port behaviour in clock edges from E0 and E1. A beat may be transferred at E0 alone: the handshake outputs are ANDed with the reset register's output, so they are 0 from E0+1, although the registers behind them clear only at E0+1.
+     - ``+test=reset`` (base), ``+test=hold_reset`` (B and C steppings), which check the ports from E0+1
    * - DR-13
      - The SRAM inputs need 0.9 to 1.1 ns of hold at the slow corner, so about 500 pins fail there if hold is repaired only at the fast corner.
      - serious
@@ -311,7 +311,7 @@ The plan's sections on spare cells and on the C stepping were reviewed by one re
    * - DR-51
      - ``m_axis_tuser[6:4]`` are driven through an AND2 and a buffer from spare flops whose RESET_B is tied high, against the rule that control outputs come from reset registers.
      - lesser
-     - No fix. The base's own status and pass registers have no reset either, and the port reads ``status_q`` only while ``m_axis_tlast``, which comes from a reset register, is high, so every ``m_axis_tuser`` bit is 0 after reset. The four-state reset simulation runs on the C netlist.
+     - No fix. The base's own status and pass registers have no reset either, and the port reads ``status_q`` only while ``m_axis_tlast``, which comes from a reset register and is masked by the reset register's output, is high, so every ``m_axis_tuser`` bit is 0 after reset. The four-state reset simulation runs on the C netlist.
      - ``make check-c-eco`` (four-state reset)
    * - DR-52
      - A spare flop that the B stepping moves onto a five-sink ``u_gate`` leaf from up to 120 um away adds 15 to 20 fF of clock wire, and three such flops on one leaf would take it past the 150 ps clock-pin slew limit.

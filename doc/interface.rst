@@ -477,9 +477,9 @@ Reset
 
 ``rst_n`` is sampled by one register, and the block's logic is reset from the edge after it. Let E0 be the first rising edge at which ``rst_n`` is sampled low, and E1 the first at which it is sampled high again.
 
-* At E0 and at E0+1, a beat offered on either stream may still be transferred, because ``s_axis_tready`` and ``m_axis_tvalid`` are driven as before E0. Input beats transferred there are lost, and an output ramp in progress is cut short.
+* At E0 a beat offered on either stream may still be transferred, because ``s_axis_tready`` and ``m_axis_tvalid`` are driven as before E0. An input beat transferred there is lost, and an output beat transferred there is the next beat of the ramp in progress, which is then cut short.
 * From E0+1 on, ``s_axis_tready``, ``m_axis_tvalid``, ``m_axis_tlast`` and ``m_axis_tuser`` are 0 and stay 0 while ``rst_n`` is sampled low.
-* At E1 the logic is still held in reset. ``s_axis_tready`` rises after E1+1, so the first input transfer can take place at E1+2. A beat offered from E1 on waits and is accepted at E1+2.
+* At E1 the logic is still held in reset. ``s_axis_tready`` rises after E1+1, so the first input transfer can take place at E1+2. A beat offered from E1 on waits and is accepted at E1+2. With a reset of one edge, E1 is E0+1, and the outputs are 0 at E0+1 and E0+2.
 * After reset every configuration field holds its reset value, no ramp is live, ``acquired`` is clear, and the next data beat starts a ramp.
 
 After scan shift the registers hold shifted values, so ``rst_n`` must be asserted for at least two edges before functional traffic.

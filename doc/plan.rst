@@ -121,7 +121,7 @@ SRAM read data is registered by a flop within about 30 um of its pin, with nothi
 Clocks, reset and test
 ----------------------
 
-There is one clock, on port ``clk``: ``clk_core`` at 7.27 ns in function mode and ``scan_clk`` at 40 ns in shift mode, where the tester drives it. ``rst_n`` is sampled by one register, and that register's output is the synchronous reset of every control register, so no port depends on ``rst_n`` through logic. Every control output comes from a reset register.
+There is one clock, on port ``clk``: ``clk_core`` at 7.27 ns in function mode and ``scan_clk`` at 40 ns in shift mode, where the tester drives it. ``rst_n`` is sampled by one register, and that register's output is the synchronous reset of every control register, so no port depends on ``rst_n`` through logic. Every control output comes from a reset register. Those registers clear one edge after the reset register has sampled ``rst_n`` low, so ``s_axis_tready``, ``m_axis_tvalid`` and ``m_axis_tlast`` are also ANDed with the reset register's output, and ``m_axis_tuser`` is 0 whenever ``m_axis_tlast`` is. The handshake outputs are then 0 from the edge after the one that first samples ``rst_n`` low.
 
 Every flop is a scan flop. The flow replaces the flops with scan flops and stitches them into eight chains of equal length by location, on ``scan_in[7:0]`` and ``scan_out[7:0]``.
 
