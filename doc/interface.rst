@@ -92,6 +92,8 @@ A ramp ends at:
 * a data beat with ``s_axis_tlast`` high,
 * a configuration beat, which ends the open ramp first and then applies.
 
+A ramp is decided, and starts to leave, only after the beat that ends it. A ramp of 256 beats whose last beat has ``s_axis_tlast`` low therefore waits for the beat with ``s_axis_tlast`` or for a configuration beat.
+
 A ramp has a length error when it ends with fewer than 256 beats, or when its 256th beat has ``s_axis_tlast`` low. Data beats after the 256th are accepted and dropped up to and including the beat with ``s_axis_tlast``. Every ramp, well-formed or not, leaves the block as exactly 256 output beats, in the order the ramps arrived.
 
 Configuration beat
@@ -441,9 +443,9 @@ Timing at the ports
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
 
-With ``m_axis_tready`` held high, the block accepts one beat per clock and sends one beat per clock, so back-to-back well-formed ramps pass at 256 cycles a ramp. From the transfer of a well-formed ramp's last input beat to the transfer of its first output beat is at most 32 cycles, when ``m_axis_tready`` is high and the output has sent every earlier ramp. A short ramp, or an output stall, delays the ramps behind it until the input pauses.
+With ``m_axis_tready`` held high, the block accepts one beat per clock and sends one beat per clock, so back-to-back well-formed ramps pass at 256 cycles a ramp. From the transfer of a well-formed ramp's last input beat to the transfer of its first output beat is at most 32 cycles, when ``m_axis_tready`` is high and the output has sent every earlier ramp. A short ramp, or an output stall, delays the ramps behind it until the input pauses. The latency is also at most 32 cycles for every ramp of a back-to-back run of well-formed ramps while ``m_axis_tready`` stays high.
 
-``s_axis_tready`` falls in three cases: three ramps are live (one leaving, one complete and waiting, one arriving) and the next data beat would start a fourth, the ramp buffer half that the next beat would write still holds bins of the ramp two before it that have not been read, and during reset. A ramp is live from the transfer of its first beat to the transfer of its last output beat.
+The input holds up to two transferred beats in a buffer and takes them in order. A data beat waits there while it would start a fourth live ramp (one leaving, one complete and waiting, one arriving), or while it would write a ramp buffer word (bins 2p and 2p+1) that the output pass of the ramp two before it has not yet passed, whether or not that ramp received those bins. A configuration beat waits only behind a waiting data beat. ``s_axis_tready`` is low while both entries are full, and during reset, so up to two beats are transferred behind a waiting one, for example the first beat of a fourth ramp and the beat after it. It is high again at the latest two cycles after the output transfer that ends the wait (the last output beat of the oldest live ramp, or output beat 2p+1 of the ramp two before). A ramp is live from the time its first beat leaves the buffer to the transfer of its last output beat.
 
 Shared resources
 ~~~~~~~~~~~~~~~~
@@ -461,7 +463,7 @@ Where two requests meet on one resource, the outcome is as follows.
      - The write wins. The read waits for the next free cycle, and the output pauses (``m_axis_tvalid`` low) if its prefetched bins run out. At full rate reads and writes alternate and nothing waits
    * - Ramp buffer word
      - write of ramp k+2 against the unread bins of ramp k in the same half
-     - The write waits, by ``s_axis_tready`` low, until the read has passed that word
+     - The write waits in the input buffer until ramp k's output pass has passed that word, and ``s_axis_tready`` falls once the buffer is full
    * - Reference port A (read) and port B (write)
      - read of bin j for ramp k+1, write of bin j for ramp k
      - Never the same address in one cycle: bin j of ramp k is written a few cycles after it is read, and ramp k+1 reads it only in its own output pass. The read always sees ramp k's update
