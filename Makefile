@@ -579,6 +579,27 @@ c-paths: c-eco
 	    > $(C_PATHS)/$$name.txt || exit 1; \
 	done
 
+# Timing of a scan_en change at the pin, on each revision's final layout,
+# for the integration notes. Each corner is timed in a session of its own,
+# with the flow's SPEF at sign-off's scale for that corner.
+SCAN_ENABLE = $(CHECKS)/scan_enable
+
+.PHONY: scan-enable
+scan-enable:
+	mkdir -p $(SCAN_ENABLE)
+	for revision in jalousie:$(REPAIR_RESULTS) jalousie-eco:$(ECO_RESULTS) jalousie-c:$(C_RESULTS); do \
+	  name=$${revision%%:*}; folder=$${revision#*:}; \
+	  for corner in slow:$(ECO_SLOW_CAP_SCALE) fast:$(ECO_FAST_CAP_SCALE); do \
+	    corner_name=$${corner%%:*}; scale=$${corner#*:}; \
+	    sed "1,20s/^\*C_UNIT 1 PF/*C_UNIT $$scale PF/" $$folder/6_final.spef > $(SCAN_ENABLE)/$$name-$$corner_name.spef; \
+	    grep -q "^\*C_UNIT $$scale PF" $(SCAN_ENABLE)/$$name-$$corner_name.spef || exit 1; \
+	    $(REPAIR_FLOW) WORK_HOME=$(CURDIR)/$(SCAN_ENABLE)/work run RUN_SCRIPT=$(CURDIR)/flow/scan_enable.tcl \
+	      RUN_LOG_NAME_STEM=scan_enable_$$name-$$corner_name CORNERS=$$corner_name STAGE_DB=$(CURDIR)/$$folder/6_final.odb \
+	      STAGE_SPEF=$(CURDIR)/$(SCAN_ENABLE)/$$name-$$corner_name.spef > $(SCAN_ENABLE)/$$name-$$corner_name.txt || exit 1; \
+	    grep -q "settle before the edge" $(SCAN_ENABLE)/$$name-$$corner_name.txt || exit 1; \
+	  done; \
+	done
+
 # Checks of the C stepping's final netlist, as for the B stepping
 check-c-eco: c-eco
 	python3 scripts/scan_shift.py $(C_NETLIST) --build $(C_WORK)/checks/scan

@@ -23,7 +23,7 @@ Serious findings
    * - DR-2
      - ``m_axis_tready`` is low for 830 cycles while ramps keep arriving. Ramp 3 overwrites bins of ramp 1 that were not yet sent, and a two-deep status queue loses a ramp.
      - serious
-     - The writer follows the reader word by word and ``s_axis_tready`` falls when it catches up. The record queue holds three ramps and also lowers ``s_axis_tready``.
+     - The writer follows the reader word by word, and a beat that would catch up waits in the input's two-beat buffer. The record queue holds three ramps, and a beat that would start a fourth waits there too. ``s_axis_tready`` falls once the buffer is full.
      - ``+test=stalls``
    * - DR-3
      - A configuration beat between ramps 2 and 3 changes ``floor_scale`` and ``gain_min`` while ramp 1 leaves and ramp 2 is gated, so two ramps use the new values.
