@@ -4,6 +4,7 @@
 module reset_xcheck_tb;
 
   localparam int RESET_EDGES = 4;
+  localparam int SINK_IDLE_EDGES = 4;
   localparam int BINS = 256;
   localparam int PARTIAL_BINS = 96;
   localparam int READY_LIMIT = 64;
@@ -166,12 +167,20 @@ module reset_xcheck_tb;
       report("control registers are known before reset, so the simulation does not start unknown");
 
     // Reset with known inputs
-    // The sink holds m_axis_tready low through reset, so that no handshake can clear an unknown output.
+    // The sink holds m_axis_tready low through reset and a few edges after it, so that no handshake can clear an
+    // unknown output register. The outputs are masked while the reset register is low, so an unknown register
+    // shows at the ports only after E1.
     repeat (RESET_EDGES) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
-    m_axis_tready = 1'b1;
     release_edge = edges + 1;
+    fork
+      begin
+        repeat (SINK_IDLE_EDGES) @(posedge clk);
+        @(negedge clk);
+        m_axis_tready = 1'b1;
+      end
+    join_none
 
     // Configuration beat, one ramp and part of the next
     send_beat(CONFIG_BEAT, 1'b1, 1'b1);
