@@ -596,7 +596,7 @@ scan-enable:
 	    $(REPAIR_FLOW) WORK_HOME=$(CURDIR)/$(SCAN_ENABLE)/work run RUN_SCRIPT=$(CURDIR)/flow/scan_enable.tcl \
 	      RUN_LOG_NAME_STEM=scan_enable_$$name-$$corner_name CORNERS=$$corner_name STAGE_DB=$(CURDIR)/$$folder/6_final.odb \
 	      STAGE_SPEF=$(CURDIR)/$(SCAN_ENABLE)/$$name-$$corner_name.spef > $(SCAN_ENABLE)/$$name-$$corner_name.txt || exit 1; \
-	    grep -q "settle before the edge" $(SCAN_ENABLE)/$$name-$$corner_name.txt || exit 1; \
+	    grep -q "stable after the edge" $(SCAN_ENABLE)/$$name-$$corner_name.txt || exit 1; \
 	  done; \
 	done
 
