@@ -4,8 +4,10 @@
 # latest register clock below them at the slow corner against the latest
 # register of the unpadded tree. A child that ends earlier by half a pad's
 # delay or more gets the nearest whole number of delay pads in front of it,
-# a buffer of the leaf size each, in front of a buffer or a gate, never of a
-# register. The SRAM clocks, which run ahead on purpose, are left out.
+# in front of a buffer or a gate, never of a register. A pad is the smallest
+# buffer, which on one light input has about the delay of a leaf-size buffer
+# at four fifths of its area. Only a pad in front of a buffer larger than the
+# leaf size is of the leaf size, to keep that buffer's input slew. The SRAM clocks, which run ahead on purpose, are left out.
 # Pads on a net above shift every branch below alike, so each level is
 # measured again before the next. Measuring against one target for the
 # whole tree, not against the siblings, keeps the small misses that each
@@ -74,8 +76,13 @@ for {set pass 1} {$pass <= 3} {incr pass} {
           set count [expr {int(($target - $time) / $pad_delay + 0.5)}]
         }
         set load $pin
+        set master $::env(CLOCK_PAD_BUFFER)
+        if {[input_capacitance [[[$pin getInst] getMaster] getName]] > $leaf_capacitance} {
+          set master $::env(CLOCK_LEAF_BUFFER)
+        }
         for {set index 0} {$index < $count} {incr index} {
-          set load [add_clock_buffer [list $load] pad [lrange [$load getAvgXY] 1 2]]
+          set load [add_clock_buffer [list $load] pad [lrange [$load getAvgXY] 1 2] $master]
+          set master $::env(CLOCK_PAD_BUFFER)
           incr added
         }
         if {$count} {

@@ -150,9 +150,12 @@ proc pin_middle {pins} {
 
 # A buffer that drives the given input pins from the middle of them
 set ::clock_buffer_count 0
-proc add_clock_buffer {pins level {location ""}} {
+proc add_clock_buffer {pins level {location ""} {master_name ""}} {
   global block
-  set master [[ord::get_db] findMaster [lindex $::clock_buffers 0]]
+  if {$master_name eq ""} {
+    set master_name [lindex $::clock_buffers 0]
+  }
+  set master [[ord::get_db] findMaster $master_name]
   set name "clock_${level}_$::clock_buffer_count"
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block "${name}_net"]

@@ -25,10 +25,11 @@ export CLOCK_UPPER_SLEW = 0.10
 # tree's estimates, from the first routed trial's extraction (flow/cts.tcl)
 export CLOCK_WIRE_RC = 0.9e-3 0.10e-3
 
-# Repeaters on clock wires longer than this (um), and the delay (ns, slow
-# corner) of one pad of the leaf size on an early branch
+# Repeaters on clock wires longer than this (um), and the buffer and delay
+# (ns, slow corner) of one pad on an early branch
 export CLOCK_WIRE_REACH = 350
-export CLOCK_PAD_DELAY = 0.14
+export CLOCK_PAD_BUFFER = sg13g2_buf_1
+export CLOCK_PAD_DELAY = 0.12
 
 # Room for tree cells
 # Each tree cell takes the nearest bin (24 sites by 3 rows, about 130 um2)
