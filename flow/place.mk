@@ -18,7 +18,7 @@ export GATE_ROOM_DENSITY = 60
 # (14 flops, 14 multiplexers, about 70 other gates). The reach is 20 um
 # inside the 200 um that the spare report judges, since a cluster's cells
 # lie up to 15 um from its centre and legalization moves registers.
-export SPARE_PITCH = 160
+export SPARE_PITCH = 180
 export SPARE_REACH = 180
 export SPARE_NEAR_CLUSTERS = 7
 export SPARE_BIN = 100
