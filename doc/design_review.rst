@@ -304,7 +304,7 @@ The plan's sections on spare cells and on the C stepping were reviewed by one re
      - The masks are measured, not assumed: the project's GDS comparison lists every changed layer, and the run record gives it. The rerouted nets are listed by the script.
      - ``make check-c-layers``, the C summary (``nets_rerouted``)
    * - DR-50
-     - In a slice channel the row of clusters 160 um apart gives two clusters within 80 um of a midpoint, four flops and two buffers, where the B stepping changed the write enables.
+     - In a slice channel the row of clusters 180 um apart gives two clusters within 90 um of a midpoint, four flops and two buffers, where the B stepping changed the write enables.
      - lesser
      - No fix in this release. The B stepping's write-enable change is made by the cell ECO, which adds cells, and the spare report judges the control units, where the steppings' logic is.
      - ``make check-spares`` (count by region)

@@ -248,7 +248,7 @@ Gated branches
 
 A gate's branch is built first, from its registers up to the buffer beside the gate, with its repeaters. The gate then hangs as many levels higher in the ungated tree as its branch is deep, counting the gate. An ungated register is at height 0, a gate over a bank of 8 at height 2, and the ``u_gain`` gate at height 5 or more, depending on how far its bank spreads. The input capture banks (130 registers each) are at height 4, so they are driven from the same level as the leaves' grandparents of the ungated ``s_axis_tready`` register and leave the tree at the same stage count (this is the case of DR-15).
 
-Equal stage counts still leave branches apart, because wires, repeaters and stage loads differ. From the port down, the children of each tree net are compared by the latest register below them against the latest register of the whole tree before padding, and a child that ends 0.07 ns or more early gets the nearest whole number of delay pads in front of it. A pad is a ``sg13g2_buf_2`` driving one input beside it, about 0.14 ns. Leaves get no pads, because the few tens of ps between the leaves of one parent would cost a pad on most of the 1,145 leaves, and the SRAM clocks, which run ahead on purpose, are left out. Each level is measured again before the next, because pads above shift every branch below alike. Comparing with the whole tree rather than with the siblings keeps the misses of successive levels from adding up: had a branch been allowed to stay 0.059 ns behind its siblings at each of six levels, it would end 0.35 ns early. Every register then ends within about half a pad, plus the spread between the leaves of its parent, of the latest. The pads pull the mean towards the late end, so a port bank left half a pad early sits about 0.1 ns below the mean, against the 0.30 ns limit.
+Equal stage counts still leave branches apart, because wires, repeaters and stage loads differ. From the port down, the children of each tree net are compared by the latest register below them against the latest register of the whole tree before padding, and a child that ends 0.06 ns or more early gets the nearest whole number of delay pads in front of it. A pad is a ``sg13g2_buf_1`` driving one input beside it, about 0.12 ns, which is what a ``sg13g2_buf_2`` gives there, at four fifths of the area. Only the pad in front of a buffer larger than the leaf size is a ``sg13g2_buf_2``, because the smallest buffer would slow that buffer's input (pad output slews rose from 74 to 126 ps with every pad of the smallest size, runs/32-reset-repair-base.rst). Leaves get no pads, because the few tens of ps between the leaves of one parent would cost a pad on most of the 1,145 leaves, and the SRAM clocks, which run ahead on purpose, are left out. Each level is measured again before the next, because pads above shift every branch below alike. Comparing with the whole tree rather than with the siblings keeps the misses of successive levels from adding up: had a branch been allowed to stay 0.059 ns behind its siblings at each of six levels, it would end 0.35 ns early. Every register then ends within about half a pad, plus the spread between the leaves of its parent, of the latest. The pads pull the mean towards the late end, so a port bank left half a pad early sits about 0.1 ns below the mean, against the 0.30 ns limit.
 
 Expected figures
 ~~~~~~~~~~~~~~~~
@@ -372,9 +372,9 @@ A cluster is sized for the kind of change we have already made once. The B stepp
 
 That is 17 cells and 274 um2. Its 28 tied-low inputs and two tied-high resets take four tie cells of its own at the fanout of eight and share a fifth, so a cluster costs about 305 um2. It is placed on legal sites in three rows about 31 um wide.
 
-A change of the B stepping's size (14 flops, 14 multiplexers, about 70 other gates) needs seven clusters (14 flops, 14 MUX2, 77 other gates), and the plan asks that it finds them within about 200 um of the cells that it changes. A 200 um circle covers 125,700 um2, so a lattice of 160 um gives 4.9 clusters on average and as few as three at a bad spot. The lattice only makes sure that every region has spares, and the control units get the rest: we lay a 160 um lattice over the north band and the spine, with the north row 80 um under the pins, and a row of clusters 160 um apart along the middle of each slice channel and then add clusters at each control unit (``u_gate``, ``u_output``, ``u_input``, and the ramp buffer's control, which is its registers without the data banks along the pin rows). Its registers, which keep their names through the flow, are counted in 100 um bins, and every bin with at least 5% of them, or the densest bin where none has, gets new clusters as near its centre as there is room until seven lie within 180 um, 20 um inside the 200 um that the spare report judges, because a cluster's cells lie up to 15 um from its centre. This runs once ahead of the spread of the gate's room and once after it, where the spread has moved registers away from their spares. A lattice point or added cluster keeps a row clear of every macro halo and hard blockage and at least 40 um from the next cluster.
+A change of the B stepping's size (14 flops, 14 multiplexers, about 70 other gates) needs seven clusters (14 flops, 14 MUX2, 77 other gates), and the plan asks that it finds them within about 200 um of the cells that it changes. A 200 um circle covers 125,700 um2, so a lattice of 180 um gives 3.9 clusters on average and as few as two at a bad spot. The lattice only makes sure that every region has spares, and the control units get the rest: we lay a 180 um lattice over the north band and the spine, with the north row 90 um under the pins, and a row of clusters 180 um apart along the middle of each slice channel and then add clusters at each control unit (``u_gate``, ``u_output``, ``u_input``, and the ramp buffer's control, which is its registers without the data banks along the pin rows). Its registers, which keep their names through the flow, are counted in 100 um bins, and every bin with at least 5% of them, or the densest bin where none has, gets new clusters as near its centre as there is room until seven lie within 180 um, 20 um inside the 200 um that the spare report judges, because a cluster's cells lie up to 15 um from its centre. This runs once ahead of the spread of the gate's room and once after it, where the spread has moved registers away from their spares. A lattice point or added cluster keeps a row clear of every macro halo and hard blockage and at least 40 um from the next cluster.
 
-A first trial with a 150 um lattice (110 clusters) put the block about 1,000 um2 from its 1,000,000 um2 goal before the B stepping, because the spare flops also add about 150 tree buffers (5,600 um2), so the lattice was opened to 160 um. The counts as built are in runs/28-spares.rst.
+A first trial with a 150 um lattice (110 clusters) put the block about 1,000 um2 from its 1,000,000 um2 goal before the B stepping, because the spare flops also add about 150 tree buffers (5,600 um2), so the lattice was opened to 160 um (runs/28-spares.rst). The reset repair's first build then had 105 clusters, 75 of them on the lattice, and missed the goal by 4,036 um2, so the lattice is now 180 um: 98 clusters, 64 on the lattice, because the unit rule still adds clusters where the units need them (runs/32-reset-repair-base.rst, runs/33-release-1.3.rst).
 
 Spare gate inputs are tied low and spare resets high, through the shared tie cells of flow/ties.tcl, and every output is left open. The two spare flops of each cluster take the root clock, so they become sinks of ungated leaves (190 sinks, about 24 leaves' worth, shared with the ungated registers nearby), and they are stitched into the eight scan chains by location like every other scan flop. The B stepping's cell ECO builds a new flop from a free spare flop within 120 um of its place where one stands (12 of its 14 in release 1.2): the spare leaves its chain and root leaf, joins the new flop's leaf and takes its name, and is then linked into a chain ahead of its nearest flop like any new flop. A spare is taken only from a root leaf that keeps another sink. This saves the flop and its reset tie and keeps the B stepping within the area goal, at the cost of spares that the C stepping would otherwise find near ``u_gate``. A metal-only change keeps a used flop in its chain and rewires its data input and its output. Because a spare flop has no enable, a register of a gated bank is extended by moving the spare flop's clock pin from its root leaf to one of the bank's own gated leaves that has room (fewer than eight sinks) within 80 um, one flop to a leaf so that its buffer stays within the clock-pin slew limit, as the B stepping's new flops join existing leaves. Only where no leaf of the bank qualifies does the flop stay on its root leaf behind a spare MUX2 that holds its value unless the bank's capture enable, the clock gate's GATE input, is high. The leaves of ``u_gate`` and of the output stage's status and pass banks are built with five sinks for this reason (Clock tree, Leaves).
 
