@@ -35,14 +35,18 @@ stage = "layout"
 reason = "scan chains are stitched after placement, and scan_en only selects the shift path"
 
 # Metal and new cells only
-# The macros, ports and clock tree of the base stay as they are. The new
-# flops join existing clock leaves, which changes those leaves' sinks.
+# The macros, ports, placement and clock tree of the base stay as they are.
+# The new flops join existing clock leaves, which changes those leaves'
+# sinks. The names below are those of the ECO on this base, from its
+# eco_summary.txt.
 [frozen]
 start = "$base/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_gate.hold_ramps_q*", "u_gate.ramp_hold_q*", "u_gate.hold_count_q*", "u_gate.g_slot*.result_q[47]*",
-  "u_output.status_q[0]*", "u_output.pass_q[77]*", "spare_*_flop*"]
-reason = "the B stepping's new flops are sinks of existing clock leaves, built where possible from spare flops, which leave their root leaves"
+  "u_output.status_q[0]*", "u_output.pass_q[77]*",
+  "_139845_", "_152890_", "_152898_",
+  "spare_016_flop0", "spare_016_flop1", "spare_017_flop1", "spare_028_flop0", "spare_028_flop1", "spare_069_flop0", "spare_071_flop1", "spare_073_flop0", "spare_077_flop1", "spare_095_flop1"]
+reason = "the B stepping's new flops are sinks of existing clock leaves. Its ECO removes 3 cells whose loads it drives anew, and builds 10 new flops from the spare flops named here, which leave their root leaves and take the new flops' names"
 
 [[goal]]
 figure = "eco_cells"
