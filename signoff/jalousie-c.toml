@@ -38,9 +38,9 @@ reason = "scan chains are stitched after placement, and scan_en only selects the
 [frozen]
 start = "$b_build/layout/results/ihp-sg13g2/jalousie/base/6_final.odb"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-except = ["spare_006_flop1", "spare_064_flop1", "spare_067_flop0", "spare_067_flop1", "spare_069_flop1", "spare_071_flop0",
+except = ["spare_064_flop1", "spare_067_flop0", "spare_067_flop1", "spare_069_flop1", "spare_071_flop0",
   "spare_072_flop0", "spare_072_flop1", "spare_074_flop0", "spare_074_flop1", "spare_075_flop0", "spare_075_flop1", "spare_077_flop0", "spare_078_flop0", "spare_082_flop1"]
-reason = "the C stepping is a metal-only change of the B stepping's final database, so its cells, places and clock tree stay as they are; the spare flops that it uses move from the root leaves to existing leaves of the banks they extend, as the B stepping's new flops join existing leaves"
+reason = "the C stepping is a metal-only change of the B stepping's final database, so its cells, places and clock tree stay as they are; the fourteen spare flops named here move from the root leaves to existing leaves of the banks they extend, as the B stepping's new flops join existing leaves. A fifteenth stays on its root leaf behind a hold MUX2, so its clock does not change"
 
 [[goal]]
 figure = "metal_only_cells"

@@ -41,17 +41,15 @@ foreach inst [$block getInsts] {
 }
 
 # The register behind s_axis_tready clocked through ten more buffers
-set net [[$block findBTerm s_axis_tready] getNet]
-while {1} {
-  foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      set driver [$pin getInst]
-    }
+# The port is driven through the reset mask, so the register is found by name.
+set driver NULL
+foreach inst [$block getInsts] {
+  if {[string match {u_input.ready_q*} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+    set driver $inst
   }
-  if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
-    break
-  }
-  set net [[$driver findITerm A] getNet]
+}
+if {$driver eq "NULL"} {
+  error "damage.tcl: no register u_input.ready_q"
 }
 set clock [$driver findITerm CLK]
 set net [$clock getNet]
