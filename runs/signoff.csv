@@ -33,7 +33,7 @@ jalousie-eco,bench_ramp_latency_cycles,31
 jalousie-eco,cell_area_um2,999727
 jalousie-eco,core_area_um2,2.83505e+06
 jalousie-eco,die_area_um2,2.91066e+06
-jalousie-eco,eco_cells,72
+jalousie-eco,eco_cells,69
 jalousie-eco,excepted_endpoints,0
 jalousie-eco,exceptions,2
 jalousie-eco,hold_slack_ns,0.015857
