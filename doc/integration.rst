@@ -36,17 +36,41 @@ Test
 
 ``scan_en`` high selects shift in every scan flop and opens every clock gate. The eight chains run from ``scan_in[i]`` to ``scan_out[i]`` at 25 MHz. In function mode ``scan_en`` must be held at 0.
 
-Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in ``shift``), so the tester's own timing of its changes is not signed off there. The flow times it against ``clk_core`` over five cycles instead. Its buffer tree reaches 8,495 scan and clock-gate enables. In run 13 the latest is the enable of a scaler's clock gate, 8.62 ns after the pin at the slow corner, whose clock arrives 1.45 ns after the edge at the pin and which needs 0.52 ns of setup. With the 0.22 ns setup uncertainty, ``scan_en`` must therefore settle at the pin at least 7.9 ns before the ``clk`` edge that first uses its new value, in both directions. It may change at the clock edge itself, because its earliest path still meets hold with 0.99 ns to spare. A tester that changes ``scan_en`` on the falling edge of the 40 ns shift clock leaves 20 ns.
+Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in ``shift``), so the tester's own timing of its changes is not signed off there. ``make scan-enable`` times a change of ``scan_en`` on each revision's final layout instead, against the ``clk`` edge at the pin, with the flow's extraction at sign-off's scale for each corner and one corner a session. Its buffer tree reaches the SCE pin of every scan flop and clock gate. The table gives how long before the ``clk`` edge that first uses the new value ``scan_en`` must be settled at the pin, in both directions, with the 0.22 ns setup uncertainty, and how long after the edge that still uses the old value it must stay, with the 0.05 ns hold uncertainty. These figures come from run 33 (release 1.3).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Enables reached
+     - Settle before the edge, slow / fast (ns)
+     - Stable after the edge, slow / fast (ns)
+   * - Base
+     - 8,691
+     - 5.23 / 2.11
+     - 3.69 / 1.47
+   * - B stepping
+     - 8,695
+     - 5.23 / 2.11
+     - 3.69 / 1.47
+   * - C stepping
+     - 8,695
+     - 5.23 / 2.11
+     - 3.69 / 1.47
+
+The latest enable is a ramp buffer read gate's, and the earliest a scaler output register's. ``scan_en`` must therefore stay unchanged from 5.3 ns before to 3.7 ns after a rising ``clk`` edge at the pin. The window reaches that far past the edge because the registers' clocks arrive about 4.4 ns after it at the slow corner.
+
+A tester that changes ``scan_en`` on the falling edge of the 40 ns shift clock leaves about 15 ns of margin on both sides.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add. The block's share is 12 mV (1%) per rail, from its TopMetal1 pins down to the cells, and the other 24 mV belong to the SoC's grid from its supply down to the feed points on the block's pins. The block's sign-off configuration holds its measured drop to the 12 mV share as a goal. Measured with feed points 100 um apart in release 1.0 (run 21), the drop is 2.31 mV (0.19%) at 164 mW in the base and 2.31 mV at 159 mW in the B stepping.
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V. Its grid uses Metal1 rails, horizontal Metal5 straps (also over the macros, where they join the macros' Metal4 supply stripes) and vertical TopMetal1 straps, and its supply pins are the TopMetal1 straps. TopMetal2 is left empty for the SoC. The SoC's TopMetal2 straps must cross the block's TopMetal1 pins at a pitch of 100 um or less, with a via stack at every crossing. The block's static IR drop is judged with the supply fed only at such crossings, at a 100 um pitch. The SoC's 3% (36 mV) limit per rail is shared between the levels, because their drops add. The block's share is 12 mV (1%) per rail, from its TopMetal1 pins down to the cells, and the other 24 mV belong to the SoC's grid from its supply down to the feed points on the block's pins. The block's sign-off configuration holds its measured drop to the 12 mV share as a goal. Measured with feed points 100 um apart in run 33 (release 1.3), the drop is 1.36 mV (0.11%) at 133.4 mW in the base, 1.36 mV at 127.9 mW in the B stepping and 1.36 mV at 127.8 mW in the C stepping.
 
 Revisions
 ---------
 
-Two revisions ship. The base, ``jalousie``, freezes the reference for a ramp that fails the gate. The B stepping, ``jalousie-eco``, is the base's routed block changed by a functional ECO, and it also freezes the reference for the next ``hold_ramps`` well-formed ramps (configuration bits 74:72, reset value 2, specified in doc/interface.rst). Both have the same ports, pins, pin order, outline, supply pins, clock tree and port budgets, so one integration serves both. What differs:
+Three revisions ship. The base, ``jalousie``, freezes the reference for a ramp that fails the gate. The B stepping, ``jalousie-eco``, is the base's routed block changed by a functional ECO, and it also freezes the reference for the next ``hold_ramps`` well-formed ramps (configuration bits 74:72, reset value 2). The C stepping, ``jalousie-c``, is the B stepping's block changed in metal and via layers alone, and it also reports the hold counter as ``hold_remaining`` in ``m_axis_tuser[6:4]`` on each ramp's last beat. doc/interface.rst specifies both changes (Reference hold, Hold report). All three have the same ports, pins, pin order, outline, supply pins, clock tree cells and port budgets, so one integration serves them all. What differs:
 
 .. list-table::
    :header-rows: 1
@@ -54,23 +78,33 @@ Two revisions ship. The base, ``jalousie``, freezes the reference for a ramp tha
    * - Item
      - Base
      - B stepping
+     - C stepping
    * - Configuration bits 74:72
      - reserved, ignored
      - ``hold_ramps``, 0 to 7, reset value 2
+     - as the B stepping
    * - Status bit ``frozen``
      - set for an interfered ramp
      - also set for each held ramp
-   * - Flops
-     - 8,428
-     - 8,442 (12 in the gate, and two status and record bits of the output stage that the base's synthesis had merged with equal ones)
+     - as the B stepping
+   * - ``m_axis_tuser[6:4]``
+     - 0
+     - 0
+     - ``hold_remaining`` on a ramp's last beat
+   * - Flops, with the spare flops
+     - 8,624 (8,428 and 196 spare)
+     - 8,628 (8,442 and 186 spare)
+     - 8,628 (8,457 and 171 spare)
    * - Scan chain lengths
-     - 1,053 to 1,054
-     - 1,055 to 1,056
+     - 1,078 each
+     - 1,078 to 1,079
+     - 1,078 to 1,079, as the B stepping
    * - Clock tree
      - as built
-     - the same cells and places, 14 more sinks on existing leaves
+     - the same cells and places, with the new flops on existing leaves
+     - the same cells and places, with the used spare flops moved to existing leaves
 
-Software cannot read which revision it drives. With ``hold_ramps`` at 1 or more, a clean well-formed ramp right after an interfered one reports ``frozen`` 1 in the B stepping and 0 in the base. Setting ``hold_ramps`` to 0 in every configuration beat gives the base's behaviour on the B stepping. Reset, test and the supply's IR share are the same for both. The scan test program must use the B stepping's chain lengths with that revision.
+Software cannot read which revision it drives. With ``hold_ramps`` at 1 or more, a clean well-formed ramp right after an interfered one reports ``frozen`` 1 in the steppings and 0 in the base, and only the C stepping sets ``m_axis_tuser[6:4]``. Setting ``hold_ramps`` to 0 in every configuration beat gives the base's behaviour on the B stepping, and on the C stepping apart from bits 6:4, which then stay 0. Reset, test and the supply's IR share are the same for all three. The scan test program must use each revision's own chain lengths, which ``make check-scan``, ``make check-eco`` and ``make check-c-eco`` print from the final netlists.
 
 Placement
 ---------
@@ -97,8 +131,12 @@ We deliver each revision of the block as one folder, ``build/handoff/<revision>/
      - ``handoff-eco``
      - ``make eco``, ``build/eco/layout/results/ihp-sg13g2/jalousie/base/``
      - ``make signoff``, ``build/signoff/jalousie-eco/``
+   * - ``jalousie-c`` (C stepping)
+     - ``handoff-c``
+     - ``make c-eco``, ``build/c/layout/results/ihp-sg13g2/jalousie/base/``
+     - ``make signoff``, ``build/signoff/jalousie-c/``
 
-Every file below is also a make target of its own, which writes that view again alone. ``<revision>`` is ``jalousie`` or ``jalousie-eco``, and every view keeps the top's name, ``jalousie``, for the cell. The Liberty libraries are named ``jalousie_<corner>`` and ``jalousie_eco_<corner>``. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+Every file below is also a make target of its own, which writes that view again alone. ``<revision>`` is ``jalousie``, ``jalousie-eco`` or ``jalousie-c``, and every view keeps the top's name, ``jalousie``, for the cell. The Liberty libraries are named ``jalousie_<corner>``, ``jalousie_eco_<corner>`` and ``jalousie_c_<corner>``. The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
 
 .. list-table::
    :header-rows: 1

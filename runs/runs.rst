@@ -466,3 +466,23 @@ One row per run that decided something. Timing is at the slow corner (setup) and
      - 0 (router), DRC, LVS and antenna pass
      - 999,116
      - 31-release-1.2
+   * - Run 32, first build of the reset repair from a fresh clone of 547cadf: base signed off but for the area goal (1,004,036 um2) and the record; B and C steppings built, not signed off
+     - 547cadf
+     - base repaired and signed off; B and C steppings built
+     - +0.035 (sign-off)
+     - 0
+     - +0.069 / +0.047 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 1,004,036
+     - 32-reset-repair-base
+   * - Run 33, release 1.3: pads of the smallest buffer and a 180 um spare lattice (a 200 um build beside it came to 1,001,260 um2); all three revisions signed off with the release bars
+     - a76566a to 7978345
+     - sign-off of base, B and C, hand-off
+     - +0.283 (sign-off)
+     - 0
+     - +0.100 / +0.047 (sign-off)
+     - 0
+     - 0 (router), DRC, LVS and antenna pass
+     - 995,525
+     - 33-release-1.3
