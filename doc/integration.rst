@@ -173,6 +173,6 @@ The hand-off stops when the sign-off run did not pass, when a report is missing,
 
 The abstract has the signal pins on Metal3 (west edge) and Metal4 (north edge) and the supply pins ``VDD`` and ``VSS`` on the TopMetal1 straps. Metal1 to TopMetal1 are obstructed over the bounding box of the block's shapes, which in the base runs from 0 to 2145.265 um in x and from 10.71 to 1353.24 um in y. TopMetal2 is not used. ``make handoff`` rejects an abstract in which a port of the netlist has no pin, a supply pin lies off TopMetal1, a layer from Metal1 to Metal5 is not obstructed or TopMetal2 appears, and a timing model that lacks a port.
 
-The timing models are written from the ``func`` mode's constraints, timed on the hand-off SPEF of the same corner. In the base, models written from the ``shift`` mode had the same arcs within 0.5 ps, so one model a corner serves both modes. ``scan_en`` has no arc, because both modes hold it constant. The constraints give every input an ``sg13g2_buf_2`` driver, but the models are written without it on ``clk``, because the SoC's tree drives that pin and the timer would count the driver into every arc (109 ps at the fast corner in the base). The models carry no derate and no clock uncertainty, which the SoC applies at its own level. ``VDD`` and ``VSS`` appear in them as plain inputs with no capacitance.
+The timing models are written from the ``func`` mode's constraints, timed on the hand-off SPEF of the same corner. In the base, models written from the ``shift`` mode had the same arcs within 0.5 ps, so one model a corner serves both modes. ``scan_en`` has no arc, because both modes hold it constant. The constraints give every input an ``sg13g2_buf_2`` driver, but the models are written without it on ``clk``, because the SoC's tree drives that pin and the timer would count the driver into every arc. The models carry no derate and no clock uncertainty, which the SoC applies at its own level. ``VDD`` and ``VSS`` appear in them as plain inputs with no capacitance.
 
-The constraint files are the ones sign-off times, with the clock propagated, in ns and pF. They load without the project's scripts, and ``make handoff`` reads each in the bare timer with only the netlist and the kit's typical views, and rejects a warning. Their port budgets count from the clock pin of one register (``-reference_pin``). We choose the register nearest the block's mean clock arrival at all three corners together, which in the base is within 12.4 ps of the mean at each. Sign-off picks the nearest one at each corner on its own, and apart from that register the files equal the constraints that sign-off read at every corner.
+The constraint files are the ones sign-off times, with the clock propagated, in ns and pF. They load without the project's scripts, and ``make handoff`` reads each in the bare timer with only the netlist and the kit's typical views, and rejects a warning. Their port budgets count from the clock pin of one register (``-reference_pin``). We choose the register nearest the block's mean clock arrival at all three corners together (``u_sorter.entry_q[434]`` in the base of release 1.3). Sign-off picks the nearest one at each corner on its own, and apart from that register the files equal the constraints that sign-off read at every corner.
