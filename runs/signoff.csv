@@ -1,18 +1,18 @@
 name,figure,value
 jalousie,bench_cycles_per_ramp,256
 jalousie,bench_ramp_latency_cycles,31
-jalousie,cell_area_um2,999116
+jalousie,cell_area_um2,995525
 jalousie,core_area_um2,2.83505e+06
 jalousie,die_area_um2,2.91066e+06
 jalousie,excepted_endpoints,0
 jalousie,exceptions,2
-jalousie,hold_slack_ns,0.046834
+jalousie,hold_slack_ns,0.046952
 jalousie,period_ns,7.27
-jalousie,power_mw,133.558
-jalousie,setup_slack_ns,0.231896
-jalousie,synth_cells,85642
-jalousie,timed_endpoints,35600
-jalousie,wire_length_um,2.95032e+06
+jalousie,power_mw,133.436
+jalousie,setup_slack_ns,0.283221
+jalousie,synth_cells,86086
+jalousie,timed_endpoints,35576
+jalousie,wire_length_um,2.93143e+06
 jalousie-c,bench_cycles_per_ramp,256
 jalousie-c,bench_ramp_latency_cycles,31
 jalousie-c,cell_area_um2,999727
