@@ -15,19 +15,19 @@ jalousie,timed_endpoints,35576
 jalousie,wire_length_um,2.93143e+06
 jalousie-c,bench_cycles_per_ramp,256
 jalousie-c,bench_ramp_latency_cycles,31
-jalousie-c,cell_area_um2,999727
+jalousie-c,cell_area_um2,996220
 jalousie-c,core_area_um2,2.83505e+06
 jalousie-c,die_area_um2,2.91066e+06
 jalousie-c,excepted_endpoints,0
 jalousie-c,exceptions,2
-jalousie-c,hold_slack_ns,0.015801
+jalousie-c,hold_slack_ns,0.046441
 jalousie-c,metal_only_cells,0
 jalousie-c,period_ns,7.27
-jalousie-c,power_mw,127.888
-jalousie-c,setup_slack_ns,0.119444
-jalousie-c,synth_cells,85662
-jalousie-c,timed_endpoints,35668
-jalousie-c,wire_length_um,2.97455e+06
+jalousie-c,power_mw,127.783
+jalousie-c,setup_slack_ns,0.085094
+jalousie-c,synth_cells,85817
+jalousie-c,timed_endpoints,35648
+jalousie-c,wire_length_um,2.95489e+06
 jalousie-eco,bench_cycles_per_ramp,256
 jalousie-eco,bench_ramp_latency_cycles,31
 jalousie-eco,cell_area_um2,999727
