@@ -77,4 +77,9 @@ That is the flop behind the MUX2, whose clock does not change. With it taken off
 Not run
 -------
 
-The kit's extra-rules DRC deck and the stricter antenna deck were not run on these GDS files. The ``--record`` runs that would write release 1.3's other figures to runs/signoff.csv were not run, so the file holds release 1.2's figures and the B stepping's ECO size; the release sign-off judged ``record`` against those and passed.
+The kit's extra-rules DRC deck and the stricter antenna deck were not run on these GDS files.
+
+Record
+------
+
+The release sign-off runs judged ``record`` against release 1.2's figures and passed. Three ``--record`` runs on the same build, one a revision and each with SIGNOFF PASS, then wrote release 1.3's figures of all three revisions to runs/signoff.csv.

@@ -30,16 +30,16 @@ jalousie-c,timed_endpoints,35648
 jalousie-c,wire_length_um,2.95489e+06
 jalousie-eco,bench_cycles_per_ramp,256
 jalousie-eco,bench_ramp_latency_cycles,31
-jalousie-eco,cell_area_um2,999727
+jalousie-eco,cell_area_um2,996220
 jalousie-eco,core_area_um2,2.83505e+06
 jalousie-eco,die_area_um2,2.91066e+06
 jalousie-eco,eco_cells,69
 jalousie-eco,excepted_endpoints,0
 jalousie-eco,exceptions,2
-jalousie-eco,hold_slack_ns,0.015857
+jalousie-eco,hold_slack_ns,0.046932
 jalousie-eco,period_ns,7.27
-jalousie-eco,power_mw,127.971
-jalousie-eco,setup_slack_ns,0.146114
-jalousie-eco,synth_cells,86377
-jalousie-eco,timed_endpoints,35632
-jalousie-eco,wire_length_um,2.96062e+06
+jalousie-eco,power_mw,127.868
+jalousie-eco,setup_slack_ns,0.283402
+jalousie-eco,synth_cells,86296
+jalousie-eco,timed_endpoints,35612
+jalousie-eco,wire_length_um,2.94161e+06
